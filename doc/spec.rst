@@ -1,0 +1,692 @@
+Lanternfish-CSC specification
+=============================
+
+Lanternfish-CSC combines the complex soft symbols of four antennas of a
+deep-space ground array. Each lane demodulates its own square-wave subcarrier
+and symbols, leaves the carrier phase open and stores complex soft symbols in a
+2,048-symbol deskew buffer. A correlator aligns every lane to the combined sum
+in delay and phase, the lanes are rotated, weighted and summed, and one carrier
+loop on the sum produces 8-bit soft symbols at up to 2 Msym/s. The chip is built
+in IHP SG13G2 with a 100 MHz core clock, about 32,000 cells and eight
+RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs, inside a ring of 74 pads. What is seen
+at the ports and registers is given in the Lanternfish-CSC interface manual;
+this document gives the units, their arithmetic, clocks, resets, floorplan and
+budgets.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 8 40
+
+   * - Stage
+     - Unit
+     - Copies
+     - Rate and latency
+   * - Input capture, I/Q pairing, FIFO of 8 words of 16 bits
+     - ``lf_lane_port``
+     - 4
+     - one byte per lane clock, one complex sample per two core cycles
+   * - Subcarrier Costas loop, transition-tracking symbol loop, integrate and
+       dump
+     - ``lf_demod``
+     - 4
+     - timing loop from dump to symbol NCO update at most 6 cycles
+   * - Deskew buffer controller, two SRAM wrappers, MBIST collar
+     - ``lf_deskew``, ``lf_sram_1024x32``
+     - 4
+     - 2,048 symbols of 32 bits (I 16, Q 16)
+   * - Correlator with LAGS parallel lag units, shared CORDIC
+     - ``lf_correlator``, ``lf_corr_lag``, ``lf_cordic``
+     - 1, LAGS, 1
+     - lags -32 to +31 in 64/LAGS dwells
+   * - Lane rotation, weighting and sum
+     - ``lf_combiner``
+     - 1
+     - one combined symbol per reference lane symbol
+   * - Carrier loop on the sum
+     - ``lf_carrier_loop``
+     - 1
+     - combined symbol to phase applied in at most 10 cycles
+   * - Soft symbol output, forwarded clock, scan-out selection
+     - ``lf_out_port``
+     - 1
+     - one 8-bit symbol and a valid per combined symbol
+   * - SPI slave and register file
+     - ``lf_spi_slave``, ``lf_regfile``
+     - 1
+     - SPI up to 25 MHz
+   * - MBIST sequencer (March C-)
+     - ``lf_mbist``
+     - 1
+     - 100 MHz
+   * - Clock gates, test clock muxes, stagger counter, reset synchronizers
+     - ``lf_clock_reset``
+     - 1
+     -
+
+The symbol rate is at most 2 Msym/s, so each unit has at least 50 core cycles
+per symbol. The timing loop can shorten a symbol by one sample, so every
+per-symbol schedule fits in 48 cycles. Multipliers are shared in time wherever
+no loop latency forbids it, and have two pipeline stages (operands registered,
+product registered).
+
+LAGS is a parameter of ``lf_pkg`` (planned 4, accepted 2 to 8, and 64 must be a
+multiple of it).
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Lane sample I, Q
+     - 8-bit two's complement
+   * - Lane soft symbol I, Q (buffer word bits 31:16 and 15:0)
+     - 16-bit two's complement
+   * - Rotation coefficient c(g), real and imaginary
+     - 16-bit two's complement, 2^14 = 1.0
+   * - Rotated lane term y(g) and combined sum s, real and imaginary
+     - 20-bit two's complement
+   * - NCO phase and step
+     - 32 bits, 2^32 = one cycle
+   * - Loop gain term scaled(e, G), G = 0 to 31
+     - floor(e x 2^G / 2^8), saturated to 32-bit two's complement
+
+Saturation is to the format's most negative and most positive values. Right
+shifts of signed values are arithmetic (rounding toward minus infinity).
+
+Lane port
+---------
+
+The input capture register takes ``lane<g>_data`` on each rising edge of the
+lane clock and stands at the pads. A byte-phase bit pairs the bytes: the first
+byte after the lane's reset ends is I, the next Q, and a pair is written into
+an asynchronous FIFO of eight 16-bit words with Gray-coded pointers, each
+synchronized by two flip-flops. IQ_SLIP reaches the lane clock domain as a
+toggle through a synchronizer and holds the byte phase for one byte. The core
+side reads one word whenever the FIFO is not empty and passes it to the
+demodulator as one sample with a one-cycle valid. A full FIFO drops the
+arriving pair and raises an overflow flag, which reaches the core through a
+synchronizer as a toggle and sets ALERT.FIFO_OVF.
+
+Demodulator
+-----------
+
+Per complex sample x (one per two core cycles) the demodulator advances two
+NCOs, forms square-wave references from the subcarrier NCO and adds x times
+the references into three complex integrators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Definition
+   * - Subcarrier NCO
+     - P_sc advances by SUB_FREQ + F_sc per sample, where F_sc is the
+       subcarrier loop's frequency term.
+   * - In-phase reference r_i
+     - +1 while P_sc bit 31 is 0, else -1 (a sine-phase square wave).
+   * - Quadrature reference r_q
+     - +1 while P_sc bits 31 and 30 are equal, else -1 (a cosine-phase
+       square wave).
+   * - Symbol NCO
+     - P_sy advances by SYM_FREQ + F_sy per sample. A carry out of bit 31
+       marks a symbol boundary (dump); bit 31 rising marks mid-symbol.
+   * - Integrator A (complex, 24 bits)
+     - sums x r_i over a symbol, cleared at each dump
+   * - Integrator B (complex, 24 bits)
+     - sums x r_q over a symbol, cleared at each dump
+   * - Integrator T (complex, 24 bits)
+     - sums x r_i from mid-symbol to mid-symbol, so it straddles a boundary,
+       cleared at each mid-symbol
+   * - Soft symbol Z(k)
+     - A saturated to 16 bits after a right shift by DUMP_SHIFT
+   * - Quadrature arm Q(k)
+     - B, shifted and saturated as Z
+   * - Transition W(k)
+     - T at the mid-symbol inside symbol k, shifted and saturated as Z
+
+The sample that carries the NCO across a boundary belongs to the new symbol:
+the integrators are dumped and cleared before it is added. Mid-symbol is
+handled the same way for T.
+
+Loops
+~~~~~
+
+At each dump the timing detector and then the subcarrier detector run on the
+demodulator's one 16 x 16 multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Error
+     - Update
+   * - Symbol timing (transition tracking)
+     - e_t = Re(W(k) conj(V)), V = (Z(k-1) - Z(k)) >>> 1, using two products
+     - P_sy += -scaled(e_t, SYM_GAIN.KP) once; F_sy += -scaled(e_t, SYM_GAIN.KI)
+   * - Subcarrier (Costas)
+     - e_s = Re(Z(k) conj(Q(k))), using two products
+     - P_sc += scaled(e_s, SUB_GAIN.KP) once; F_sc += scaled(e_s, SUB_GAIN.KI)
+
+A positive e_t means that the local boundary is early (the integrate window
+leads the symbols). A positive e_s means that the local subcarrier lags. The
+frequency terms F saturate at 32 bits. The phase update is added to the NCO in
+the same cycle as that cycle's sample step, if there is one.
+
+The timing loop pipeline, counted from the dump cycle (cycle 0, in which Z(k),
+W(k) and V are registered):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - operands Re W, Re V into the multiplier
+   * - 2
+     - operands Im W, Im V into the multiplier; first product registered
+   * - 3
+     - second product registered
+   * - 4
+     - e_t = sum of the products registered (add)
+   * - 5
+     - scaled terms registered (filter)
+   * - 6
+     - P_sy and F_sy updated (NCO)
+
+So the timing loop takes 6 cycles from dump to NCO update, and the Costas
+products follow in cycles 3 and 4. The demodulator asserts in simulation that
+the symbol NCO is updated exactly 6 cycles after each dump. The soft symbol
+(Z(k) as I and Q) is passed to the deskew buffer one cycle after the dump.
+
+Deskew buffer
+-------------
+
+Symbol k of a lane is stored at index k mod 2048. Index bit 0 selects the SRAM
+(``u_sram_0`` for even, ``u_sram_1`` for odd) and bits 10:1 give the word
+address, so neighbouring symbols lie in different macros. The word is
+{I, Q}. Per symbol and lane the buffer sees one write, one combiner read and
+LAGS correlator reads.
+
+The controller serves one access per cycle on each SRAM. A symbol from the
+demodulator waits in a one-entry write buffer. Priority is combiner read,
+then write, then correlator read. A read returns its word a fixed three cycles
+after the cycle in which it is granted: the address is registered at the SRAM
+inputs, the SRAM is clocked, and the output is registered at the pins.
+Because D(g) is at least 33, no read asks for a symbol that is still in the
+write buffer.
+
+The write index counts symbols written. When the lane's reset ends, it is
+loaded from the effective reference lane's write index, or 0 when every other
+lane is in reset. A second counter, saturating at 4095, counts symbols written
+since the lane's reset or since MBIST released the SRAMs, and drives
+qualification.
+
+Combiner
+--------
+
+The combiner runs on the write strobe of the effective reference lane, with
+k the index of the symbol just written. For each qualified lane g it reads
+x(g) = buffer g at (k - D(g)) mod 2048 and forms y(g) = (x(g) c(g)) >>> 14,
+saturated to 20 bits, then s = sum of y(g), saturated to 20 bits. Lanes that
+are not qualified contribute 0 and are flagged to the correlator. The
+coefficient is c(g) = (rot(g) x WEIGHT(g)) >>> 8, where rot(g) = exp(-j phi(g))
+in units of 2^-14 comes from the correlator; before a lane's first accepted
+search, and always for the reference lane, rot(g) = 2^14. The combiner folds
+the weight into c(g) with two products, ahead of the next combined symbol,
+whenever rot(g) or WEIGHT(g) has changed. The complex products run on one
+two-stage multiplier, four real products per lane, and s, every y(g), the
+index k and the qualified mask reach the carrier loop and the correlator
+together with a one-cycle valid. When no lane is qualified no sum is
+produced.
+
+D(g) = min(max(DELAY(g) + TRIM(g), 33), 2014).
+
+Correlator
+----------
+
+A search covers lags tau = -32 to +31 in 64 / LAGS dwells of 2^DWELL_LOG2
+combined symbols; dwell d gives lag unit j the lag -32 + d LAGS + j. The set
+of the search, fixed when it starts, is the reference lane and the lanes then
+aligned. For every combined symbol and every qualified lane g other than the
+reference, the correlation reference is
+
+  r(g) = sum of y(m) over m in the set, m not g, and qualified,
+
+reduced to 16 bits by r16 = saturate(r >>> 4). Each lag unit reads
+x(g, k - D(g) - tau) from the buffer (taken at the start of the search for
+D(g)) and accumulates C(g, tau) += x conj(r16) in 46-bit complex
+accumulators, using one two-stage multiplier for the 16 real products of the
+four lanes. The combiner's terms of symbol k are used with the buffer words
+read for symbol k, so the correlator runs one symbol behind the combiner.
+
+After each dwell the magnitude estimate M = max(|Re C|, |Im C|) +
+min(|Re C|, |Im C|) / 2 of every lag is compared with the lane's peak so far;
+the first lag with the largest M wins ties. After the last dwell, for each
+searched lane with peak M at least CORR_THRESH x 2^24:
+
+- the new trim gives D = min(max(D + tau_peak, 33), 2014);
+- the shared sequential CORDIC finds the angle phi of C(g, tau_peak) (the
+  value scaled by a power of two to 16 bits, then 16 vectoring iterations),
+  and rotates (2^14 / 1.6468, 0) by -phi in 16 more iterations to give the
+  new rot(g);
+- the lane becomes aligned.
+
+The new trims and rotations are applied together in the cycle after the
+CORDIC work for the last lane ends, between two combined symbols. PHASE holds
+phi in units of 2^-16 turn and LANE_STATUS the peak lag.
+
+Adding the peak lag to the existing trim, rather than replacing it, keeps a
+lane aligned through repeated searches. Holding the reference lane fixed and
+correlating against the set of aligned lanes keeps two misaligned lanes from
+trading places: each moves toward the fixed reference.
+
+Carrier loop
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 1 to 3
+     - rotate: u = s exp(-j theta) on four 20 x 16 multipliers, >>> 14 and
+       saturated to 20 bits
+   * - 4
+     - detect: e_c = Im u if Re u is at least 0, else -Im u
+   * - 5 to 6
+     - filter: F_c += scaled(e_c, CAR_GAIN.KI); step = scaled(e_c, CAR_GAIN.KP) + F_c
+   * - 7
+     - NCO: theta += step
+   * - 8 to 9
+     - table: cos and sin of theta from a quarter-wave table of 256 entries
+       indexed by theta bits 29:22, with the quadrant from bits 31:30
+   * - 10
+     - apply: the coefficient registers used by the rotation take cos and sin
+
+So the carrier loop takes 10 cycles from the combined symbol to the phase
+applied to the next symbol. The carrier loop asserts this in simulation.
+Re u leaves as the soft symbol, and the lock detector sums |Re u| - |Im u|
+over blocks of 64 symbols and sets LOCK while the block mean is at least
+LOCK_THRESH.
+
+Output port
+-----------
+
+``out_data`` = saturate(Re u >>> OUT_SHIFT) to 8 bits, registered, with
+``out_valid`` registered beside it for one cycle. While ``test_mode`` and
+``scan_en`` are high, ``out_data[i]`` carries the scan output of chain i.
+``out_clk`` is ``clk`` inverted and passed through a fixed chain of delay cells
+(``lf_clock_delay``, a wrapper of kit delay cells) of about 1.5 ns at the
+slow corner and 0.65 ns at the fast corner.
+
+SPI slave and register file
+---------------------------
+
+The ``spi_sclk`` domain holds the bit counter, the MOSI shift register and the
+MISO shift register. These are reset asynchronously while ``spi_cs_n`` is high
+or the SPI hold is set. The SPI hold is a core-domain flip-flop that ``rst_n``
+sets and that clears only after the synchronized ``spi_cs_n`` has been seen
+high, so that a frame cut by ``rst_n`` is ignored to its end. After the 8th
+bit of a read, or the 24th bit of a write, the sclk domain loads a holding
+register with the command and data and flips a request toggle. The toggle and
+the holding register are reset by ``rst_n`` alone, because ``spi_cs_n`` may
+rise half an SPI period after the last bit, before the core has taken the
+request. The core synchronizes the toggle with two flip-flops, performs the
+access in ``lf_regfile``, and for a read holds the data stable in a return
+register. The sclk domain loads that register into the MISO shift register at
+the 16th rising edge, at least eight SPI periods (320 ns) after the request,
+while the core needs at most 20 cycles (200 ns). MISO is launched on the rising
+edge after the master's sampling edge, because a falling-edge launch through a
+10 pF pad does not meet the 40% output budget.
+
+MBIST
+-----
+
+``lf_mbist`` owns every change of A_BIST_EN. When MBIST_CTRL.EN rises it asks
+the four deskew controllers for their SRAMs. Each finishes its current access,
+holds A_MEN low for one idle cycle, raises A_BIST_EN in its collar, idles one
+more cycle and acknowledges. With all four acknowledged, the sequencer sends
+one compact command per cycle to all collars at once: operation (idle, write,
+read), word address (10 bits) and data background (all zeros or all ones). Each
+collar registers the command, drives the BIST ports of both its SRAMs with it,
+and compares both read words with the background two cycles later, setting a
+sticky fail bit on a mismatch. The algorithm is March C- over the 1,024 words:
+up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0, that is
+10,240 operations, about 103 us. DONE, PASS, FAIL and the failing lanes go to
+MBIST_STATUS, and a failure sets ALERT.MBIST_FAIL. When EN falls the collars
+drop A_BIST_EN with an idle cycle on each side and hand the SRAMs back.
+``lf_sram_1024x32`` asserts in simulation that A_BIST_EN never changes in a
+cycle adjacent to an access, and forces A_MEN, A_BIST_MEN and A_BIST_EN low
+while ``test_mode`` is high, so that scan shift and capture never access an
+SRAM.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Drives
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns
+     - all core logic through four group clock gates; the SRAMs; MBIST
+   * - ``lane0_clk`` to ``lane3_clk``
+     - lane pads, asynchronous to ``clk``
+     - 10 ns
+     - input capture and FIFO write side of one lane
+   * - ``spi_sclk``
+     - pad, asynchronous
+     - 40 ns or longer
+     - SPI shift logic
+   * - ``out_clk``
+     - generated on the port ``out_clk`` from ``clk``, inverted and delayed
+     - 10 ns
+     - forwarded with the output data
+   * - ``shift_clk0`` to ``shift_clk3``
+     - generated at the group clock gates from ``clk``, shift mode only
+     - 40 ns, rising edges 10 ns apart
+     - chain group g
+
+Every flip-flop of the core but the stagger counter and the reset
+synchronizers belongs to one of four chain groups. Group g is clocked by
+``clk_group[g]``, the output of the clock gate wrapper ``lf_clock_gate`` (kit
+cell sg13g2_slgcp_1, its scan enable tied low) on ``clk``. A two-bit stagger
+counter on the ungated ``clk`` enables gate g in cycle g of every four while
+``test_mode`` and ``scan_en`` are high, and enables every gate otherwise. In
+the shift SDC, ``shift_clk<g>`` is a generated clock on gate g's output with
+edges 1, 2 and 9 of ``clk`` shifted by 2g edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Units
+   * - 0
+     - lane 0 port, demodulator and buffer; lag unit 0; SPI slave (through the
+       SPI clock mux in test mode); correlator control and CORDIC
+   * - 1
+     - lane 1 port, demodulator and buffer; lag unit 1; register file
+   * - 2
+     - lane 2 port, demodulator and buffer; lag unit 2; combiner
+   * - 3
+     - lane 3 port, demodulator and buffer; lag unit 3; carrier loop, output
+       port, MBIST sequencer
+
+Lag unit j belongs to group j mod 4. The groups are balanced to within 4% of
+flip-flops by this assignment; the first synthesis gives the counts.
+
+In test mode a clock mux wrapper (``lf_clock_mux``) hands lane g's capture and
+FIFO write side to ``clk_group[g]`` and the SPI logic to ``clk_group[0]``, so
+that every domain shifts and captures on the core clock. SRAMs, clock gates,
+clock muxes, delay cells and synchronizers are instantiated only through
+wrappers (``lf_sram_1024x32``, ``lf_clock_gate``, ``lf_clock_mux``,
+``lf_clock_delay``, ``lf_sync``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - MBIST_CTRL.EN
+     - Timed clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``, lane clocks, ``spi_sclk``, ``out_clk``
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - the same, with the SRAM BIST ports live
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - ``clk`` at 100 MHz into every group
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``clk``, ``shift_clk0`` to ``shift_clk3``
+
+In shift, a path from group g to group h sees a capture edge 10 ns times
+((h - g) mod 4) after launch, or 40 ns within a group.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and is released through
+two-flip-flop synchronizers, one in the core domain and one in each lane clock
+domain. In test mode the synchronizers are bypassed so that the tester owns
+the reset. What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Every register takes its reset value, every lane is in reset-free
+       state with default settings, MBIST is idle, the SPI hold is set, and
+       ``out_valid`` is low. Lanes start as soon as their clocks run; the
+       first output follows once a lane qualifies (D + 32 symbols).
+   * - LANE_CTRL.SOFT_RESET of lane g
+     - Resets lane g's port and FIFO (through a synchronizer into the lane
+       clock domain), its demodulator and its buffer write side. The lane
+       leaves the sum at the next combined symbol and loses its aligned flag.
+       Its DELAY, WEIGHT and other registers keep their values, and its TRIM
+       is kept. The buffer's read side, the MBIST collar, the other lanes,
+       the correlator and the output run on. When the bit is cleared, the
+       write index is loaded from the effective reference lane.
+   * - ``spi_cs_n`` high
+     - Resets the SPI bit counter and shift registers only. A frame cut
+       before its access bit makes no access.
+   * - MBIST ownership
+     - Not a reset, but the lanes stop writing and lose qualification, and
+       requalify once the SRAMs are handed back.
+
+No port accepts a transfer while the logic behind it is in reset: bytes on a
+lane in reset are ignored, SPI frames are ignored while ``rst_n`` is low and
+until the SPI hold clears, and ``out_valid`` is low during ``rst_n``.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - about 2,650 um square
+   * - Core
+     - square, about 1,905 um
+   * - Process monitor keep-out
+     - 300 x 300 um at the core's north-east corner: no rows, no cells or
+       macros, no metal below TopMetal1
+   * - Pads
+     - 74: 56 signal, 4 IOVDD, 4 IOVSS, 5 VDD, 5 VSS
+   * - Signal routing
+     - Metal1 to Metal5; TopMetal1 and TopMetal2 carry the grid
+
+Per side the ring holds west 22 (lanes 0 and 1, lane 0 to the north, one pad
+each of VDD, VSS, IOVDD, IOVSS), south 22 (lanes 2 and 3, lane 2 to the west,
+the same supplies), east 16 (the output port, two VDD, two VSS, IOVDD, IOVSS)
+and north 14 (SPI, clock, reset, test, status, and one of each supply). Each
+lane clock pad sits in the middle of its eight data pads, and ``out_clk`` in
+the middle of the output pads. The pad order and bonding list are given in the
+integration notes.
+
+The SRAMs stand on the core edges next to their lanes as four towers of two.
+Each tower is a facing pair, one macro in R0 above one in MX, with their pin
+edges facing a shared horizontal channel of about 90 um, so a tower is about
+417 um wide and 763 um tall. The towers of lanes 0 and 1 stand flush with the
+west edge, lane 0 to the north, and those of lanes 2 and 3 flush with the south
+edge. Each lane's buffer controller and MBIST collar sit in its channel, at the
+pins. The correlator and combiner sit where the lanes converge, inside the
+south-west quadrant; the carrier loop and output port toward the east; SPI,
+registers, MBIST sequencer and clock and reset logic near the north pads.
+
+Core size
+~~~~~~~~~
+
+Utilization is the area of standard cells (fill and decap excluded) and SRAMs
+over the core area less the monitor corner. The target is 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - SRAMs, 8 x 416.64 x 336.46 um
+     - 1,121,461 um2
+   * - Logic, 33,600 cells of which 5,500 scan flip-flops (about 60 um2
+       each) and 28,100 others (about 10 um2 each)
+     - 611,000 um2
+   * - Clock tree, repair and hold buffers, 18%
+     - 110,000 um2
+   * - Total
+     - 1,842,000 um2
+   * - Core less corner at 52%
+     - 3,542,000 um2
+   * - Core, adding the 90,000 um2 corner
+     - 3,632,000 um2, a square of 1,905 um
+
+The core is sized again at RTL freeze from the cell area of the first routed
+run.
+
+Timing budgets
+--------------
+
+All timing is signed off at slow (1.08 V, 125 C) with maximum RC and 5% OCV,
+hold also at fast with minimum RC, in all four modes. Uncertainty is 0.3 ns
+for setup and 50 ps for hold.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The SRAM's clock-to-output at the slow corner is about 7.3 ns. The read data
+goes straight into a register placed at the pins. With the SRAM clock branch
+arriving about 1 ns before the register tree, the budget is 10 + 1.0 - 7.3 x
+1.05 - 0.3 - 0.1 (setup) - 0.2 (wire) = 2.7 ns of slack. The early SRAM clock
+also covers the SRAMs' input hold requirement of about 0.85 ns at slow, since
+the address and data registers launch about 1 ns after the SRAM's edge.
+
+Lane inputs
+~~~~~~~~~~~
+
+With input delays of 1.0 ns min and 4.5 ns max to ``lane<g>_clk`` at its pin,
+and L_d and L_c the data and clock insertion delays from the pins to the
+capture register, setup needs L_d - L_c below 10 - 4.5 - 0.3 - t_setup, about
+5.1 ns, and hold needs L_c - L_d below 1.0 - 0.05 - t_hold, about 0.9 ns.
+Both paths pass one sg13g2_IOPadIn, and the capture registers stand at the
+pads with the lane clock tree kept to the lane port, so both hold.
+
+Output port
+~~~~~~~~~~~
+
+Data leave a register on the rising edge of ``clk`` (insertion L) and cross an
+IOPadOut16mA into 10 pF (t_pad, about 4.3 ns at slow and 2 ns at fast).
+``out_clk`` is the falling edge of ``clk`` (insertion L') through the delay
+chain d and the same pad. Setup at slow: the capture edge of ``out_clk`` is at
+5 + L' + d + t_pad, and the data arrive at L + t_cq + t_pad, so the slack is
+5 + d - 4.0 - t_cq - 0.3 + (L' - L), about 1.5 + 5 - 4.0 - 0.5 - 0.3 = 1.7 ns
+with L' = L. Hold at fast: the previous ``out_clk`` edge is 10 ns earlier,
+giving 10 - 5 - d + t_cq - 0.05 = 10 - 5 - 0.65 + 0.2 - 0.05, about 4.5 ns.
+Neither edge of ``clk`` alone centres the window, which is why the chain is
+there. The first timing run replaces these estimates.
+
+SPI
+~~~
+
+At 25 MHz the 40% budgets leave 24 ns from the sclk edge for ``spi_mosi`` and
+``spi_cs_n`` to reach their registers, and 24 ns for ``spi_miso`` to be valid
+at its pin after the rising edge that launches it, including about 4.3 ns of
+pad delay into 10 pF.
+
+Crossings
+~~~~~~~~~
+
+Lane FIFO pointers, the SPI request and acknowledge toggles, the SPI hold, the
+MBIST and overflow flags and the resets cross through two-flip-flop
+synchronizers or are held stable under a synchronized qualifier. Each is
+bounded by set_max_delay of at most 10 ns.
+
+Power grid and IR drop
+----------------------
+
+TopMetal1 and TopMetal2 carry the grid. A core ring on both layers joins the
+five VDD and five VSS pads. Stripes cross the whole core, the monitor corner
+included, and reach the Metal1 rails through via stacks everywhere except over
+the corner. The SRAM supply pins VDD!, VDDARRAY! and VSS! are vertical Metal4
+columns, and TopMetal1 is vertical too, so every SRAM gets a macro grid of
+horizontal straps that crosses each column.
+
+The drop limit is 2% per rail at 1.25 times the power of the worse of the
+functional and shift workloads. At the functional workload this is 1.6%
+(1.6 x 1.25 = 2.0), and the shift workload, with random fill, is checked by
+a script of the project on the final database at 2% after the same factor.
+The design target is 1.2% at the functional workload, which leaves the
+remainder for the package.
+
+Scan
+----
+
+Eight chains, two per group, within 10% of each other in length, about 690
+flip-flops each at 5,500 flip-flops. Flip-flops are swapped for scan
+flip-flops after the floorplan, and chains are stitched by placement after
+global placement, each inside its group. The lane-side and SPI flip-flops of a
+group, which reach the group clock through a clock mux, stand together at the
+head of one chain with a lock-up latch where the chain leaves them. No chain
+ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The self-checking testbench drives the pins only. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - ``test=sustained``
+     - four lanes at 2 Msym/s with every loop tracking; prints
+       ``FIGURE symbol_cycles N`` (mean core cycles per output symbol over the
+       steady window) and ``FIGURE symbols_lost N`` (transmitted symbols of
+       the window missing or wrong at the output); its activity is the power
+       workload
+   * - delay search
+     - a lane 5 symbols off at -5 dB per antenna is found and aligned, and a
+       second search keeps it aligned
+   * - resets
+     - ``rst_n``, a lane reset, the reference lane's reset, each in
+       mid-traffic, with an access in the first cycle after each ends
+   * - SPI
+     - a frame cut by ``spi_cs_n``, the first frames after ``rst_n``, a write
+       with ``spi_cs_n`` raised half a period after the last bit, ``rst_n``
+       released inside a read frame
+   * - MBIST
+     - entered and left with the lanes running, the wrapper's idle-cycle
+       assertion live, PASS reported, lanes requalify
+   * - delay range
+     - delays of 33 and 2014 with trims at both ends of the lag range
+   * - lane input
+     - I/Q slip, FIFO extremes
+   * - loop latency
+     - the RTL's assertions of the 6-cycle timing loop and 10-cycle carrier
+       loop are live in every run
