@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by readers who had no part in it. Each finding below is a failing case worked
+through the plan, with its severity, the fix taken into the specification (or
+the reason for none), and the test or run that covers it. Rows R1 to R11 come
+from the first review of the plan; rows S1 to S6 from a second reading of the
+plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A lane correlated against a sum that contains itself. With four equal
+       lanes and lane 2 five symbols off, its own term scores S + N at lag 0
+       and the three aligned lanes 3S at lag 5, so the peak moves only above
+       S/N of 0.5; at -5 dB per antenna the trim never changes.
+     - high
+     - Each lane is correlated against the sum of the other lanes of the
+       search set, never itself (Correlator).
+     - bench run: delay search at -5 dB per antenna, lane 5 symbols off
+   * - R2
+     - A lane soft reset restarted that lane's symbol count at 0, giving it an
+       effectively random delay. Resetting the reference lane stopped the
+       combiner and the output while three lanes still tracked.
+     - high
+     - At release the write index is loaded from the effective reference
+       lane's. The reference falls back to the lowest-numbered lane out of
+       reset (Deskew buffer, Combiner).
+     - bench runs: non-reference and reference lane resets in mid-traffic
+   * - R3
+     - Status outputs on 4 mA pads took 8.6 ns into 10 pF at slow against
+       7.7 ns left. Capture-mode outputs timed from the clock pin left about
+       2 ns for the whole clock tree.
+     - high
+     - Status pads are 16 mA (4.3 ns). The catch-all port budget counts from
+       the mean register arrival; SPI, lane and output budgets stay at the
+       pin.
+     - sign-off timing, every mode, slow corner
+   * - R4
+     - SPI reset. A synchronizer on the stopped SPI clock released the shift
+       logic at edge 2 of the first frame, turning a read of 0x05 into a
+       write of 0 to 0x14. And ``spi_cs_n`` rising 20 ns after the last bit
+       cleared the request before the core took it.
+     - high
+     - The bit counter and shift registers reset while ``spi_cs_n`` is high
+       and release on its falling edge. The request toggle and holding
+       register reset on ``rst_n`` only (SPI slave and register file).
+     - bench SPI run: first frames after ``rst_n``, late ``spi_cs_n`` rise,
+       frame cut mid-byte
+   * - R5
+     - With both pads into 10 pF, the inverted clock left -0.46 ns setup at
+       slow, and the same-phase clock -0.33 ns hold at fast.
+     - medium
+     - ``out_clk`` is the inverted core clock behind a fixed delay chain
+       (Output port, Timing budgets).
+     - sign-off timing of ``out_*`` at slow and fast
+   * - R6
+     - Switching A_BIST_EN from a register bit broke the datasheet's rule of
+       one idle cycle on each side of the change in about 83% of switches
+       with lanes running; no timing arc or model catches it.
+     - medium
+     - ``lf_mbist`` owns the switch through a request and acknowledge with
+       the buffer controllers, and the SRAM wrapper asserts the rule (MBIST).
+     - bench MBIST run with lanes running and the assertion live
+   * - R7
+     - Delay and trim at the ends of their range read outside the buffer, and
+       64 lags cannot cover both -32 and +32.
+     - medium
+     - Lags run from -32 to +31, D is held to 33 to 2014, and each delay
+       resets to 1024 (Correlator, interface manual).
+     - bench run at D = 33 and 2014 with trims at both ends
+   * - R8
+     - TopMetal1 and the SRAM supply columns are both vertical. Stock stripes
+       gave VSS! no via and VDD! one of 36.
+     - high
+     - A macro grid of horizontal straps crosses every column of every SRAM
+       (Power grid).
+     - CI floorplan check (vias on every SRAM supply pin), sign-off grid
+   * - R9
+     - South lane pads could not cross SRAMs placed in front of them, and 18
+       nets detoured about 1.1 mm.
+     - medium
+     - Four facing-pair towers; the south towers leave most south lane pads
+       facing free core edge (Floorplan).
+     - placement and global route of the first floorplan, congestion map in
+       runs/
+   * - R10
+     - cells = 64000 lets the netlist reach 96,000 logic cells, three times
+       the plan.
+     - medium
+     - No change: the limit is a ceiling, twice the estimate, because
+       synthesis settings alone move IHP cell counts by half. The planned size
+       is held by the cell count per unit at first synthesis and by LAGS.
+     - cell count per unit in runs/ at first synthesis
+   * - R11
+     - 52% over the core less the corner reads 50.8% over the whole core, and
+       a core sized from synthesis grows to 57 to 58% after scan, tree and
+       repair.
+     - medium
+     - Utilization is defined over the core less the monitor corner and
+       measured on the routed database; the core is sized at RTL freeze from
+       the first routed run (Floorplan).
+     - own utilization script on every routed run
+   * - S1
+     - A second search undid the first. D already holds the trim, so with
+       the peak lag taken as the new trim, a lane aligned at trim 5 peaks at
+       lag 0 next time and returns to trim 0, five symbols off.
+     - high
+     - The peak lag is added to the current D, and TRIM is the clamped result
+       less DELAY (Correlator).
+     - bench delay search run: a second search keeps the lane aligned
+   * - S2
+     - Lanes aligned to each other at the same time trade places. Two lanes,
+       lane 1 five symbols late: lane 0 moves +5 and lane 1 -5, so they stay
+       five apart in the other order; phases swap the same way.
+     - high
+     - The reference lane never moves, and each lane is correlated against
+       the reference and the lanes already aligned when the search started
+       (Correlator).
+     - bench two-lane search run
+   * - S3
+     - After a lane reset or MBIST, old buffer contents were summed as valid
+       symbols for up to D symbols, and fed to the correlator.
+     - high
+     - A lane is qualified only after D + 32 symbols written since its reset
+       or the MBIST hand-back; no output while no lane qualifies (Combiner,
+       interface manual).
+     - bench reset and MBIST runs: output quality while a lane rejoins
+   * - S4
+     - ``rst_n`` released inside an SPI read frame restarted the bit counter
+       mid-frame, so the rest of the frame formed a write of 0 to register 0.
+     - high
+     - An SPI hold, set by reset and cleared only once ``spi_cs_n`` has been
+       seen high, keeps the SPI logic in reset to the end of a cut frame (SPI
+       slave and register file).
+     - bench SPI run: ``rst_n`` released inside a read frame
+   * - S5
+     - Nothing disabled the SRAMs in test mode. With random fill their enables
+       are high about half the time, far above the functional access rate,
+       and A_BIST_EN changed without idle cycles.
+     - medium
+     - The SRAM wrapper forces A_MEN, A_BIST_MEN and A_BIST_EN low while
+       ``test_mode`` is high (MBIST).
+     - equivalence holds the wrapper in functional mode; shift-mode IR
+       script; scan shift simulation
+   * - S6
+     - Metal fill would be placed in the process monitor area, since routing
+       blockages are not drawn shapes, and the keep-out check ran before fill.
+     - medium
+     - No-fill layers over the monitor area before fill, and a check of the
+       final GDS that the area is empty below TopMetal1.
+     - not built yet: the finish stage and its GDS check come with the first
+       routed run
