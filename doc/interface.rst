@@ -390,8 +390,9 @@ otherwise the lowest-numbered lane out of reset. A lane takes part in the sum
 and the search only while it is qualified: out of reset, MBIST not owning the
 SRAMs, WEIGHT not 0, and at least D(g) + 32 symbols written since its last
 reset or since MBIST last released the SRAMs. When a lane leaves reset, its
-symbol count is loaded from the effective reference lane's count, or 0 when
-every other lane is in reset.
+write index is loaded from the effective reference lane's, or 0 when every
+other lane is in reset, and its count of written symbols starts again from 0.
+While MBIST owns the SRAMs that count is held at 0.
 
 Correlator search
 -----------------
