@@ -444,7 +444,9 @@ Requests that meet
      - The rest of that frame is ignored. The SPI logic is released only
        when ``spi_cs_n`` has been seen high after ``rst_n`` rose.
    * - SPI access in the first frame after ``rst_n`` or after a lane reset
-     - Performed normally. Registers read their reset values until written.
+     - Performed normally, provided ``spi_cs_n`` has been high for at least
+       60 ns after ``rst_n`` rose. Registers read their reset values until
+       written.
    * - ``spi_cs_n`` raised half an SPI period after the last bit of a write
      - The write is performed.
    * - START written while a search is busy
