@@ -1,0 +1,404 @@
+module lf_combiner
+  import lf_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [3:0]        wr_strobe,
+  input  logic [3:0][10:0]  wr_index,
+  input  logic [3:0]        lane_in_reset,
+  input  logic              mbist_owns,
+  input  logic [1:0]        ref_lane_cfg,
+  output logic [1:0]        ref_lane,
+  input  logic [3:0][10:0]  delay,
+  input  logic [3:0][11:0]  trim,
+  output logic [3:0][10:0]  eff_delay,
+  input  logic [3:0][11:0]  written_count,
+  input  logic [3:0][7:0]   weight,
+  input  logic [3:0][15:0]  rot_re,
+  input  logic [3:0][15:0]  rot_im,
+  output logic [3:0]        qualified,
+  output logic [3:0]        c_req,
+  output logic [3:0][10:0]  c_addr,
+  input  logic [3:0]        c_rvalid,
+  input  logic [3:0][31:0]  c_rdata,
+  output logic              sum_valid,
+  output logic [10:0]       sum_index,
+  output logic [19:0]       sum_re,
+  output logic [19:0]       sum_im,
+  output logic [3:0][19:0]  term_re,
+  output logic [3:0][19:0]  term_im,
+  output logic [3:0]        term_valid
+);
+
+  // products are registered two cycles after their operands
+  localparam logic [4:0] PRODUCT_DELAY = 5'd2;
+
+  // steps of one combined symbol, counted from the reference strobe
+  localparam logic [4:0] STEP_PREPARE = 5'd1;
+  localparam logic [4:0] STEP_ADDRESS = 5'd2;
+  localparam logic [4:0] STEP_FOLD_FIRST = 5'd2;
+  localparam logic [4:0] STEP_FOLD_LAST = 5'd9;
+  localparam logic [4:0] STEP_COMPLEX_FIRST = STEP_FOLD_LAST + 5'd1;
+  localparam logic [4:0] STEP_COMPLEX_LAST = STEP_COMPLEX_FIRST + 5'd15;
+  localparam logic [4:0] STEP_SUM = STEP_COMPLEX_LAST + PRODUCT_DELAY + 5'd1;
+
+  // lane g's word is sampled just before its four products, and requested
+  // four steps earlier because the buffer answers 3 cycles after c_req
+  localparam logic [4:0] STEP_SAMPLE_FIRST = STEP_COMPLEX_FIRST - 5'd1;
+  localparam logic [4:0] STEP_READ_FIRST = STEP_SAMPLE_FIRST - 5'd4;
+
+  // effective reference lane
+  logic [1:0] first_active;
+
+  always_comb begin
+    first_active = ref_lane_cfg;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (!lane_in_reset[lane]) begin
+        first_active = 2'(lane);
+      end
+    end
+  end
+
+  logic [1:0] ref_lane_next;
+  logic       ref_changed;
+
+  assign ref_lane_next = lane_in_reset[ref_lane_cfg] ? first_active : ref_lane_cfg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_lane <= '0;
+      ref_changed <= 1'b0;
+    end else begin
+      ref_lane <= ref_lane_next;
+      ref_changed <= ref_lane_next != ref_lane;
+    end
+  end
+
+  // effective delay and qualification
+  function automatic logic [10:0] clamp_delay(input logic [10:0] programmed, input logic [11:0] offset);
+    logic signed [12:0] total;
+    total = $signed({2'b00, programmed}) + $signed({offset[11], offset});
+    if (total < 13'sd33) begin
+      return 11'(DELAY_MIN);
+    end
+    if (total > 13'sd2014) begin
+      return 11'(DELAY_MAX);
+    end
+    return total[10:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eff_delay <= {LANES{11'(DELAY_MAX)}};
+      qualified <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        eff_delay[lane] <= clamp_delay(delay[lane], trim[lane]);
+        qualified[lane] <= !lane_in_reset[lane]
+                           && !mbist_owns
+                           && weight[lane] != 8'd0
+                           && written_count[lane] >= 12'(eff_delay[lane]) + 12'd32;
+      end
+    end
+  end
+
+  // start and queue
+  logic [4:0]  step;
+  logic        busy;
+  logic        strobe;
+  logic [10:0] strobe_index;
+  logic        pending;
+  logic [10:0] pending_index;
+  logic        start_request;
+  logic [10:0] start_index;
+  logic        last_valid;
+  logic [10:0] last_index;
+  logic [10:0] index_lag;
+  logic        repeated;
+  logic        catch_up;
+  logic        start;
+
+  assign busy = step != 5'd0;
+
+  // a new reference may already have written the symbol that the old one had
+  // not reached, so its last index is taken once if it follows the last
+  // combined index (any other index of a new reference may be stale)
+  assign catch_up = ref_changed && last_valid && wr_index[ref_lane] == last_index + 11'd1;
+  assign strobe = wr_strobe[ref_lane] || catch_up;
+  assign strobe_index = wr_index[ref_lane];
+  assign start_request = !busy && (pending || strobe);
+  assign start_index = pending ? pending_index : strobe_index;
+
+  // a new reference can deliver an index that the old one already combined,
+  // so an index at most three behind the last combined one is skipped
+  assign index_lag = last_index - start_index;
+  assign repeated = last_valid && index_lag < 11'd4;
+  assign start = start_request && |qualified && !repeated;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_index <= '0;
+    end else if (strobe && (busy || pending)) begin
+      pending <= 1'b1;
+      pending_index <= strobe_index;
+    end else if (!busy) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // a strobe with no lane qualified also forgets the last index
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_index <= '0;
+    end else if (start) begin
+      last_valid <= 1'b1;
+      last_index <= start_index;
+    end else if (start_request && !(|qualified)) begin
+      last_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (start) begin
+      step <= 5'd1;
+    end else if (step == STEP_SUM) begin
+      step <= '0;
+    end else if (busy) begin
+      step <= step + 5'd1;
+    end
+  end
+
+  // symbol state taken at the start
+  logic [10:0]       symbol_index;
+  logic [3:0]        symbol_mask;
+  logic              fold_needed;
+  logic              aborted;
+  logic [3:0][15:0]  rot_used_re;
+  logic [3:0][15:0]  rot_used_im;
+  logic [3:0][15:0]  rot_copy_re;
+  logic [3:0][15:0]  rot_copy_im;
+  logic [3:0][7:0]   weight_copy;
+  logic              copy_changed;
+
+  // the reference lane is never rotated
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rot_used_re[lane] = (2'(lane) == ref_lane) ? 16'd16384 : rot_re[lane];
+      rot_used_im[lane] = (2'(lane) == ref_lane) ? 16'd0 : rot_im[lane];
+    end
+  end
+
+  assign copy_changed = rot_used_re != rot_copy_re
+                        || rot_used_im != rot_copy_im
+                        || weight != weight_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_index <= '0;
+    end else if (start) begin
+      symbol_index <= start_index;
+    end
+  end
+
+  // copies, mask and addresses are taken one step after the start, to keep
+  // some 250 enables off the start decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_mask <= '0;
+      fold_needed <= 1'b0;
+      rot_copy_re <= '0;
+      rot_copy_im <= '0;
+      weight_copy <= '0;
+    end else if (step == STEP_PREPARE) begin
+      symbol_mask <= qualified;
+      fold_needed <= copy_changed;
+      rot_copy_re <= rot_used_re;
+      rot_copy_im <= rot_used_im;
+      weight_copy <= weight;
+    end
+  end
+
+  // mbist taking the srams mid-symbol drops the symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aborted <= 1'b0;
+    end else if (start) begin
+      aborted <= 1'b0;
+    end else if (busy && mbist_owns) begin
+      aborted <= 1'b1;
+    end
+  end
+
+  // buffer reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_addr <= '0;
+      c_req <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (step == STEP_ADDRESS) begin
+          c_addr[lane] <= symbol_index - eff_delay[lane];
+        end
+        c_req[lane] <= step == STEP_READ_FIRST + 5'(4 * lane)
+                       && symbol_mask[lane]
+                       && !mbist_owns;
+      end
+    end
+  end
+
+  logic [4:0]         sample_slot;
+  logic               sample_load;
+  logic [1:0]         read_lane;
+  logic [31:0]        read_word;
+  logic signed [15:0] sample_re;
+  logic signed [15:0] sample_im;
+
+  assign sample_slot = step - STEP_SAMPLE_FIRST;
+  assign sample_load = step >= STEP_SAMPLE_FIRST && sample_slot < 5'd16 && sample_slot[1:0] == 2'd0;
+  assign read_lane = sample_slot[3:2];
+  assign read_word = c_rdata[read_lane];
+
+  // a lane that was not read enters as 0, so its term is 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_re <= '0;
+      sample_im <= '0;
+    end else if (sample_load) begin
+      if (c_rvalid[read_lane]) begin
+        sample_re <= read_word[31:16];
+        sample_im <= read_word[15:0];
+      end else begin
+        sample_re <= '0;
+        sample_im <= '0;
+      end
+    end
+  end
+
+  // multiplier operands
+  logic               fold_load;
+  logic               complex_load;
+  logic [2:0]         fold_slot;
+  logic [3:0]         complex_slot;
+  logic [1:0]         complex_lane;
+  logic               mult_load;
+  logic signed [15:0] mult_a;
+  logic signed [15:0] mult_b;
+  logic signed [31:0] product;
+  logic [3:0][15:0]   coef_re;
+  logic [3:0][15:0]   coef_im;
+
+  assign fold_load = fold_needed && step >= STEP_FOLD_FIRST && step <= STEP_FOLD_LAST;
+  assign complex_load = step >= STEP_COMPLEX_FIRST && step <= STEP_COMPLEX_LAST;
+  assign fold_slot = 3'(step - STEP_FOLD_FIRST);
+  assign complex_slot = 4'(step - STEP_COMPLEX_FIRST);
+  assign complex_lane = complex_slot[3:2];
+  assign mult_load = fold_load || complex_load;
+
+  logic [1:0]         fold_lane;
+  logic signed [15:0] complex_a;
+  logic signed [15:0] complex_b;
+  logic signed [15:0] fold_a;
+  logic signed [15:0] fold_b;
+
+  assign fold_lane = fold_slot[2:1];
+  assign complex_a = complex_slot[0] ? sample_im : sample_re;
+  assign complex_b = (complex_slot[0] ^ complex_slot[1]) ? coef_im[complex_lane] : coef_re[complex_lane];
+  assign fold_a = fold_slot[0] ? rot_copy_im[fold_lane] : rot_copy_re[fold_lane];
+  assign fold_b = {8'd0, weight_copy[fold_lane]};
+  assign mult_a = complex_load ? complex_a : fold_a;
+  assign mult_b = complex_load ? complex_b : fold_b;
+
+  lf_mult_signed #(.A_WIDTH(16), .B_WIDTH(16)) u_mult (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .load    (mult_load),
+    .a       (mult_a),
+    .b       (mult_b),
+    .product (product)
+  );
+
+  // fold results, c = (rot x weight) >>> 8
+  logic       fold_write;
+  logic [2:0] fold_result_slot;
+
+  assign fold_write = fold_needed
+                      && step >= STEP_FOLD_FIRST + PRODUCT_DELAY
+                      && step <= STEP_FOLD_LAST + PRODUCT_DELAY;
+  assign fold_result_slot = 3'(step - STEP_FOLD_FIRST - PRODUCT_DELAY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_re <= '0;
+      coef_im <= '0;
+    end else if (fold_write) begin
+      if (fold_result_slot[0]) begin
+        coef_im[fold_result_slot[2:1]] <= product[23:8];
+      end else begin
+        coef_re[fold_result_slot[2:1]] <= product[23:8];
+      end
+    end
+  end
+
+  // lane terms, y = (x c) >>> 14
+  logic               term_write;
+  logic [3:0]         term_slot;
+  logic signed [31:0] partial;
+  logic signed [18:0] term_difference;
+  logic signed [18:0] term_total;
+
+  assign term_write = step >= STEP_COMPLEX_FIRST + PRODUCT_DELAY
+                      && step <= STEP_COMPLEX_LAST + PRODUCT_DELAY;
+  assign term_slot = 4'(step - STEP_COMPLEX_FIRST - PRODUCT_DELAY);
+  assign term_difference = 19'((33'(partial) - 33'(product)) >>> 14);
+  assign term_total = 19'((33'(partial) + 33'(product)) >>> 14);
+
+  // |x c| stays below 2^31 and a term below 2^17, so neither the terms nor
+  // the four-lane sum can leave 20 bits and no saturation is built; the terms
+  // are written in place and hold only until the next symbol's products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+      term_re <= '0;
+      term_im <= '0;
+    end else if (term_write) begin
+      case (term_slot[1:0])
+        2'd1: term_re[term_slot[3:2]] <= 20'(term_difference);
+        2'd3: term_im[term_slot[3:2]] <= 20'(term_total);
+        default: partial <= product;
+      endcase
+    end
+  end
+
+  // sum
+  logic sum_ready;
+
+  assign sum_ready = step == STEP_SUM && !aborted && |symbol_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_index <= '0;
+      sum_re <= '0;
+      sum_im <= '0;
+      term_valid <= '0;
+    end else begin
+      sum_valid <= sum_ready;
+      if (sum_ready) begin
+        sum_index <= symbol_index;
+        sum_re <= term_re[0] + term_re[1] + term_re[2] + term_re[3];
+        sum_im <= term_im[0] + term_im[1] + term_im[2] + term_im[3];
+        term_valid <= symbol_mask;
+      end
+    end
+  end
+
+  // read data comes back 3 cycles after the request
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_read_check
+    read_latency: assert property (@(posedge clk) !c_rvalid[lane] || step == STEP_SAMPLE_FIRST + 5'(4 * lane));
+  end
+
+endmodule
