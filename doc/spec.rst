@@ -152,7 +152,13 @@ the references into three complex integrators.
 
 The sample that carries the NCO across a boundary belongs to the new symbol:
 the integrators are dumped and cleared before it is added. Mid-symbol is
-handled the same way for T.
+handled the same way for T. Each sample, its two reference signs and the NCO
+carry and mid-symbol flags are registered once before they are integrated, so
+the dump cycle falls one cycle after the sample's NCO step. The integrators
+wrap at 24 bits; at 50 samples per symbol and 8-bit samples they cannot
+overflow. A boundary comes only from the carry of a sample step: a negative
+phase correction that wraps the NCO shortens one symbol and marks no boundary
+of its own.
 
 Loops
 ~~~~~
@@ -176,7 +182,52 @@ demodulator's one 16 x 16 multiplier.
 A positive e_t means that the local boundary is early (the integrate window
 leads the symbols). A positive e_s means that the local subcarrier lags. The
 frequency terms F saturate at 32 bits. The phase update is added to the NCO in
-the same cycle as that cycle's sample step, if there is one.
+the same cycle as that cycle's sample step, if there is one. The step
+SUB_FREQ + F_sc (and SYM_FREQ + F_sy) is registered, so a new F acts from the
+next cycle. A write of the high half of a frequency register in the cycle of
+a loop update loads the nominal step, clears F and discards that whole update,
+phase and frequency.
+
+Loop gains
+~~~~~~~~~~
+
+Each detector output is a product of two soft values, so the loop gain of the
+two lane loops grows with the square of the soft-symbol amplitude and that of
+the carrier loop with the amplitude. The reset gains suit soft symbols of
+about 1,000 to 2,500 (a signal of 40 to 100 LSB per component at 25 samples
+per symbol), where both lane loops settle within about 250 symbols and the
+carrier loop within 128. For another level, each KP and KI is raised by about
+2 log2(A0 / A) for the lane loops and log2(A0 / A) for the carrier loop,
+where A is the soft-symbol amplitude and A0 the reset design point.
+The reference model gives these settings for an input held at 32 LSB rms per
+component:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per-antenna Es/N0
+     - SUB_GAIN
+     - SYM_GAIN
+     - CAR_GAIN
+     - LOCK_THRESH
+     - DWELL_LOG2
+   * - 6 dB
+     - 0x020F
+     - 0x0111
+     - 0x1418
+     - 0x0100
+     - 8
+   * - -5 dB
+     - 0x0010, then 0x000F after acquisition
+     - 0x0011, then 0x0010
+     - 0x1219
+     - 0x0008
+     - 10
+
+At -5 dB per antenna a first search, which correlates each lane against the
+reference lane alone, needs dwells of 1,024 symbols to find a lane reliably;
+later searches, against the reference and the aligned lanes, gain the other
+lanes' energy.
 
 The timing loop pipeline, counted from the dump cycle (cycle 0, in which Z(k),
 W(k) and V are registered):
@@ -199,8 +250,10 @@ W(k) and V are registered):
    * - 6
      - P_sy and F_sy updated (NCO)
 
-So the timing loop takes 6 cycles from dump to NCO update, and the Costas
-products follow in cycles 3 and 4. The demodulator asserts in simulation that
+So the timing loop takes 6 cycles from dump to NCO update. The Costas
+operands follow in cycles 3 and 4, e_s is registered in cycle 6, the scaled
+terms in cycle 7 and P_sc and F_sc are updated in cycle 8. A dump in cycle 2
+or 3, which only a one-sample symbol can cause, cancels that Costas update. The demodulator asserts in simulation that
 the symbol NCO is updated exactly 6 cycles after each dump. The soft symbol
 (Z(k) as I and Q) is passed to the deskew buffer one cycle after the dump.
 
@@ -244,6 +297,14 @@ two-stage multiplier, four real products per lane, and s, every y(g), the
 index k and the qualified mask reach the carrier loop and the correlator
 together with a one-cycle valid. When no lane is qualified no sum is
 produced.
+
+The combiner's schedule has a fixed length: ``sum_valid`` follows the
+reference strobe by 29 cycles, and ``out_valid`` by 33. The fold products
+have reserved slots, used or not, so the latency never changes. When the
+reference lane changes, the new reference's last index is combined once if it
+is the next one, so the output has no gap and no repeat. One strobe may be
+queued while a symbol is being combined, and an index up to three behind the
+last combined one is skipped.
 
 D(g) = min(max(DELAY(g) + TRIM(g), 33), 2014).
 
@@ -311,9 +372,12 @@ Carrier loop
 
 So the carrier loop takes 10 cycles from the combined symbol to the phase
 applied to the next symbol. The carrier loop asserts this in simulation.
-Re u leaves as the soft symbol, and the lock detector sums |Re u| - |Im u|
-over blocks of 64 symbols and sets LOCK while the block mean is at least
-LOCK_THRESH.
+The filter's step uses the frequency term as updated in the same symbol.
+The coefficient registers reset to (2^14, 0), and the table holds
+round(16384 sin((n + 0.5) pi / 512)) for n = 0 to 255, the sine at the centre
+of each step. Re u leaves as the soft symbol, and the lock detector sums
+|Re u| - |Im u| over blocks of 64 symbols and, at the end of each block, sets
+LOCK while the block mean is at least LOCK_THRESH (unsigned).
 
 Output port
 -----------
