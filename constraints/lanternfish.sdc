@@ -1,0 +1,170 @@
+# clocks, ports and crossings of every mode; func.sdc, mbist.sdc, capture.sdc
+# and shift.sdc set lf_mode and source this file
+
+source /opt/signoff/sdc.tcl
+
+set functional [expr {$lf_mode in {func mbist}}]
+set core_period 10.0
+set spi_period 40.0
+set shift_period 40.0
+
+# core clock
+create_clock -name clk -period $core_period [get_ports clk]
+
+# lane clocks
+# defined in every mode; in capture and shift the lane clock muxes select the
+# group clocks, so these reach no register there
+foreach lane {0 1 2 3} {
+    create_clock -name lane${lane}_clk -period $core_period [get_ports lane${lane}_clk]
+}
+
+# spi clock
+if {$functional} {
+    create_clock -name spi_sclk -period $spi_period [get_ports spi_sclk]
+}
+
+# forwarded output clock
+# out_clk is clk inverted and passed through the delay chain and its pad
+create_generated_clock -name out_clk -source [get_ports clk] -divide_by 1 -invert [get_ports out_clk]
+
+# staggered shift clocks
+# each group gate passes one clk pulse in four; group g's rising edges fall
+# 10 ns after group g-1's
+set group_gates {}
+foreach group {0 1 2 3} {
+    lappend group_gates [get_pins u_core.u_clock_reset.u_gate_${group}.u_cell/GCLK]
+}
+if {$lf_mode eq "shift"} {
+    foreach group {0 1 2 3} {
+        set first [expr {1 + 2 * $group}]
+        create_generated_clock -name shift_clk${group} -source [get_ports clk] -master_clock clk \
+            -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [lindex $group_gates $group]
+    }
+}
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# mode selection
+# test_mode and scan_en are static within each mode; mbist_en is a register
+# bit set over SPI, held by case analysis on its flop output
+switch $lf_mode {
+    func {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_pins u_core.u_regfile.mbist_en_reg/Q]
+    }
+    mbist {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_pins u_core.u_regfile.mbist_en_reg/Q]
+    }
+    capture {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+}
+
+# board drivers and loads
+set inputs [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+set_load 10.0 [all_outputs]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# lane inputs
+if {$functional} {
+    foreach lane {0 1 2 3} {
+        set data [get_ports lane${lane}_data*]
+        set_input_delay -clock lane${lane}_clk -max 4.5 $data
+        set_input_delay -clock lane${lane}_clk -min 1.0 $data
+    }
+} else {
+    foreach lane {0 1 2 3} {
+        set clock [expr {$lf_mode eq "shift" ? "shift_clk$lane" : "clk"}]
+        set period [expr {$lf_mode eq "shift" ? $shift_period : $core_period}]
+        set outside [at_mean_arrival $clock]
+        set data [get_ports lane${lane}_data*]
+        set_input_delay {*}$outside -max [expr {0.2 * $period}] $data
+        set_input_delay {*}$outside -min 0.0 $data
+    }
+}
+
+# symbol output
+if {$functional} {
+    set symbol [get_ports {out_data* out_valid}]
+    set_output_delay -clock out_clk -max 4.0 $symbol
+    set_output_delay -clock out_clk -min 0.0 $symbol
+} else {
+    # scan output 2g+c leaves on group g's clock; out_valid stays on group 3
+    foreach group {0 1 2 3} {
+        set clock [expr {$lf_mode eq "shift" ? "shift_clk$group" : "clk"}]
+        set period [expr {$lf_mode eq "shift" ? $shift_period : $core_period}]
+        set outside [at_mean_arrival $clock]
+        set bits [get_ports [list out_data[[expr {2 * $group}]] out_data[[expr {2 * $group + 1}]]]]
+        if {$group == 3} {
+            set bits [concat $bits [get_ports out_valid]]
+        }
+        set_output_delay {*}$outside -max [expr {0.2 * $period}] $bits
+        set_output_delay {*}$outside -min 0.0 $bits
+    }
+}
+
+# spi
+if {$functional} {
+    set spi_in [get_ports {spi_mosi spi_cs_n}]
+    set_input_delay -clock spi_sclk -max [expr {0.4 * $spi_period}] $spi_in
+    set_input_delay -clock spi_sclk -min 0.0 $spi_in
+    set_output_delay -clock spi_sclk -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
+    set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+} else {
+    # in test mode the spi logic runs on group 0's clock
+    set clock [expr {$lf_mode eq "shift" ? "shift_clk0" : "clk"}]
+    set period [expr {$lf_mode eq "shift" ? $shift_period : $core_period}]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max [expr {0.2 * $period}] [get_ports {spi_mosi spi_cs_n}]
+    set_input_delay {*}$outside -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+    set_output_delay {*}$outside -max [expr {0.2 * $period}] [get_ports spi_miso]
+    set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+}
+
+# status, reset and test pins
+set outside [at_mean_arrival clk]
+set static_in [get_ports {rst_n test_mode scan_en}]
+set_input_delay {*}$outside -max [expr {0.2 * $core_period}] $static_in
+set_input_delay {*}$outside -min 0.0 $static_in
+if {$lf_mode eq "shift"} {
+    # status_alert comes from the register file (group 1), status_lock from
+    # the carrier loop (group 3)
+    set outside [at_mean_arrival shift_clk1]
+    set_output_delay {*}$outside -max [expr {0.2 * $shift_period}] [get_ports status_alert]
+    set_output_delay {*}$outside -min 0.0 [get_ports status_alert]
+    set outside [at_mean_arrival shift_clk3]
+    set_output_delay {*}$outside -max [expr {0.2 * $shift_period}] [get_ports status_lock]
+    set_output_delay {*}$outside -min 0.0 [get_ports status_lock]
+} else {
+    set_output_delay {*}$outside -max [expr {0.2 * $core_period}] [get_ports {status_lock status_alert}]
+    set_output_delay {*}$outside -min 0.0 [get_ports {status_lock status_alert}]
+}
+
+# crossings
+# lane FIFO pointers, the spi request and acknowledge toggles, the spi hold
+# and the overflow flags cross through synchronizers; each path is bounded to
+# one core period so that a synchronizer's first stage sees settled data
+if {$functional} {
+    set asynchronous [list spi_sclk lane0_clk lane1_clk lane2_clk lane3_clk]
+    foreach source $asynchronous {
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $source] -to [get_clocks clk]
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks $source]
+        set_false_path -hold -from [get_clocks $source] -to [get_clocks clk]
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks $source]
+    }
+}
