@@ -26,6 +26,9 @@ if {$functional} {
 # forwarded output clock
 # out_clk is clk inverted and passed through the delay chain and its pad
 create_generated_clock -name out_clk -source [get_ports clk] -divide_by 1 -invert [get_ports out_clk]
+# its latency is the fixed delay chain and pad, never a built tree, so it is
+# propagated from the start
+set_propagated_clock [get_clocks out_clk]
 
 # staggered shift clocks
 # each group gate passes one clk pulse in four; group g's rising edges fall
@@ -125,6 +128,14 @@ if {$functional} {
     set_input_delay -clock spi_sclk -min 0.0 $spi_in
     set_output_delay -clock spi_sclk -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
     set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+    # spi_cs_n also reaches a core synchronizer, which clears the spi hold;
+    # that path is timed against clk like the other static pins, and its
+    # spi_sclk relation, which no register of clk can meet, is cut
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max [expr {0.2 * $core_period}] -add_delay [get_ports spi_cs_n]
+    set_input_delay {*}$outside -min 0.0 -add_delay [get_ports spi_cs_n]
+    set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
 } else {
     # in test mode the spi logic runs on group 0's clock
     set clock [expr {$lf_mode eq "shift" ? "shift_clk0" : "clk"}]
