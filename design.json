@@ -3,6 +3,7 @@
   "files": [
     "rtl/lf_pkg.sv",
     "rtl/lanternfish.sv",
+    "rtl/lf_async_fifo.sv",
     "rtl/lf_bist_collar.sv",
     "rtl/lf_carrier_loop.sv",
     "rtl/lf_clock_delay.sv",

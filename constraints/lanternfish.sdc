@@ -4,6 +4,13 @@
 source /opt/signoff/sdc.tcl
 
 set functional [expr {$lf_mode in {func mbist}}]
+
+# chain groups of the units at the ports, as in lf_pkg
+set lane_port_group {3 1 2 3}
+set out_port_group 2
+set spi_group 2
+set regfile_group 1
+set carrier_group 2
 set core_period 10.0
 set spi_period 40.0
 set shift_period 40.0
@@ -91,13 +98,23 @@ if {$functional} {
         set_input_delay -clock lane${lane}_clk -min 1.0 $data
     }
 } else {
+    # in test mode a lane's capture registers run on its lane port's group
+    # clock, and bits 0 and 1 also feed the heads of chains 2g and 2g+1
     foreach lane {0 1 2 3} {
-        set clock [expr {$lf_mode eq "shift" ? "shift_clk$lane" : "clk"}]
-        set period [expr {$lf_mode eq "shift" ? $shift_period : $core_period}]
-        set outside [at_mean_arrival $clock]
         set data [get_ports lane${lane}_data*]
-        set_input_delay {*}$outside -max [expr {0.2 * $period}] $data
-        set_input_delay {*}$outside -min 0.0 $data
+        set heads [get_ports [list lane${lane}_data[0] lane${lane}_data[1]]]
+        if {$lf_mode eq "shift"} {
+            set outside [at_mean_arrival shift_clk[lindex $lane_port_group $lane]]
+            set_input_delay {*}$outside -max [expr {0.2 * $shift_period}] $data
+            set_input_delay {*}$outside -min 0.0 $data
+            set outside [at_mean_arrival shift_clk$lane]
+            set_input_delay {*}$outside -max [expr {0.2 * $shift_period}] -add_delay $heads
+            set_input_delay {*}$outside -min 0.0 -add_delay $heads
+        } else {
+            set outside [at_mean_arrival clk]
+            set_input_delay {*}$outside -max [expr {0.2 * $core_period}] $data
+            set_input_delay {*}$outside -min 0.0 $data
+        }
     }
 }
 
@@ -107,13 +124,14 @@ if {$functional} {
     set_output_delay -clock out_clk -max 4.0 $symbol
     set_output_delay -clock out_clk -min 0.0 $symbol
 } else {
-    # scan output 2g+c leaves on group g's clock; out_valid stays on group 3
+    # scan output 2g+c leaves on group g's clock, out_valid on the output
+    # port's group
     foreach group {0 1 2 3} {
         set clock [expr {$lf_mode eq "shift" ? "shift_clk$group" : "clk"}]
         set period [expr {$lf_mode eq "shift" ? $shift_period : $core_period}]
         set outside [at_mean_arrival $clock]
         set bits [get_ports [list out_data[[expr {2 * $group}]] out_data[[expr {2 * $group + 1}]]]]
-        if {$group == 3} {
+        if {$group == $out_port_group} {
             set bits [concat $bits [get_ports out_valid]]
         }
         set_output_delay {*}$outside -max [expr {0.2 * $period}] $bits
@@ -137,8 +155,8 @@ if {$functional} {
     set_input_delay {*}$outside -min 0.0 -add_delay [get_ports spi_cs_n]
     set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
 } else {
-    # in test mode the spi logic runs on group 0's clock
-    set clock [expr {$lf_mode eq "shift" ? "shift_clk0" : "clk"}]
+    # in test mode the spi logic runs on its group's clock
+    set clock [expr {$lf_mode eq "shift" ? "shift_clk$spi_group" : "clk"}]
     set period [expr {$lf_mode eq "shift" ? $shift_period : $core_period}]
     set outside [at_mean_arrival $clock]
     set_input_delay {*}$outside -max [expr {0.2 * $period}] [get_ports {spi_mosi spi_cs_n}]
@@ -153,12 +171,12 @@ set static_in [get_ports {rst_n test_mode scan_en}]
 set_input_delay {*}$outside -max [expr {0.2 * $core_period}] $static_in
 set_input_delay {*}$outside -min 0.0 $static_in
 if {$lf_mode eq "shift"} {
-    # status_alert comes from the register file (group 1), status_lock from
-    # the carrier loop (group 3)
-    set outside [at_mean_arrival shift_clk1]
+    # status_alert comes from the register file, status_lock from the
+    # carrier loop
+    set outside [at_mean_arrival shift_clk$regfile_group]
     set_output_delay {*}$outside -max [expr {0.2 * $shift_period}] [get_ports status_alert]
     set_output_delay {*}$outside -min 0.0 [get_ports status_alert]
-    set outside [at_mean_arrival shift_clk3]
+    set outside [at_mean_arrival shift_clk$carrier_group]
     set_output_delay {*}$outside -max [expr {0.2 * $shift_period}] [get_ports status_lock]
     set_output_delay {*}$outside -min 0.0 [get_ports status_lock]
 } else {

@@ -201,7 +201,7 @@ Global registers
    * - 0x01
      - VERSION
      - RO
-     - 0x0104
+     - 0x0102
      - 15:8 revision (1). 3:0 LAGS, the number of parallel correlator lags.
    * - 0x02
      - REF_LANE
@@ -248,7 +248,8 @@ Global registers
      - CORR_THRESH
      - RW
      - 0x0000
-     - Least peak magnitude, in units of 2^24, that moves a lane.
+     - Least peak magnitude, in units of 2^8, that moves a lane. A peak of
+       0 never moves a lane.
    * - 0x0A
      - CORR_STATUS
      - RO
@@ -401,7 +402,8 @@ A search runs 64 / LAGS dwells of 2^DWELL_LOG2 combined symbols and covers
 lags -32 to +31. The reference lane is never moved. Every other qualified lane
 is correlated against the sum of the reference lane and of the lanes that were
 aligned when the search started, leaving itself out. At the end of the search
-each such lane whose peak magnitude is at least CORR_THRESH times 2^24 takes
+each such lane whose peak magnitude is above 0 and at least CORR_THRESH times
+2^8 takes
 TRIM = min(max(D + lag, 33), 2014) - DELAY and a new rotation from the phase of
 its peak, and becomes aligned. The rotation and trim of a lane change together,
 between two combined symbols. A lane that is reset, or whose DELAY or WEIGHT is

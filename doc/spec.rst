@@ -73,7 +73,8 @@ no loop latency forbids it, and have two pipeline stages (operands registered,
 product registered).
 
 LAGS is a parameter of ``lf_pkg`` (planned 4, accepted 2 to 8, and 64 must be a
-multiple of it).
+multiple of it). It is set to 2, which brings the chip nearest the planned
+32,000 cells (see Size below).
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -329,7 +330,9 @@ read for symbol k, so the correlator runs one symbol behind the combiner.
 After each dwell the magnitude estimate M = max(|Re C|, |Im C|) +
 min(|Re C|, |Im C|) / 2 of every lag is compared with the lane's peak so far;
 the first lag with the largest M wins ties. After the last dwell, for each
-searched lane with peak M at least CORR_THRESH x 2^24:
+searched lane that was qualified for every symbol of the search, had no
+DELAY or WEIGHT write or reset during it, and has a peak M above 0 and at
+least CORR_THRESH x 2^8:
 
 - the new trim gives D = min(max(D + tau_peak, 33), 2014);
 - the shared sequential CORDIC finds the angle phi of C(g, tau_peak) (the
@@ -339,7 +342,10 @@ searched lane with peak M at least CORR_THRESH x 2^24:
 - the lane becomes aligned.
 
 The new trims and rotations are applied together in the cycle after the
-CORDIC work for the last lane ends, between two combined symbols. PHASE holds
+first ``sum_valid`` that follows the CORDIC work for the last lane, so that
+every update falls between two combined symbols and the combiner has at least
+38 cycles to fold the weight in. While no sums arrive (MBIST), the update
+waits. D(g) of a search is taken at its first captured symbol. PHASE holds
 phi in units of 2^-16 turn and LANE_STATUS the peak lag.
 
 Adding the peak lag to the existing trim, rather than replacing it, keeps a
@@ -475,23 +481,30 @@ edges 1, 2 and 9 of ``clk`` shifted by 2g edges.
 
    * - Group
      - Units
+     - Flip-flops at first synthesis
    * - 0
-     - lane 0 port, demodulator and buffer; lag unit 0; SPI slave (through the
-       SPI clock mux in test mode); correlator control and CORDIC
+     - lane 0 demodulator; correlator control and CORDIC
+     - 2,386
    * - 1
-     - lane 1 port, demodulator and buffer; lag unit 1; register file
+     - lane 1 port, demodulator and buffer; lag unit 0; register file
+     - 2,322
    * - 2
-     - lane 2 port, demodulator and buffer; lag unit 2; combiner
+     - lane 2 port, demodulator and buffer; lag unit 1; carrier loop, output
+       port, SPI slave, MBIST sequencer
+     - 2,313
    * - 3
-     - lane 3 port, demodulator and buffer; lag unit 3; carrier loop, output
-       port, MBIST sequencer
+     - lane 3 port, demodulator and buffer; lane 0 port and buffer; combiner
+     - 2,278
 
-Lag unit j belongs to group j mod 4. The groups are balanced to within 4% of
-flip-flops by this assignment; the first synthesis gives the counts.
+Units are clocked whole, and the correlator's control (1,728 flip-flops) is
+too large to sit beside a whole lane, so lane 0's port and buffer join group 3.
+The groups then lie within 5% of each other (LAGS = 2, first synthesis). The
+assignment is held in ``lf_pkg`` and followed by ``lf_core``, the test clock
+muxes and the shift constraints.
 
 In test mode a clock mux wrapper (``lf_clock_mux``) hands lane g's capture and
-FIFO write side to ``clk_group[g]`` and the SPI logic to ``clk_group[0]``, so
-that every domain shifts and captures on the core clock. SRAMs, clock gates,
+FIFO write side to the clock of its lane port's group and the SPI logic to
+``clk_group[2]``, so that every domain shifts and captures on the core clock. SRAMs, clock gates,
 clock muxes, delay cells and synchronizers are instantiated only through
 wrappers (``lf_sram_1024x32``, ``lf_clock_gate``, ``lf_clock_mux``,
 ``lf_clock_delay``, ``lf_sync``).

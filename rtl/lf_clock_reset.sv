@@ -1,4 +1,6 @@
-module lf_clock_reset (
+module lf_clock_reset
+  import lf_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
@@ -60,11 +62,11 @@ module lf_clock_reset (
   lf_clock_gate u_gate_3 (.clk(clk), .en(gate_enable[3]), .gclk(clk_group[3]));
 
   // test clock muxes
-  lf_clock_mux u_lane_mux_0 (.clk0(lane_clk_in[0]), .clk1(clk_group[0]), .sel(test_mode), .clk(lane_clk[0]));
-  lf_clock_mux u_lane_mux_1 (.clk0(lane_clk_in[1]), .clk1(clk_group[1]), .sel(test_mode), .clk(lane_clk[1]));
-  lf_clock_mux u_lane_mux_2 (.clk0(lane_clk_in[2]), .clk1(clk_group[2]), .sel(test_mode), .clk(lane_clk[2]));
-  lf_clock_mux u_lane_mux_3 (.clk0(lane_clk_in[3]), .clk1(clk_group[3]), .sel(test_mode), .clk(lane_clk[3]));
-  lf_clock_mux u_spi_mux (.clk0(spi_sclk_in), .clk1(clk_group[0]), .sel(test_mode), .clk(spi_sclk));
+  lf_clock_mux u_lane_mux_0 (.clk0(lane_clk_in[0]), .clk1(clk_group[LANE_PORT_GROUP[0]]), .sel(test_mode), .clk(lane_clk[0]));
+  lf_clock_mux u_lane_mux_1 (.clk0(lane_clk_in[1]), .clk1(clk_group[LANE_PORT_GROUP[1]]), .sel(test_mode), .clk(lane_clk[1]));
+  lf_clock_mux u_lane_mux_2 (.clk0(lane_clk_in[2]), .clk1(clk_group[LANE_PORT_GROUP[2]]), .sel(test_mode), .clk(lane_clk[2]));
+  lf_clock_mux u_lane_mux_3 (.clk0(lane_clk_in[3]), .clk1(clk_group[LANE_PORT_GROUP[3]]), .sel(test_mode), .clk(lane_clk[3]));
+  lf_clock_mux u_spi_mux (.clk0(spi_sclk_in), .clk1(clk_group[SPI_GROUP]), .sel(test_mode), .clk(spi_sclk));
 
   // lane resets
   // Soft reset is masked in test mode so that no register bit drives an

@@ -1,4 +1,6 @@
-module lf_core (
+module lf_core
+  import lf_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            test_mode,
@@ -23,6 +25,7 @@ module lf_core (
   logic              core_rst_n;
   logic [3:0]        lane_rst_n;
   logic [3:0]        lane_core_rst_n;
+  logic [LAGS-1:0]   lag_clock;
 
   // lane ports and demodulators
   logic [3:0]        sample_valid;
@@ -142,12 +145,16 @@ module lf_core (
     .lane_core_rst_n (lane_core_rst_n)
   );
 
+  for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag_clock
+    assign lag_clock[lag] = clk_group[LAG_GROUP[lag]];
+  end
+
   // lane 0
   lf_lane_port u_lane_port_0 (
     .lane_clk     (lane_clock[0]),
     .lane_rst_n   (lane_rst_n[0]),
     .lane_data    (lane_data[0]),
-    .clk          (clk_group[0]),
+    .clk          (clk_group[LANE_PORT_GROUP[0]]),
     .rst_n        (lane_core_rst_n[0]),
     .iq_slip      (iq_slip[0]),
     .sample_valid (sample_valid[0]),
@@ -157,7 +164,7 @@ module lf_core (
   );
 
   lf_demod u_demod_0 (
-    .clk           (clk_group[0]),
+    .clk           (clk_group[DEMOD_GROUP[0]]),
     .rst_n         (lane_core_rst_n[0]),
     .sample_valid  (sample_valid[0]),
     .sample_i      (sample_i[0]),
@@ -179,7 +186,7 @@ module lf_core (
   );
 
   lf_deskew u_deskew_0 (
-    .clk           (clk_group[0]),
+    .clk           (clk_group[DESKEW_GROUP[0]]),
     .rst_n         (core_rst_n),
     .lane_rst_n    (lane_core_rst_n[0]),
     .test_mode     (test_mode),
@@ -212,7 +219,7 @@ module lf_core (
     .lane_clk     (lane_clock[1]),
     .lane_rst_n   (lane_rst_n[1]),
     .lane_data    (lane_data[1]),
-    .clk          (clk_group[1]),
+    .clk          (clk_group[LANE_PORT_GROUP[1]]),
     .rst_n        (lane_core_rst_n[1]),
     .iq_slip      (iq_slip[1]),
     .sample_valid (sample_valid[1]),
@@ -222,7 +229,7 @@ module lf_core (
   );
 
   lf_demod u_demod_1 (
-    .clk           (clk_group[1]),
+    .clk           (clk_group[DEMOD_GROUP[1]]),
     .rst_n         (lane_core_rst_n[1]),
     .sample_valid  (sample_valid[1]),
     .sample_i      (sample_i[1]),
@@ -244,7 +251,7 @@ module lf_core (
   );
 
   lf_deskew u_deskew_1 (
-    .clk           (clk_group[1]),
+    .clk           (clk_group[DESKEW_GROUP[1]]),
     .rst_n         (core_rst_n),
     .lane_rst_n    (lane_core_rst_n[1]),
     .test_mode     (test_mode),
@@ -277,7 +284,7 @@ module lf_core (
     .lane_clk     (lane_clock[2]),
     .lane_rst_n   (lane_rst_n[2]),
     .lane_data    (lane_data[2]),
-    .clk          (clk_group[2]),
+    .clk          (clk_group[LANE_PORT_GROUP[2]]),
     .rst_n        (lane_core_rst_n[2]),
     .iq_slip      (iq_slip[2]),
     .sample_valid (sample_valid[2]),
@@ -287,7 +294,7 @@ module lf_core (
   );
 
   lf_demod u_demod_2 (
-    .clk           (clk_group[2]),
+    .clk           (clk_group[DEMOD_GROUP[2]]),
     .rst_n         (lane_core_rst_n[2]),
     .sample_valid  (sample_valid[2]),
     .sample_i      (sample_i[2]),
@@ -309,7 +316,7 @@ module lf_core (
   );
 
   lf_deskew u_deskew_2 (
-    .clk           (clk_group[2]),
+    .clk           (clk_group[DESKEW_GROUP[2]]),
     .rst_n         (core_rst_n),
     .lane_rst_n    (lane_core_rst_n[2]),
     .test_mode     (test_mode),
@@ -342,7 +349,7 @@ module lf_core (
     .lane_clk     (lane_clock[3]),
     .lane_rst_n   (lane_rst_n[3]),
     .lane_data    (lane_data[3]),
-    .clk          (clk_group[3]),
+    .clk          (clk_group[LANE_PORT_GROUP[3]]),
     .rst_n        (lane_core_rst_n[3]),
     .iq_slip      (iq_slip[3]),
     .sample_valid (sample_valid[3]),
@@ -352,7 +359,7 @@ module lf_core (
   );
 
   lf_demod u_demod_3 (
-    .clk           (clk_group[3]),
+    .clk           (clk_group[DEMOD_GROUP[3]]),
     .rst_n         (lane_core_rst_n[3]),
     .sample_valid  (sample_valid[3]),
     .sample_i      (sample_i[3]),
@@ -374,7 +381,7 @@ module lf_core (
   );
 
   lf_deskew u_deskew_3 (
-    .clk           (clk_group[3]),
+    .clk           (clk_group[DESKEW_GROUP[3]]),
     .rst_n         (core_rst_n),
     .lane_rst_n    (lane_core_rst_n[3]),
     .test_mode     (test_mode),
@@ -422,7 +429,7 @@ module lf_core (
   assign unalign = lane_soft_reset | delay_write | weight_write;
 
   lf_combiner u_combiner (
-    .clk           (clk_group[2]),
+    .clk           (clk_group[COMBINER_GROUP]),
     .rst_n         (core_rst_n),
     .wr_strobe     (wr_strobe),
     .wr_index      (wr_index),
@@ -452,7 +459,8 @@ module lf_core (
   );
 
   lf_correlator u_correlator (
-    .clk          (clk_group[0]),
+    .clk          (clk_group[CORRELATOR_GROUP]),
+    .clk_lag      (lag_clock),
     .rst_n        (core_rst_n),
     .start        (corr_start),
     .auto_restart (corr_auto),
@@ -487,7 +495,7 @@ module lf_core (
   assign aligned_status = aligned | (qualified & (4'b0001 << ref_lane));
 
   lf_carrier_loop u_carrier_loop (
-    .clk         (clk_group[3]),
+    .clk         (clk_group[CARRIER_GROUP]),
     .rst_n       (core_rst_n),
     .sum_valid   (sum_valid),
     .sum_re      (sum_re),
@@ -508,7 +516,7 @@ module lf_core (
   );
 
   lf_out_port u_out_port (
-    .clk        (clk_group[3]),
+    .clk        (clk_group[OUT_PORT_GROUP]),
     .rst_n      (core_rst_n),
     .clk_fwd    (clk),
     .test_mode  (test_mode),
@@ -523,7 +531,7 @@ module lf_core (
   );
 
   lf_mbist u_mbist (
-    .clk        (clk_group[3]),
+    .clk        (clk_group[MBIST_GROUP]),
     .rst_n      (core_rst_n),
     .en         (mbist_en),
     .bist_req   (bist_req),
@@ -546,7 +554,7 @@ module lf_core (
     .cs_n       (spi_cs_n),
     .mosi       (spi_mosi),
     .miso       (spi_miso),
-    .clk        (clk_group[0]),
+    .clk        (clk_group[SPI_GROUP]),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
@@ -558,7 +566,7 @@ module lf_core (
   );
 
   lf_regfile u_regfile (
-    .clk              (clk_group[1]),
+    .clk              (clk_group[REGFILE_GROUP]),
     .rst_n            (core_rst_n),
     .req_valid        (req_valid),
     .req_write        (req_write),
