@@ -159,3 +159,15 @@ plan and the requirements.
        final GDS that the area is empty below TopMetal1.
      - not built yet: the finish stage and its GDS check come with the first
        routed run
+   * - S7
+     - Found by the bench's reset run: the reference lane, after its own soft
+       reset, reloaded its write index from lane 1 a symbol off. As the
+       reference it was never moved, so the three other lanes stayed aligned
+       with each other and the sum held a lane one symbol late. Forcing the
+       reference's rotation to 0 also mixed phase frames while another lane
+       served.
+     - high
+     - The configured reference takes the role back only after a search has
+       aligned it, and a lane keeps its rotation when it becomes the
+       reference (Combiner, interface manual).
+     - bench run ``test=resets``: reference lane reset, rejoin and search

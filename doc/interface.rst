@@ -387,7 +387,11 @@ Combiner and qualification
 --------------------------
 
 The effective reference lane is REF_LANE while that lane is out of reset, and
-otherwise the lowest-numbered lane out of reset. A lane takes part in the sum
+otherwise the lowest-numbered lane out of reset. After its own soft reset the
+configured lane takes the role back only once a search has aligned it (or when
+no other lane is out of reset, or REF_LANE is written), because its reloaded
+write index can lie a symbol off; until then the lowest-numbered other lane
+out of reset serves. A lane takes part in the sum
 and the search only while it is qualified: out of reset, MBIST not owning the
 SRAMs, WEIGHT not 0, and at least D(g) + 32 symbols written since its last
 reset or since MBIST last released the SRAMs. When a lane leaves reset, its

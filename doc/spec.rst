@@ -290,8 +290,10 @@ x(g) = buffer g at (k - D(g)) mod 2048 and forms y(g) = (x(g) c(g)) >>> 14,
 saturated to 20 bits, then s = sum of y(g), saturated to 20 bits. Lanes that
 are not qualified contribute 0 and are flagged to the correlator. The
 coefficient is c(g) = (rot(g) x WEIGHT(g)) >>> 8, where rot(g) = exp(-j phi(g))
-in units of 2^-14 comes from the correlator; before a lane's first accepted
-search, and always for the reference lane, rot(g) = 2^14. The combiner folds
+in units of 2^-14 comes from the correlator. Every rot(g) resets to 2^14. The
+searches never move the effective reference, and a lane keeps its rotation
+when it becomes the reference, so that every lane stays in the phase frame of
+the first reference. The combiner folds
 the weight into c(g) with two products, ahead of the next combined symbol,
 whenever rot(g) or WEIGHT(g) has changed. The complex products run on one
 two-stage multiplier, four real products per lane, and s, every y(g), the

@@ -8,6 +8,7 @@ module lf_combiner
   input  logic [3:0]        lane_in_reset,
   input  logic              mbist_owns,
   input  logic [1:0]        ref_lane_cfg,
+  input  logic [3:0]        aligned,
   output logic [1:0]        ref_lane,
   input  logic [3:0][10:0]  delay,
   input  logic [3:0][11:0]  trim,
@@ -48,13 +49,38 @@ module lf_combiner
   localparam logic [4:0] STEP_READ_FIRST = STEP_SAMPLE_FIRST - 5'd4;
 
   // effective reference lane
+  // A configured reference that returns from its own reset reloads its write
+  // index from another lane and can land a symbol off. It stays out of the
+  // reference role until a search has aligned it, so that the searches can
+  // move it; until then the lowest-numbered other lane out of reset serves.
+  logic       home_valid;
+  logic [1:0] ref_lane_cfg_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      home_valid <= 1'b1;
+      ref_lane_cfg_q <= '0;
+    end else begin
+      ref_lane_cfg_q <= ref_lane_cfg;
+      if (ref_lane_cfg != ref_lane_cfg_q)
+        home_valid <= 1'b1;
+      else if (lane_in_reset[ref_lane_cfg])
+        home_valid <= 1'b0;
+      else if (aligned[ref_lane_cfg])
+        home_valid <= 1'b1;
+    end
+  end
+
   logic [1:0] first_active;
+  logic       other_active;
 
   always_comb begin
     first_active = ref_lane_cfg;
+    other_active = 1'b0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (!lane_in_reset[lane]) begin
+      if (!lane_in_reset[lane] && 2'(lane) != ref_lane_cfg) begin
         first_active = 2'(lane);
+        other_active = 1'b1;
       end
     end
   end
@@ -62,7 +88,7 @@ module lf_combiner
   logic [1:0] ref_lane_next;
   logic       ref_changed;
 
-  assign ref_lane_next = lane_in_reset[ref_lane_cfg] ? first_active : ref_lane_cfg;
+  assign ref_lane_next = (!lane_in_reset[ref_lane_cfg] && (home_valid || !other_active)) ? ref_lane_cfg : first_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,13 +210,11 @@ module lf_combiner
   logic [3:0][7:0]   weight_copy;
   logic              copy_changed;
 
-  // the reference lane is never rotated
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      rot_used_re[lane] = (2'(lane) == ref_lane) ? 16'd16384 : rot_re[lane];
-      rot_used_im[lane] = (2'(lane) == ref_lane) ? 16'd0 : rot_im[lane];
-    end
-  end
+  // A lane keeps its rotation when it becomes the reference, so that every
+  // lane stays in the phase frame of the first reference; the searches never
+  // move the effective reference.
+  assign rot_used_re = rot_re;
+  assign rot_used_im = rot_im;
 
   assign copy_changed = rot_used_re != rot_copy_re
                         || rot_used_im != rot_copy_im
@@ -398,7 +422,7 @@ module lf_combiner
 
   // read data comes back 3 cycles after the request
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read_check
-    read_latency: assert property (@(posedge clk) !c_rvalid[lane] || step == STEP_SAMPLE_FIRST + 5'(4 * lane));
+    read_latency: assert property (@(posedge clk) disable iff (!rst_n) !c_rvalid[lane] || step == STEP_SAMPLE_FIRST + 5'(4 * lane));
   end
 
 endmodule

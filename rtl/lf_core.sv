@@ -434,6 +434,7 @@ module lf_core
     .wr_strobe     (wr_strobe),
     .wr_index      (wr_index),
     .lane_in_reset (lane_soft_reset),
+    .aligned       (aligned),
     .mbist_owns    (mbist_owns),
     .ref_lane_cfg  (ref_lane_cfg),
     .ref_lane      (ref_lane),

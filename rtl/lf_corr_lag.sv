@@ -115,7 +115,7 @@ module lf_corr_lag (
 
   // no scan rotation during accumulation
   always @(posedge clk) begin
-    if (scan_rotate) begin
+    if (rst_n && scan_rotate) begin
       assert (!product_valid);
     end
   end

@@ -638,7 +638,7 @@ module lf_correlator
 
   // symbol overrun
   always @(posedge clk) begin
-    if (search_state == SEARCH_RUN && sum_valid && !captures_done) begin
+    if (rst_n && search_state == SEARCH_RUN && sum_valid && !captures_done) begin
       assert (job_state == JOB_IDLE);
     end
   end

@@ -310,6 +310,6 @@ module lf_demod (
       settled <= {settled[4:0], 1'b1};
   end
 
-  timing_loop_latency: assert property (@(posedge clk) !settled[5] || sym_update == $past(dump, 6));
+  timing_loop_latency: assert property (@(posedge clk) disable iff (!rst_n) !settled[5] || sym_update == $past(dump, 6));
 
 endmodule

@@ -1,0 +1,117 @@
+`timescale 1ns/1ps
+
+module lane_source #(
+  parameter int LANE = 0,
+  parameter real FIRST_EDGE_NS = 1.0
+) (
+  output logic       lane_clk,
+  output logic [7:0] lane_data
+);
+
+  import lanternfish_tb_pkg::*;
+
+  logic [63:0] noise_state;
+  logic [7:0] held_q;
+  bit q_next;
+  real spare_noise;
+  bit spare_valid;
+
+  function automatic real uniform();
+    logic [63:0] r;
+    noise_state = noise_state ^ (noise_state >> 12);
+    noise_state = noise_state ^ (noise_state << 25);
+    noise_state = noise_state ^ (noise_state >> 27);
+    r = noise_state * 64'h2545_F491_4F6C_DD1D;
+    return (real'(r >> 11) + 0.5) / 9007199254740992.0;
+  endfunction
+
+  // box-muller, two values per pass
+  function automatic real gaussian();
+    real radius;
+    real angle;
+    if (spare_valid) begin
+      spare_valid = 1'b0;
+      return spare_noise;
+    end
+    radius = $sqrt(-2.0 * $ln(uniform()));
+    angle = 2.0 * PI * uniform();
+    spare_noise = radius * $sin(angle);
+    spare_valid = 1'b1;
+    return radius * $cos(angle);
+  endfunction
+
+  function automatic logic [7:0] quantize(real value);
+    int level;
+    level = (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+    if (level > 127) level = 127;
+    if (level < -128) level = -128;
+    return 8'(level);
+  endfunction
+
+  // sample of the received waveform at time t: symbols on a square-wave
+  // subcarrier of two cycles per symbol, rotated by the lane carrier phase
+  task automatic sample_at(input real t_ns, output logic [7:0] i_byte, output logic [7:0] q_byte);
+    real position;
+    real level;
+    real angle;
+    int symbol;
+    int quarter;
+    position = (t_ns - signal_origin_ns) / SYMBOL_NS * (1.0 + 1.0e-6 * rate_offset_ppm)
+               - real'(lane_delay[LANE]) - lane_timing[LANE];
+    symbol = $rtoi($floor(position));
+    quarter = $rtoi($floor(4.0 * position));
+    level = lane_amplitude[LANE] * real'(symbol_value(symbol));
+    if (quarter % 2 != 0) level = -level;
+    angle = lane_phase_deg[LANE] * PI / 180.0
+            + 2.0 * PI * carrier_offset_hz * (t_ns - signal_origin_ns) * 1.0e-9;
+    i_byte = quantize(level * $cos(angle) + lane_noise[LANE] * gaussian());
+    q_byte = quantize(level * $sin(angle) + lane_noise[LANE] * gaussian());
+  endtask
+
+  // byte for the edge at t: I of a fresh sample, or the Q held from the last one
+  task automatic next_byte(input real t_ns);
+    logic [7:0] i_byte;
+    if (lane_extra_byte[LANE]) begin
+      lane_extra_byte[LANE] = 1'b0;
+      return;
+    end
+    if (q_next) begin
+      lane_data = held_q;
+      q_next = 1'b0;
+    end else begin
+      sample_at(t_ns, i_byte, held_q);
+      lane_data = i_byte;
+      q_next = 1'b1;
+    end
+  endtask
+
+  initial begin
+    noise_state = 64'h6A09_E667_F3BC_C908 ^ (64'(LANE + 1) * 64'hBB67_AE85_84CA_A73B);
+    spare_valid = 1'b0;
+
+    // the interface manual does not give the edge of the first I after rst_n; a filler byte
+    // goes first so that I falls on the edges that this design takes as I
+    q_next = 1'b1;
+    held_q = 8'h00;
+    lane_clk = 1'b0;
+    lane_data = 8'h00;
+    #(FIRST_EDGE_NS);
+    forever begin
+      while (!lane_running[LANE]) #(lane_period_ns[LANE]);
+      if (lane_pause_periods[LANE] > 0) begin
+        lane_pause_periods[LANE]--;
+        #(lane_period_ns[LANE]);
+        continue;
+      end
+      lane_clk = 1'b1;
+
+      // data change 2 ns after the edge, inside the 1.0 to 4.5 ns window
+      #(2.0);
+      next_byte($realtime - 2.0 + lane_period_ns[LANE]);
+      #(lane_period_ns[LANE] / 2.0 - 2.0);
+      lane_clk = 1'b0;
+      #(lane_period_ns[LANE] / 2.0);
+    end
+  end
+
+endmodule

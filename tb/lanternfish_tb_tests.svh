@@ -1,0 +1,776 @@
+// four lanes at 2 Msym/s with the correlator searching continuously
+task automatic test_sustained();
+  real window_start;
+  real window_end;
+  int lost;
+  int offset;
+  int first;
+  int last;
+  real cycles_per_symbol;
+  logic [15:0] status;
+
+  // doppler on the symbols and subcarrier, and a carrier offset, so that every frequency term works
+  rate_offset_ppm = 20.0;
+  carrier_offset_hz = 300.0;
+  bring_up(40.0, 16.0, 53, 58, 49, 55);
+  wait_qualified(4'hF, 200);
+  run_search(4, 1'b1);
+  for (int g = 1; g < LANES; g++) begin
+    real degrees;
+    int pairing;
+    expect_trim(g, 0, 0, 1'b1);
+    read_phase(g, degrees);
+    match_pairing(g, 0, degrees, 8.0, pairing);
+  end
+
+  window_start = $realtime + 4.0 * SYMBOL_NS;
+  window_end = window_start + 600.0 * SYMBOL_NS;
+  wait_symbols(4);
+  lock_watch = 1'b1;
+  while ($realtime < window_end - 40.0 * SYMBOL_NS) begin
+    reg_read(REG_STATUS, status);
+    if (status[7:4] != 4'hF || !status[12] || !status[15])
+      fail($sformatf("STATUS 0x%04h during the steady window", status));
+    wait_symbols(40);
+  end
+  #(window_end - $realtime);
+  lock_watch = 1'b0;
+  reg_read(REG_CAR_FREQ, status);
+  note($sformatf("CAR_FREQ %0d", $signed(status)));
+  if (lock_low_edges != 0) fail($sformatf("status_lock low for %0d cycles of the window", lock_low_edges));
+
+  // 20 ppm leaves both lane frequency terms below one step of their upper halves
+  for (int g = 0; g < LANES; g++) begin
+    logic [15:0] sub_adjust;
+    logic [15:0] sym_adjust;
+    lane_read(g, SUB_ADJ, sub_adjust);
+    lane_read(g, SYM_ADJ, sym_adjust);
+    if ($signed(sub_adjust) < -1 || $signed(sub_adjust) > 1 || $signed(sym_adjust) < -1 || $signed(sym_adjust) > 1)
+      fail($sformatf("lane %0d SUB_ADJ %0d SYM_ADJ %0d at 20 ppm", g, $signed(sub_adjust), $signed(sym_adjust)));
+  end
+
+  check_stream("steady window", window_start, window_end, 0, lost, offset);
+  check_level("steady window", window_start, window_end, mean_level(window_start, window_end) / 4.0, 3.3, 4.7);
+  first = output_at(window_start);
+  last = output_at(window_end) - 1;
+  cycles_per_symbol = cycles_per_output(first, last);
+  $display("FIGURE symbol_cycles %0.3f", cycles_per_symbol);
+  $display("FIGURE symbols_lost %0d", lost);
+  if (cycles_per_symbol > 50.1 || cycles_per_symbol < 49.8)
+    fail($sformatf("%0.3f cycles per symbol", cycles_per_symbol));
+  if (out_clk_edges < (cycle * 99) / 100) fail("out_clk does not follow clk");
+endtask
+
+// a lane five symbols early at -5 dB per antenna, found against the three aligned lanes
+task automatic test_search();
+  real amplitude;
+  real noise;
+  real started;
+  real found;
+  real kept;
+  real rate_before;
+  real rate_after;
+  real snr_before;
+  real snr_after;
+  real degrees;
+  int pairing;
+
+  // the lanes acquire quietly on wide loop gains; the per-antenna SNR is 12.5 A^2 / sigma^2
+  // for 25 samples a symbol, and 38 LSB rms keeps clipping rare
+  amplitude = 6.0;
+  noise = 38.0;
+  bring_up(amplitude, 2.0, 50, 44, 57, 47);
+  for (int g = 0; g < LANES; g++) begin
+    lane_write(g, SUB_GAIN, 16'h0010);
+    lane_write(g, SYM_GAIN, 16'h0011);
+  end
+  reg_write(REG_OUT_SHIFT, 16'h0002);
+  lane_write(2, WEIGHT, 16'h0000);
+  lane_write(2, DELAY, 16'(true_delay[2] - 5));
+  wait_qualified(4'b1011, 200);
+  run_search(4);
+  expect_trim(1, 0, 0, 1'b1);
+  expect_trim(3, 0, 0, 1'b1);
+
+  // -5 dB, narrow loops, and lane 2 joins the sum five symbols off
+  for (int g = 0; g < LANES; g++) begin
+    lane_noise[g] = noise;
+    lane_write(g, SUB_GAIN, 16'h000C);
+    lane_write(g, SYM_GAIN, 16'h000D);
+  end
+  note($sformatf("per-antenna SNR %0.2f dB", 10.0 * $log10(12.5 * amplitude * amplitude / (noise * noise))));
+  lane_write(2, WEIGHT, 16'h0040);
+  wait_qualified(4'hF, 20);
+  started = $realtime;
+  run_search(8);
+  found = $realtime;
+  expect_trim(2, 5, 5, 1'b1);
+  expect_trim(1, 0, 0, 1'b1);
+  expect_trim(3, 0, 0, 1'b1);
+  read_phase(2, degrees);
+  match_pairing(2, 0, degrees, 30.0, pairing);
+
+  run_search(8);
+  kept = $realtime;
+  expect_trim(2, 5, 0, 1'b1);
+  expect_trim(1, 0, 0, 1'b1);
+  expect_trim(3, 0, 0, 1'b1);
+
+  // ideal coherent combining of four lanes gives 4.0 dB, and 3 dB of loss is allowed
+  output_quality(started, found, 0, rate_before, snr_before);
+  output_quality(found + 4.0 * SYMBOL_NS, kept, 0, rate_after, snr_after);
+  note($sformatf("soft-symbol SNR %0.2f dB and bit error rate %0.3f with lane 2 off, %0.2f dB and %0.3f with it found",
+                 snr_before, rate_before, snr_after, rate_after));
+  if (snr_after < 1.0 || snr_after < snr_before + 1.5)
+    fail($sformatf("soft-symbol SNR %0.2f dB with four aligned lanes, %0.2f dB before", snr_after, snr_before));
+endtask
+
+// two lanes, lane 2 five symbols late against reference lane 3, and only lane 2 may move;
+// the symbols run 1000 ppm fast so that the lane frequency terms can be read
+task automatic test_two_lanes();
+  logic [15:0] status;
+  logic [15:0] value;
+  int searches;
+  real degrees;
+  int pairing;
+  real start;
+  real unit;
+  real level;
+  int sub_step;
+  int sym_step;
+
+  rate_offset_ppm = 1000.0;
+  sources_on(40.0, 16.0);
+  place_lane(0, 40);
+  place_lane(1, 40);
+  place_lane(2, 235);
+  place_lane(3, 33);
+  first_reset();
+  read_lags();
+  lane_write(0, LANE_CTRL, 16'h0001);
+  lane_write(1, LANE_CTRL, 16'h0001);
+  reg_write(REG_REF_LANE, 16'h0003);
+  lane_write(2, DELAY, 16'd240);
+  lane_write(3, DELAY, 16'd33);
+  expect_reg(REG_STATUS, 16'h0003, 16'h000F, "lanes 0 and 1 in reset");
+
+  // a search with only the reference qualified runs and moves nothing; a second START is ignored
+  wait_qualified(4'b1000, 150);
+  reg_read(REG_CORR_STATUS, status);
+  searches = status[15:8];
+  reg_write(REG_CORR_CTRL, 16'h0021);
+  wait_symbols(8);
+  reg_read(REG_CORR_STATUS, status);
+  if (!status[0]) fail("search not busy after START");
+  reg_write(REG_CORR_CTRL, 16'h0021);
+  wait_symbols(real'(64 / lags) * 4.0 + 8.0);
+  reg_read(REG_CORR_STATUS, status);
+  if (status[0] || status[15:8] != 8'(searches + 1))
+    fail($sformatf("CORR_STATUS 0x%04h after one search from count %0d", status, searches));
+  wait_symbols(12);
+  reg_read(REG_CORR_STATUS, status);
+  if (status[0] || status[15:8] != 8'(searches + 1)) fail("START written while busy was not ignored");
+  expect_trim(2, 0, 0, 1'b0);
+  lane_read(3, TRIM, value);
+  if (value != 0) fail("reference lane TRIM moved");
+  expect_reg(REG_STATUS, 16'h0880, 16'h0FF0, "only the reference qualified and aligned");
+
+  wait_qualified(4'b1100, 300);
+  run_search(4);
+  expect_trim(2, -5, -5, 1'b1);
+  lane_read(3, TRIM, value);
+  if (value != 0) fail("reference lane TRIM moved in the first search");
+  read_phase(2, degrees);
+  match_pairing(2, 3, degrees, 8.0, pairing);
+  start = $realtime + 4.0 * SYMBOL_NS;
+
+  run_search(4);
+  expect_trim(2, -5, 0, 1'b1);
+  lane_read(3, TRIM, value);
+  if (value != 0) fail("reference lane TRIM moved in the second search");
+  expect_reg(REG_STATUS, 16'h1CC3, 16'h1FFF, "two lanes qualified, aligned and locked");
+  if (status_lock !== 1'b1) fail("status_lock low with LOCK set");
+  stream_ok("two aligned lanes", start, $realtime, 3);
+  unit = mean_level(start, $realtime) / 2.0;
+  check_level("two aligned lanes", start, $realtime, unit, 1.3, 2.7);
+
+  // frequency terms at 1000 ppm: 5.2 and 2.6 steps of their upper halves
+  for (int g = 2; g < LANES; g++) begin
+    logic [15:0] sub_adjust;
+    logic [15:0] sym_adjust;
+    lane_read(g, SUB_ADJ, sub_adjust);
+    lane_read(g, SYM_ADJ, sym_adjust);
+    if ($signed(sub_adjust) < 3 || $signed(sub_adjust) > 7 || $signed(sym_adjust) < 1 || $signed(sym_adjust) > 4)
+      fail($sformatf("lane %0d SUB_ADJ %0d SYM_ADJ %0d at 1000 ppm", g, $signed(sub_adjust), $signed(sym_adjust)));
+  end
+
+  // lane 2 given the true steps: the low halves wait for the high halves, which clear the terms
+  sub_step = $rtoi(343597383.68 * 1.001 + 0.5);
+  sym_step = $rtoi(171798691.84 * 1.001 + 0.5);
+  lane_write(2, SUB_FREQ_LO, sub_step[15:0]);
+  lane_write(2, SYM_FREQ_LO, sym_step[15:0]);
+  lane_read(2, SUB_ADJ, value);
+  if ($signed(value) < 3) fail($sformatf("SUB_ADJ %0d after a write of SUB_FREQ_LO alone", $signed(value)));
+  lane_write(2, SUB_FREQ_HI, sub_step[31:16]);
+  lane_write(2, SYM_FREQ_HI, sym_step[31:16]);
+  wait_symbols(40);
+  expect_reg(lane_reg(2, SUB_FREQ_LO), sub_step[15:0], 16'hFFFF, "SUB_FREQ_LO");
+  expect_reg(lane_reg(2, SUB_FREQ_HI), sub_step[31:16], 16'hFFFF, "SUB_FREQ_HI");
+  expect_reg(lane_reg(2, SYM_FREQ_HI), sym_step[31:16], 16'hFFFF, "SYM_FREQ_HI");
+  for (int g = 2; g < LANES; g++) begin
+    logic [15:0] sub_adjust;
+    logic [15:0] sym_adjust;
+    lane_read(g, SUB_ADJ, sub_adjust);
+    lane_read(g, SYM_ADJ, sym_adjust);
+    if (g == 2 && ($signed(sub_adjust) < -1 || $signed(sub_adjust) > 1 || $signed(sym_adjust) < -1 || $signed(sym_adjust) > 1))
+      fail($sformatf("lane 2 SUB_ADJ %0d SYM_ADJ %0d with the true steps", $signed(sub_adjust), $signed(sym_adjust)));
+    if (g == 3 && ($signed(sub_adjust) < 3 || $signed(sym_adjust) < 1))
+      fail($sformatf("lane 3 SUB_ADJ %0d SYM_ADJ %0d after lane 2's writes", $signed(sub_adjust), $signed(sym_adjust)));
+  end
+  start = $realtime;
+  wait_symbols(20);
+  stream_ok("after the step writes", start - 60.0 * SYMBOL_NS, $realtime, 3);
+
+  // LOCK against LOCK_THRESH at twice and half the mean |Re u|, from out_data at OUT_SHIFT 5
+  level = (mean_level(start, $realtime) + 0.5) * 32.0;
+  reg_write(REG_LOCK_THRESH, 16'($rtoi(2.0 * level)));
+  wait_symbols(140);
+  expect_reg(REG_STATUS, 16'h0000, 16'h1000, "LOCK with LOCK_THRESH at twice the signal");
+  if (status_lock !== 1'b0) fail("status_lock high with LOCK_THRESH above the signal");
+  reg_write(REG_LOCK_THRESH, 16'($rtoi(0.5 * level)));
+  wait_symbols(140);
+  expect_reg(REG_STATUS, 16'h1000, 16'h1000, "LOCK with LOCK_THRESH at half the signal");
+  if (status_lock !== 1'b1) fail("status_lock low with LOCK_THRESH below the signal");
+
+  // out_data saturates at OUT_SHIFT 0
+  reg_write(REG_OUT_SHIFT, 16'h0000);
+  start = $realtime + 2.0 * SYMBOL_NS;
+  wait_symbols(20);
+  for (int j = output_at(start); j < output_at($realtime); j++)
+    if (out_value[j] != 127 && out_value[j] != -128)
+      fail($sformatf("out_data %0d at OUT_SHIFT 0 with the sum far above 127", out_value[j]));
+  stream_ok("saturated output", start, $realtime, 3);
+endtask
+
+// rst_n, a lane reset and the reference lane's reset, each in mid-traffic
+task automatic test_resets();
+  real unit;
+  real start;
+  real reset_at;
+  real released;
+  real qualified;
+  logic [15:0] value;
+  logic [15:0] status;
+
+  bring_up(40.0, 8.0, 53, 58, 49, 55);
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(64);
+  stream_ok("four lanes", start, $realtime, 0);
+  unit = mean_level(start, $realtime) / 4.0;
+  check_level("four lanes", start, $realtime, unit, 3.5, 4.5);
+
+  // lane 2
+  reset_at = $realtime;
+  lane_write(2, LANE_CTRL, 16'h0001);
+  lane_read(2, LANE_STATUS, value);
+  if (value[2:0] != 3'b001) fail($sformatf("LANE_STATUS 0x%04h of a lane in reset", value));
+  wait_symbols(20);
+  lane_write(2, LANE_CTRL, 16'h0000);
+  lane_write(2, WEIGHT, 16'h0041);
+  lane_read(2, WEIGHT, value);
+  if (value != 16'h0041) fail("write in the first frame after the lane reset lost");
+  released = $realtime;
+  do begin
+    reg_read(REG_STATUS, status);
+    wait_symbols(2);
+  end while (!status[6] && $realtime < released + 200.0 * SYMBOL_NS);
+  qualified = $realtime;
+
+  // three lanes' worth in every soft symbol; a stale lane 2 word in the sum would give two or four
+  check_level("lane 2 in reset and requalifying", reset_at + 3.0 * SYMBOL_NS, qualified - 8.0 * SYMBOL_NS,
+              unit, 2.5, 3.5);
+  wait_symbols(10);
+  stream_ok("lane 2 reset", reset_at - 20.0 * SYMBOL_NS, $realtime, 0);
+  check_spacing("lane 2 reset", reset_at, $realtime, 60);
+  run_search(4);
+  lane_read(2, TRIM, value);
+  lane_read(2, LANE_STATUS, status);
+  if (!status[2] || trim_value(value) < -1 || trim_value(value) > 1)
+    fail($sformatf("lane 2 TRIM %0d, LANE_STATUS 0x%04h after rejoining", trim_value(value), status));
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  check_level("lane 2 rejoined", start, $realtime, unit, 3.0, 4.6);
+
+  // reference lane 0; lane 1 takes over the strobe
+  reset_at = $realtime;
+  lane_write(0, LANE_CTRL, 16'h0001);
+  expect_reg(REG_STATUS, 16'h00E1, 16'h00FF, "reference lane in reset");
+  wait_symbols(30);
+  stream_ok("before the reference lane reset", reset_at - 40.0 * SYMBOL_NS, reset_at, 0);
+  stream_ok("reference lane in reset", reset_at + 3.0 * SYMBOL_NS, $realtime, 1);
+  check_spacing("reference lane reset", reset_at - 4.0 * SYMBOL_NS, $realtime, 99);
+  check_level("reference lane in reset", reset_at + 3.0 * SYMBOL_NS, $realtime, unit, 2.5, 3.5);
+  lane_write(0, LANE_CTRL, 16'h0000);
+  expect_reg(lane_reg(0, LANE_CTRL), 16'h0000, 16'hFFFF, "first frame after the reference lane reset");
+  released = $realtime;
+  do begin
+    reg_read(REG_STATUS, status);
+    wait_symbols(2);
+  end while (!status[4] && $realtime < released + 200.0 * SYMBOL_NS);
+  qualified = $realtime;
+  check_level("reference lane requalifying", released + 3.0 * SYMBOL_NS, qualified - 8.0 * SYMBOL_NS,
+              unit, 2.5, 3.5);
+  stream_ok("reference lane requalifying", released + 3.0 * SYMBOL_NS, qualified - 8.0 * SYMBOL_NS, 0);
+
+  // after a search the four lanes add up again
+  run_search(4);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  stream_ok("reference lane rejoined", start, $realtime, 0);
+  check_level("reference lane rejoined", start, $realtime, unit, 3.0, 4.6);
+
+  // rst_n, with a write in the first frame after it
+  chip_reset(400.0);
+  released = $realtime;
+  out_silent = 1'b1;
+  silent_reason = "no lane can be qualified after rst_n";
+  #(40.0);
+  lane_write(0, DELAY, 16'(true_delay[0]));
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  expect_reg(lane_reg(0, DELAY), 16'(true_delay[0]), 16'hFFFF, "write in the first frame after rst_n");
+  expect_reg(lane_reg(1, DELAY), 16'h0400, 16'hFFFF, "DELAY after rst_n");
+  expect_reg(lane_reg(2, WEIGHT), 16'h0040, 16'hFFFF, "WEIGHT after rst_n");
+  for (int g = 1; g < LANES; g++) lane_write(g, DELAY, 16'(true_delay[g]));
+  #(released + 80.0 * SYMBOL_NS - $realtime);
+  out_silent = 1'b0;
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  stream_ok("after rst_n", start, $realtime, 0);
+  check_level("after rst_n", start, $realtime, unit, 3.5, 4.5);
+endtask
+
+// register map used by the spi run
+function automatic logic [15:0] reset_value(logic [6:0] address);
+  if (address >= 7'h10 && address < 7'h50) begin
+    case (address[3:0])
+      4'h1: return 16'hE148;
+      4'h2: return 16'h147A;
+      4'h3: return 16'h70A4;
+      4'h4: return 16'h0A3D;
+      4'h5: return 16'h040D;
+      4'h6: return 16'h050E;
+      4'h8: return 16'h0400;
+      4'h9: return 16'h0040;
+      default: return 16'h0000;
+    endcase
+  end
+  case (address)
+    REG_ID: return 16'h4C46;
+    REG_VERSION: return 16'h0100 | 16'(lags);
+    REG_ALERT_MASK: return 16'h001F;
+    REG_CORR_CTRL: return 16'h0080;
+    REG_CAR_GAIN: return 16'h1418;
+    REG_OUT_SHIFT: return 16'h0005;
+    REG_LOCK_THRESH: return 16'h0100;
+    default: return 16'h0000;
+  endcase
+endfunction
+
+// bits that read back what was written; START, EN and IQ_SLIP are left out
+function automatic logic [15:0] stored_bits(logic [6:0] address);
+  if (address >= 7'h10 && address < 7'h50) begin
+    case (address[3:0])
+      4'h0: return 16'h0001;
+      4'h1, 4'h2, 4'h3, 4'h4: return 16'hFFFF;
+      4'h5, 4'h6: return 16'h1F1F;
+      4'h7: return 16'h000F;
+      4'h8: return 16'h07FF;
+      4'h9: return 16'h00FF;
+      default: return 16'h0000;
+    endcase
+  end
+  case (address)
+    REG_REF_LANE: return 16'h0003;
+    REG_ALERT_MASK: return 16'h001F;
+    REG_CORR_CTRL: return 16'h00F2;
+    REG_CORR_THRESH, REG_LOCK_THRESH: return 16'hFFFF;
+    REG_CAR_GAIN: return 16'h1F1F;
+    REG_OUT_SHIFT: return 16'h000F;
+    default: return 16'h0000;
+  endcase
+endfunction
+
+task automatic check_map(input string what, input bit stored_only);
+  logic [15:0] value;
+  for (int a = 0; a < 128; a++) begin
+    if (stored_only && stored_bits(7'(a)) == 0) continue;
+    if (!stored_only && a >= 8'h50 && !(a inside {8'h50, 8'h6B, 8'h7F})) continue;
+    reg_read(7'(a), value);
+    if (value !== reset_value(7'(a)))
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, reset value 0x%04h", what, a, value, reset_value(7'(a))));
+  end
+endtask
+
+task automatic write_pattern(input logic [15:0] pattern);
+  for (int a = 0; a < 8'h50; a++)
+    if (stored_bits(7'(a)) != 0) reg_write(7'(a), (a == REG_CORR_CTRL) ? pattern & 16'hFFFE : pattern);
+endtask
+
+task automatic check_pattern(input string what, input logic [15:0] pattern);
+  logic [15:0] value;
+  for (int a = 0; a < 8'h50; a++) begin
+    if (stored_bits(7'(a)) == 0) continue;
+    reg_read(7'(a), value);
+    if (value !== (pattern & stored_bits(7'(a))))
+      fail($sformatf("%s: register 0x%02h reads 0x%04h after writing 0x%04h", what, a, value, pattern));
+  end
+endtask
+
+// rst_n rises after the given number of bits of a frame that began in reset
+task automatic frame_across_reset(input logic [31:0] bits, input int length, input int release_after);
+  rst_n = 1'b0;
+  #(200.0);
+  fork
+    u_spi.cut(bits, length);
+    begin
+      repeat (release_after) @(posedge spi_sclk);
+      #(5.0);
+      rst_n = 1'b1;
+    end
+  join
+endtask
+
+task automatic test_spi();
+  logic [15:0] value;
+
+  // the lane clocks run only while rst_n acts on their domains
+  sources_on(40.0, 16.0);
+  first_reset();
+  for (int g = 0; g < LANES; g++) lane_running[g] = 1'b0;
+  read_lags();
+  if (status_alert !== 1'b0) fail("status_alert set after rst_n");
+  check_map("reset value", 1'b0);
+
+  // read and write
+  write_pattern(16'hA5A5);
+  check_pattern("pattern", 16'hA5A5);
+  expect_reg(REG_STATUS, 16'h000F, 16'h000F, "every lane in SOFT_RESET");
+  write_pattern(16'h5A5A);
+  check_pattern("pattern", 16'h5A5A);
+  expect_reg(REG_STATUS, 16'h0000, 16'h000F, "no lane in SOFT_RESET");
+
+  // read-only and unused addresses ignore writes
+  for (int a = 0; a < 128; a++)
+    if (stored_bits(7'(a)) == 0 && a != REG_ALERT && a != REG_MBIST_CTRL)
+      reg_write(7'(a), 16'hFFFF);
+  for (int a = 0; a < 128; a++) begin
+    if (a >= 8'h50 && !(a inside {8'h50, 8'h6B, 8'h7F})) continue;
+    reg_read(7'(a), value);
+    if (stored_bits(7'(a)) != 0) begin
+      if (value !== (16'h5A5A & stored_bits(7'(a))))
+        fail($sformatf("register 0x%02h reads 0x%04h after writes to read-only registers", a, value));
+    end else if (value !== reset_value(7'(a))) begin
+      fail($sformatf("read-only register 0x%02h reads 0x%04h after a write", a, value));
+    end
+  end
+
+  // frames cut by spi_cs_n make no access, and the next frame starts afresh
+  lane_write(0, DELAY, 16'h0123);
+  u_spi.cut({1'b0, lane_reg(0, DELAY), 16'h0456, 8'h00}, 23);
+  expect_reg(lane_reg(0, DELAY), 16'h0123, 16'hFFFF, "write cut after 23 bits");
+  u_spi.cut({1'b0, lane_reg(0, DELAY), 16'h0456, 8'h00}, 12);
+  expect_reg(lane_reg(0, DELAY), 16'h0123, 16'hFFFF, "write cut after 12 bits");
+  u_spi.cut({1'b1, lane_reg(0, DELAY), 24'h0}, 7);
+  lane_write(0, DELAY, 16'h0124);
+  u_spi.cut({1'b0, REG_REF_LANE, 16'h0003, 8'h00}, 3);
+  expect_reg(lane_reg(0, DELAY), 16'h0124, 16'hFFFF, "write after a read cut after 7 bits");
+  expect_reg(REG_REF_LANE, 16'h5A5A & 16'h0003, 16'hFFFF, "REF_LANE after a frame cut after 3 bits");
+
+  // spi_cs_n raised half a period after the last bit
+  u_spi.write(lane_reg(1, DELAY), 16'h0321, 1'b1);
+  u_spi.write(lane_reg(2, DELAY), 16'h0322, 1'b1);
+  u_spi.write(lane_reg(3, DELAY), 16'h0323, 1'b1);
+  u_spi.write(REG_CORR_THRESH, 16'hBEEF, 1'b1);
+  expect_reg(REG_CORR_THRESH, 16'hBEEF, 16'hFFFF, "early spi_cs_n release");
+  for (int g = 1; g < LANES; g++)
+    expect_reg(lane_reg(g, DELAY), 16'h0320 + 16'(g), 16'hFFFF, "early spi_cs_n release");
+
+  // first frame after rst_n is a read, then a write
+  chip_reset(200.0);
+  #(40.0);
+  expect_reg(REG_CORR_THRESH, 16'h0000, 16'hFFFF, "read in the first frame after rst_n");
+  reg_write(REG_CORR_THRESH, 16'hBEEF);
+  chip_reset(200.0);
+  #(40.0);
+  reg_write(REG_REF_LANE, 16'h0003);
+  expect_reg(REG_REF_LANE, 16'h0003, 16'hFFFF, "write in the first frame after rst_n");
+  expect_reg(REG_CORR_THRESH, 16'h0000, 16'hFFFF, "CORR_THRESH after rst_n");
+
+  // rst_n released inside frames: nothing is written
+  frame_across_reset({1'b1, REG_ALERT_MASK, 24'h0}, 32, 1);
+  check_map("read frame with rst_n released after bit 1", 1'b1);
+  frame_across_reset({1'b1, REG_ALERT_MASK, 24'h0}, 32, 6);
+  check_map("read frame with rst_n released after bit 6", 1'b1);
+  frame_across_reset({1'b0, lane_reg(0, DELAY), 16'h0077, 8'h00}, 24, 10);
+  check_map("write frame with rst_n released after bit 10", 1'b1);
+
+  // RW1C with two lanes overrunning their FIFOs
+  lane_period_ns[0] = 9.0;
+  lane_period_ns[2] = 9.0;
+  lane_running[0] = 1'b1;
+  lane_running[2] = 1'b1;
+  #(4000.0);
+  lane_running[0] = 1'b0;
+  lane_running[2] = 1'b0;
+  expect_reg(REG_ALERT, 16'h0005, 16'hFFFF, "FIFO_OVF of lanes 0 and 2");
+  if (status_alert !== 1'b1) fail("status_alert low with FIFO_OVF set");
+  expect_reg(lane_reg(0, LANE_STATUS), 16'h0008, 16'h0008, "LANE_STATUS overflow copy");
+  expect_reg(lane_reg(1, LANE_STATUS), 16'h0000, 16'h0008, "LANE_STATUS overflow copy");
+  reg_write(REG_ALERT, 16'h0000);
+  expect_reg(REG_ALERT, 16'h0005, 16'hFFFF, "ALERT after writing 0");
+  reg_write(REG_ALERT, 16'h0001);
+  expect_reg(REG_ALERT, 16'h0004, 16'hFFFF, "ALERT after clearing bit 0");
+  if (status_alert !== 1'b1) fail("status_alert low with FIFO_OVF of lane 2 set");
+  reg_write(REG_ALERT_MASK, 16'h001B);
+  #(200.0);
+  if (status_alert !== 1'b0) fail("status_alert high with its only ALERT bit masked");
+  reg_write(REG_ALERT_MASK, 16'h001F);
+  #(200.0);
+  if (status_alert !== 1'b1) fail("status_alert low after unmasking");
+  reg_write(REG_ALERT, 16'hFFFF);
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "ALERT after writing ones");
+  #(200.0);
+  if (status_alert !== 1'b0) fail("status_alert high with ALERT clear");
+
+  // scan shift and capture with the lane pins toggling, then back to function through rst_n;
+  // out_data carries the chains meanwhile, so the monitor rests
+  monitor_armed = 1'b0;
+  for (int g = 0; g < LANES; g++) lane_running[g] = 1'b1;
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  repeat (200) @(posedge clk);
+  scan_en = 1'b0;
+  repeat (4) @(posedge clk);
+  scan_en = 1'b1;
+  repeat (200) @(posedge clk);
+  scan_en = 1'b0;
+  test_mode = 1'b0;
+  for (int g = 0; g < LANES; g++) lane_running[g] = 1'b0;
+  chip_reset(200.0);
+  monitor_armed = 1'b1;
+  #(40.0);
+  expect_reg(REG_ID, 16'h4C46, 16'hFFFF, "first frame after scan and rst_n");
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "ALERT after scan and rst_n");
+  expect_reg(REG_STATUS, 16'h0000, 16'hFFFF, "STATUS after scan and rst_n");
+  if (status_alert !== 1'b0) fail("status_alert set after scan and rst_n");
+endtask
+
+// MBIST entered and left with the lanes running
+task automatic test_mbist();
+  real start;
+  real unit;
+  logic [15:0] status;
+  real deadline;
+
+  bring_up(40.0, 8.0, 53, 58, 49, 55);
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  stream_ok("before MBIST", start, $realtime, 0);
+  unit = mean_level(start, $realtime) / 4.0;
+
+  // EN dropped during the March run; every symbol up to the handover is whole
+  reg_write(REG_MBIST_CTRL, 16'h0001);
+  #(1000.0);
+  check_level("up to MBIST", start, $realtime, unit, 3.5, 4.5);
+  stream_ok("up to MBIST", start, $realtime, 0);
+  out_silent = 1'b1;
+  silent_reason = "MBIST owns the SRAMs";
+  expect_reg(REG_STATUS, 16'h4000, 16'hC0F0, "MBIST owns the SRAMs");
+  expect_reg(REG_MBIST_STATUS, 16'h0001, 16'h000F, "MBIST busy");
+  wait_symbols(40);
+  reg_write(REG_MBIST_CTRL, 16'h0000);
+  start = $realtime;
+  expect_reg(REG_MBIST_STATUS, 16'h0000, 16'h0003, "MBIST stopped by EN low");
+  expect_reg(REG_STATUS, 16'h0000, 16'h4000, "SRAMs handed back");
+  wait_symbols(60);
+  out_silent = 1'b0;
+  wait_qualified(4'hF, 200);
+  wait_symbols(40);
+  stream_ok("after the stopped March run", resumed_at(start), $realtime, 0);
+
+  // full March C-
+  reg_write(REG_MBIST_CTRL, 16'h0001);
+  #(1000.0);
+  out_silent = 1'b1;
+  deadline = $realtime + 300000.0;
+  do begin
+    #(10000.0);
+    reg_read(REG_MBIST_STATUS, status);
+  end while (!status[1] && $realtime < deadline);
+  note($sformatf("MBIST_STATUS 0x%04h", status));
+  if (status[3:0] != 4'b0110 || status[7:4] != 0) fail($sformatf("MBIST_STATUS 0x%04h after March C-", status));
+  expect_reg(REG_ALERT, 16'h0000, 16'h0010, "no MBIST_FAIL");
+  if (status_alert !== 1'b0) fail("status_alert set after a passing MBIST");
+  reg_write(REG_MBIST_CTRL, 16'h0000);
+  start = $realtime;
+  wait_symbols(60);
+  out_silent = 1'b0;
+  wait_qualified(4'hF, 200);
+  wait_symbols(60);
+  stream_ok("after MBIST", resumed_at(start), $realtime, 0);
+  check_level("after MBIST", $realtime - 50.0 * SYMBOL_NS, $realtime, unit, 1.6, 4.6);
+endtask
+
+// delays of 33 and 2014, trims at both ends of the lag range
+task automatic test_delay_range();
+  real start;
+
+  sources_on(40.0, 12.0);
+  place_lane(0, 40);
+  place_lane(1, 23);
+  place_lane(2, 1982);
+  place_lane(3, 2024);
+  first_reset();
+  read_lags();
+  lane_write(0, DELAY, 16'd40);
+  lane_write(1, DELAY, 16'd33);
+  lane_write(2, DELAY, 16'd2014);
+  lane_write(3, DELAY, 16'd2014);
+
+  // lane 1 wants 23, held at 33
+  wait_qualified(4'b0011, 200);
+  run_search(4);
+  expect_trim(1, 0, -10, 1'b1);
+  expect_trim(2, 0, 0, 1'b0);
+  expect_trim(3, 0, 0, 1'b0);
+
+  // lane 1 now wants 64
+  place_lane(1, 64);
+  lane_write(1, DELAY, 16'd33);
+  expect_reg(lane_reg(1, LANE_STATUS), 16'h0000, 16'h0004, "aligned flag after a DELAY write");
+  wait_symbols(100);
+  run_search(4);
+  expect_trim(1, 31, 31, 1'b1);
+  expect_reg(lane_reg(2, PHASE), 16'h0000, 16'hFFFF, "PHASE of a lane not yet searched");
+  expect_reg(lane_reg(3, PHASE), 16'h0000, 16'hFFFF, "PHASE of a lane not yet searched");
+
+  // lane 2 wants 1982, lane 3 wants 2024 and is held at 2014
+  wait_qualified(4'hF, 2200);
+  run_search(4);
+  expect_trim(1, 31, 0, 1'b1);
+  expect_trim(2, -32, -32, 1'b1);
+  expect_trim(3, 0, 10, 1'b1);
+  expect_reg(lane_reg(2, TRIM), 16'hFFE0, 16'hFFFF, "TRIM sign extension");
+  for (int g = 1; g < LANES; g++) begin
+    real degrees;
+    int pairing;
+    read_phase(g, degrees);
+    match_pairing(g, 0, degrees, 8.0, pairing);
+  end
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(60);
+  stream_ok("delays at both ends", start, $realtime, 0);
+endtask
+
+// lane clock wander, a stopped lane clock, FIFO overflow and byte pairing
+task automatic test_lane_input();
+  real start;
+  real unit;
+  real degrees;
+  logic [15:0] value;
+  int pairing_before;
+  int pairing_slipped;
+  int pairing_after;
+
+  bring_up(40.0, 8.0, 53, 58, 49, 55);
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  read_phase(1, degrees);
+  match_pairing(1, 0, degrees, 8.0, pairing_before);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(30);
+  unit = mean_level(start, $realtime) / 4.0;
+
+  // lane 0 runs 5% fast then 5% slow, and lane 1 the other way, for 100 edges each
+  lane_period_ns[0] = 9.5;
+  lane_period_ns[1] = 10.5;
+  #(950.0);
+  lane_period_ns[0] = 10.5;
+  lane_period_ns[1] = 9.5;
+  #(1050.0);
+  lane_period_ns[0] = 10.0;
+  lane_period_ns[1] = 10.0;
+  wait_symbols(20);
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "clock wander inside the FIFO");
+  stream_ok("clock wander", start, $realtime, 0);
+
+  // scan_en alone, with test_mode low, leaves the function alone
+  start = $realtime;
+  scan_en = 1'b1;
+  wait_symbols(20);
+  scan_en = 1'b0;
+  wait_symbols(4);
+  stream_ok("scan_en high in function", start - 10.0 * SYMBOL_NS, $realtime, 0);
+  check_level("scan_en high in function", start, $realtime, unit, 3.4, 4.6);
+
+  // lane 3 clock stopped for two symbols
+  start = $realtime;
+  lane_pause_periods[3] = 100;
+  wait_symbols(30);
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "lane clock stopped");
+  stream_ok("lane 3 clock stopped", start - 10.0 * SYMBOL_NS, $realtime, 0);
+
+  // lane 2 runs 10% fast until its FIFO overflows
+  start = $realtime;
+  lane_period_ns[2] = 9.0;
+  #(2700.0);
+  lane_period_ns[2] = 10.0;
+  wait_symbols(10);
+  expect_reg(REG_ALERT, 16'h0004, 16'hFFFF, "FIFO_OVF of lane 2");
+  expect_reg(lane_reg(2, LANE_STATUS), 16'h0008, 16'h0008, "LANE_STATUS overflow copy");
+  if (status_alert !== 1'b1) fail("status_alert low with FIFO_OVF set");
+  stream_ok("lane 2 overflow", start - 10.0 * SYMBOL_NS, $realtime, 0);
+  reg_write(REG_ALERT, 16'h0004);
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "ALERT cleared");
+  if (status_alert !== 1'b0) fail("status_alert high after clearing ALERT");
+
+  // one extra byte on lane 1 moves its pairing; lanes 2 and 3 leave the correlation
+  // reference, which would otherwise carry lane 1's old rotation into its phase
+  lane_extra_byte[1] = 1'b1;
+  lane_write(2, WEIGHT, 16'h0040);
+  lane_write(3, WEIGHT, 16'h0040);
+  wait_symbols(70);
+  run_search(4);
+  expect_trim(3, 2, 2, 1'b1);
+  lane_read(2, TRIM, value);
+  if (trim_value(value) < -1 || trim_value(value) > 1) fail($sformatf("lane 2 TRIM %0d after overflow", trim_value(value)));
+  read_phase(1, degrees);
+  match_pairing(1, 0, degrees, 8.0, pairing_slipped);
+  if (pairing_slipped != (pairing_before ^ 1))
+    fail($sformatf("lane 1 pairing %0d after an extra byte, was %0d", pairing_slipped, pairing_before));
+
+  // IQ_SLIP moves it back
+  lane_write(1, LANE_CTRL, 16'h0002);
+  expect_reg(lane_reg(1, LANE_CTRL), 16'h0000, 16'hFFFF, "IQ_SLIP reads 0");
+  lane_write(2, WEIGHT, 16'h0040);
+  lane_write(3, WEIGHT, 16'h0040);
+  wait_symbols(70);
+  run_search(4);
+  read_phase(1, degrees);
+  match_pairing(1, 0, degrees, 8.0, pairing_after);
+  if (pairing_after != pairing_before)
+    fail($sformatf("lane 1 pairing %0d after IQ_SLIP, expected %0d", pairing_after, pairing_before));
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  stream_ok("after IQ_SLIP", start, $realtime, 0);
+  check_level("after IQ_SLIP", start, $realtime, unit, 3.4, 4.6);
+endtask
