@@ -1,0 +1,87 @@
+DESIGN := lanternfish
+BUILD := build/$(DESIGN)
+THREADS ?= 6
+SDC ?= constraints/func.sdc
+
+# the rtl file list comes from design.json, else lf_pkg.sv and then every rtl file
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+  echo rtl/lf_pkg.sv $(filter-out rtl/lf_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+endif
+
+OPENROAD := openroad -no_init -exit
+FLOW_ENV := BUILD_DIR=$(BUILD) THREADS=$(THREADS) SDC=$(SDC)
+
+.PHONY: all synth floorplan pdn place congestion check_floorplan check_floorplan_bad clean FORCE
+all: place
+
+# Each stage reruns only when the hash of its inputs changes. The hash file
+# is rewritten only then, so make's date check on it follows the content.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(1))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a stage, keep its log, show its tail on failure
+define run_stage
+	@echo "$(1): $(BUILD)/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(BUILD)/$(1).log 2>&1; then \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(BUILD)/$(1).log; echo "$(1): failed"; exit 1; \
+	fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) flow/settings.tcl flow/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/settings.tcl flow/setup.tcl flow/floorplan.tcl
+PDN_INPUTS := $(BUILD)/floorplan.odb flow/settings.tcl flow/setup.tcl flow/pdn.tcl flow/sram_vias.tcl
+PLACE_INPUTS := $(BUILD)/pdn.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/setup.tcl \
+  flow/place.tcl flow/scan.tcl
+
+$(BUILD)/synth.sha256: $(SYNTH_INPUTS) FORCE
+	$(call input_hash,$(RTL_FILES))
+$(BUILD)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call input_hash)
+$(BUILD)/pdn.sha256: $(PDN_INPUTS) FORCE
+	$(call input_hash)
+$(BUILD)/place.sha256: $(PLACE_INPUTS) FORCE
+	$(call input_hash,$(SDC))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sha256
+	$(call run_stage,synth,RTL_FILES="$(RTL_FILES)" $(FLOW_ENV) yosys -c flow/synth.tcl)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha256
+	$(call run_stage,floorplan,$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sha256
+	$(call run_stage,pdn,$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl)
+$(BUILD)/place.odb: $(BUILD)/place.sha256
+	$(call run_stage,place,$(FLOW_ENV) $(OPENROAD) flow/place.tcl)
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/image.tcl
+	$(call run_stage,image,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) openroad -no_init -gui -exit flow/image.tcl)
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb $(BUILD)/place.png
+
+# global route of the placed design, for its congestion map
+congestion: $(BUILD)/place.odb
+	$(call run_stage,congestion,$(FLOW_ENV) $(OPENROAD) flow/congestion.tcl)
+
+check_floorplan: $(BUILD)/place.odb
+	DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must reject a tower with both srams in R0 and a cell in the keep-out
+check_floorplan_bad:
+	@mkdir -p $(BUILD)
+	@if DB=tests/cases/floorplan_bad.def CHECKS="keepout towers" $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/check_floorplan_bad.log
+	@grep -q "tower stacks R0 over R0" $(BUILD)/check_floorplan_bad.log
+	@grep -q "lies in the monitor keep-out" $(BUILD)/check_floorplan_bad.log
+
+clean:
+	rm -rf $(BUILD)

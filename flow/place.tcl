@@ -1,0 +1,111 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_db $build_dir/pdn.odb
+set block [ord::get_db_block]
+
+# scan swap
+set scan_enable [scan_core_net $block scan_en]
+lassign [scan_swap $block $scan_swap $scan_exclude $scan_enable] swapped kept
+puts "scan swap: $swapped flops swapped, [llength $kept] kept out of the chains"
+foreach name $kept {
+  puts "  kept $name"
+}
+
+# constraints
+# Every object that the constraints name must exist, so a warning about a
+# missing object stops the run.
+set sdc $::env(SDC)
+tee -variable sdc_messages [list read_sdc $sdc]
+set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*not found.*$} $sdc_messages]
+if {$unmatched ne {}} {
+  error "constraints name missing objects:\n[join $unmatched \n]"
+}
+
+# wire estimates and routing layers
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+set_routing_layers -signal [join $routing_layers -]
+
+# Timing-driven placement runs well with the scan flops swapped in, and it
+# met the core clock where wirelength-driven placement did not.
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains
+set lengths [scan_stitch $block $scan_chains_per_group $lockup_latch $tie_high \
+  $sync_first_stage $build_dir/chains.txt]
+puts "scan chains: $lengths"
+
+# every endpoint, scan data pins included, is timed
+# A port that is the source of a clock (out_clk) is no data endpoint: its
+# timing is that clock's latency, which the output checks already use.
+tee -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source object_type] eq "port"} {
+      lappend clock_ports [get_property $source full_name]
+    }
+  }
+}
+set loose {}
+foreach line [split $unconstrained \n] {
+  set name [string trim $line]
+  if {$name ne {} && ![regexp {^Warning} $name] && $name ni $clock_ports} {
+    lappend loose $name
+  }
+}
+if {$loose ne {}} {
+  error "unconstrained endpoints in $sdc: [lrange $loose 0 19]"
+}
+
+# repair
+estimate_parasitics -placement
+
+# Repair leaves nets that case analysis holds constant alone, yet scan_en and
+# test_mode must reach every load in the test modes, so their case values
+# are lifted while repair_design buffers them.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held $port $value
+    unset_case_analysis $port
+  }
+}
+repair_design
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+
+# Pin swaps, gate cloning and the last gasp cost minutes on this netlist and
+# gain little before the clock tree, so placement repair leaves them out.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+  -max_iterations $repair_iterations
+detailed_placement
+check_placement -verbose
+
+# supplies of every cell, scan and repair cells included
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$floating ne {}} {
+  error "unconnected supply pins: [lrange $floating 0 19]"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} >> $build_dir/place_timing.rpt
+
+write_db $build_dir/place.tmp.odb
+write_def $build_dir/place.def
+file rename -force $build_dir/place.tmp.odb $build_dir/place.odb

@@ -1,0 +1,80 @@
+set design lanternfish
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_io/lef/sg13g2_io.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef]
+set cell_lib_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_libs_slow [list \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# synthesis
+# slgcp_1 and lgcp_1 are only instantiated by the clock gate wrapper, and the
+# scan flops only enter by the scan swap at placement
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+# An area recipe held to the clock period gave about 4 ns better placed slack
+# on this kit than abc's default script, for 9% more cell area. Its buffers
+# are removed again at the floorplan.
+set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+set abc_period_ps 10000
+set abc_driver sg13g2_buf_4
+set abc_load 6.0
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+
+# floorplan
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+# the core side is a whole number of sites and of rows, both 30.24 um apart
+set core_grid 30.24
+set core_target 1900
+set core_side [expr {round($core_target / $core_grid) * $core_grid}]
+set pad_height 180
+# seal ring and bond pads lie outside the pad row
+set io_offset 140
+set ring_gap 50
+set die_side [expr {ceil(($core_side + 2 * ($io_offset + $pad_height + $ring_gap)) / 10.0) * 10}]
+# rows start on a multiple of the row height, and tracks on the site width
+set core_x [expr {round(($die_side - $core_side) / 2 / $site_width) * $site_width}]
+set core_y [expr {round(($die_side - $core_side) / 2 / $row_height) * $row_height}]
+set monitor_side 300
+set macro_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set macro_halo 10
+set tower_channel 90
+set tower_gap 60
+# left edge of the south towers of lanes 2 and 3, from the core's west edge
+set south_tower_x {744 1300}
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# power grid
+set ring_width 10
+set ring_spacing 4
+set ring_offset 4
+set rail_width 0.44
+set stripe_width 6
+set stripe_pitch 75.6
+set macro_strap_width 2
+set macro_strap_pitch 20
+
+# placement and routing
+set routing_layers {Metal2 Metal5}
+set place_density 0.70
+set repair_iterations 20
+set scan_chains_per_group 2
+set lockup_latch sg13g2_dllrq_1
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+# flops that stay out of the chains
+set scan_exclude {*u_clock_reset.stagger_count_reg* *u_rst_sync_*}
+set sync_first_stage {*stage_q_reg\[0\]}
