@@ -85,3 +85,17 @@ check_floorplan_bad:
 
 clean:
 	rm -rf $(BUILD)
+
+# verification
+.PHONY: ci bench reset_x model
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+bench:
+	signoff run signoff/lanternfish.toml --only lock,design,bench --out build/signoff/bench
+
+reset_x: $(BUILD)/synth.v
+	scripts/reset_x.sh $(BUILD)/synth.v
+
+model:
+	python3 model/lanternfish_model.py selftest

@@ -590,9 +590,9 @@ Floorplan
    * - Item
      - Value
    * - Die
-     - about 2,650 um square
+     - 2,950 um square
    * - Core
-     - square, about 1,905 um
+     - square, 2,207.52 um
    * - Process monitor keep-out
      - 300 x 300 um at the core's north-east corner: no rows, no cells or
        macros, no metal below TopMetal1
@@ -623,29 +623,56 @@ Core size
 ~~~~~~~~~
 
 Utilization is the area of standard cells (fill and decap excluded) and SRAMs
-over the core area less the monitor corner. The target is 52%.
+over the core area less the monitor corner. The target is 52%. The plan sized
+the core at about 1,905 um from an estimate of 33,600 cells. The first
+synthesis gave about twice that (see Size), and the core is sized from the
+placed cell area instead:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Area
    * - SRAMs, 8 x 416.64 x 336.46 um
-     - 1,121,461 um2
-   * - Logic, 33,600 cells of which 5,500 scan flip-flops (about 60 um2
-       each) and 28,100 others (about 10 um2 each)
-     - 611,000 um2
-   * - Clock tree, repair and hold buffers, 18%
-     - 110,000 um2
+     - 1,121,462 um2
+   * - Cells at placement, scan flip-flops and repair included (run r03)
+     - 1,283,365 um2
+   * - Clock tree and hold buffers still to come, about 5%
+     - 64,000 um2
    * - Total
-     - 1,842,000 um2
+     - 2,469,000 um2
    * - Core less corner at 52%
-     - 3,542,000 um2
+     - 4,748,000 um2
    * - Core, adding the 90,000 um2 corner
-     - 3,632,000 um2, a square of 1,905 um
+     - 4,838,000 um2, a square of 2,200 um
 
-The core is sized again at RTL freeze from the cell area of the first routed
-run.
+The core side is a whole number of 30.24 um steps (rows and sites), which
+gives 2,207.52 um, and the die is 2,950 um. The core is sized again at RTL
+freeze from the cell area of the first routed run.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - LAGS
+     - Cells at synthesis
+     - Flip-flops
+   * - 4
+     - 81,602
+     - about 10,600
+   * - 2
+     - 74,588
+     - 9,311
+
+The plan's estimate of 33,600 cells counted about 5,500 flip-flops. The
+arithmetic of this specification needs 658 in each demodulator (three complex
+24-bit integrators, two 32-bit NCOs, their frequency terms and the multiplier
+pipeline) and 1,728 in the correlator's control, and the five multipliers of
+the combiner and the carrier loop add about 10,000 cells. LAGS = 2 comes
+nearest the plan. The netlist stays below the sign-off ceiling of 96,000
+logic cells (1.5 times the 64,000 limit).
 
 Timing budgets
 --------------
@@ -724,8 +751,8 @@ remainder for the package.
 Scan
 ----
 
-Eight chains, two per group, within 10% of each other in length, about 690
-flip-flops each at 5,500 flip-flops. Flip-flops are swapped for scan
+Eight chains, two per group, within 10% of each other in length: about 1,160
+flip-flops each at 9,300 flip-flops (1,140 to 1,193 in run r03). Flip-flops are swapped for scan
 flip-flops after the floorplan, and chains are stitched by placement after
 global placement, each inside its group. The lane-side and SPI flip-flops of a
 group, which reach the group clock through a clock mux, stand together at the

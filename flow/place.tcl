@@ -43,8 +43,9 @@ tee -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    if {[get_property $source object_type] eq "port"} {
-      lappend clock_ports [get_property $source full_name]
+    set name [get_full_name $source]
+    if {[get_ports -quiet $name] ne {}} {
+      lappend clock_ports $name
     }
   }
 }

@@ -18,10 +18,11 @@ set macro_libs_slow [list \
 # slgcp_1 and lgcp_1 are only instantiated by the clock gate wrapper, and the
 # scan flops only enter by the scan swap at placement
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
-# An area recipe held to the clock period gave about 4 ns better placed slack
-# on this kit than abc's default script, for 9% more cell area. Its buffers
-# are removed again at the floorplan.
-set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+# Mapping for delay at 6 ns, with Booth multipliers, met the core clock at
+# placement with 74,574 cells, where the buffered area recipe needed 94,485
+# (runs/r03_synthesis_recipe.rst). abc's default script ignores -D and leaves
+# ripple-carry adders.
+set abc_script {+strash;dch,-f;map,-D,6000;topo}
 set abc_period_ps 10000
 set abc_driver sg13g2_buf_4
 set abc_load 6.0
@@ -34,7 +35,7 @@ set site_width 0.48
 set row_height 3.78
 # the core side is a whole number of sites and of rows, both 30.24 um apart
 set core_grid 30.24
-set core_target 1900
+set core_target 2200
 set core_side [expr {round($core_target / $core_grid) * $core_grid}]
 set pad_height 180
 # seal ring and bond pads lie outside the pad row
@@ -50,7 +51,7 @@ set macro_halo 10
 set tower_channel 90
 set tower_gap 60
 # left edge of the south towers of lanes 2 and 3, from the core's west edge
-set south_tower_x {744 1300}
+set south_tower_x {860 1510}
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # power grid

@@ -14,7 +14,7 @@ foreach lib $macro_libs_slow {
 read_slang {*}$rtl_files --top $design --keep-hierarchy --ignore-assertions
 hierarchy -check -top $design
 
-synth -top $design -noabc -run :check
+synth -top $design -noabc -booth -run :check
 check -assert
 
 # flops are named after their register bits so that the constraints, the

@@ -1,0 +1,116 @@
+Integration notes
+=================
+
+Lanternfish-CSC is delivered as one flat die with its own pad ring, a seal
+ring and fill, for packaging as a stand-alone part. This page gives what
+package and board design need: the pad order and bonding list, supplies,
+clocks and resets at the board, and the test protocol.
+
+Die and pads
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,950 um square
+   * - Core
+     - 2,207.52 um square, offset equally on every side
+   * - Pads
+     - 74 on four sides: 56 signal, five VDD and five VSS (the only core
+       supply), four IOVDD and four IOVSS
+   * - Pad cells
+     - inputs sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, supplies
+       sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+   * - Pad cell size
+     - 80 um along the edge, 180 um deep; corners 180 um square
+   * - Supplies
+     - core 1.2 V (signed off at 1.08 V to 1.32 V), pad ring 3.3 V
+
+Lanes 0 and 1 are on the west side, lane 0 to the north; lanes 2 and 3 on the
+south side, lane 2 to the west; the output port on the east side; SPI, clock,
+reset, test and status on the north side. Each lane clock pad sits in the
+middle of its eight data pads, and ``out_clk`` in the middle of the output
+pads. The pad order is set in the floorplan script, and the table below is
+written from the placed layout by ``scripts/bonding_list.py``. Pads are
+numbered counter-clockwise from the north end of the west side, and each
+coordinate is the pad cell's lower-left corner in the die's frame.
+
+.. include:: bonding_list.rst
+
+Board
+-----
+
+Every lane clock and ``clk`` are 100 MHz and locked to the station
+reference, in any phase. ``out_data`` and ``out_valid`` are captured on the
+rising edge of ``out_clk`` at the chip's pins, with the output timing of the
+interface manual into 10 pF. ``spi_cs_n`` must be high for at least 60 ns
+after ``rst_n`` rises before the first SPI frame.
+
+Test
+----
+
+``test_mode`` high selects the test modes, and ``scan_en`` then selects shift
+(high) or capture (low). In shift, chain group g shifts on every fourth rising
+edge of ``clk`` (edges g + 1, g + 5 and so on after ``scan_en`` rises), so a
+tester running ``clk`` at 100 MHz shifts each group at 25 MHz, the groups
+10 ns apart. Chain 2g+c enters on ``lane<g>_data[c]`` and leaves on
+``out_data[2g+c]``. ``rst_n`` reaches every flip-flop directly in test mode.
+The SRAMs are disabled while ``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Group
+     - Scan in
+     - Scan out
+     - Length (run r04)
+   * - 0
+     - 0
+     - ``lane0_data[0]``
+     - ``out_data[0]``
+     - 1,193
+   * - 1
+     - 0
+     - ``lane0_data[1]``
+     - ``out_data[1]``
+     - 1,193
+   * - 2
+     - 1
+     - ``lane1_data[0]``
+     - ``out_data[2]``
+     - 1,161
+   * - 3
+     - 1
+     - ``lane1_data[1]``
+     - ``out_data[3]``
+     - 1,161
+   * - 4
+     - 2
+     - ``lane2_data[0]``
+     - ``out_data[4]``
+     - 1,157
+   * - 5
+     - 2
+     - ``lane2_data[1]``
+     - ``out_data[5]``
+     - 1,156
+   * - 6
+     - 3
+     - ``lane3_data[0]``
+     - ``out_data[6]``
+     - 1,141
+   * - 7
+     - 3
+     - ``lane3_data[1]``
+     - ``out_data[7]``
+     - 1,140
+
+Lengths count scan flip-flops; chains 2, 4 and 6 also hold lock-up latches
+where they leave the clock-muxed lane-side and SPI flip-flops (one, two and
+two latches). MBIST is run over SPI: write MBIST_CTRL.EN = 1, poll
+MBIST_STATUS until DONE (about 103 us), read PASS, FAIL and the failing lanes,
+and write EN = 0.

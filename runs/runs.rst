@@ -1,0 +1,70 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core clock (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - before 3051ced
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,253,202 (synthesis)
+     - r01_trial_synthesis.rst
+   * - r02
+     - b95a369
+     - global route
+     - +1.30
+     - -40.05 (out_data, ideal clock)
+     - not run
+     - 0
+     - not run
+     - 1,440,279 (placed)
+     - r02_first_placement.rst
+   * - r03 A
+     - b95a369 with recipe A
+     - placement
+     - +0.42
+     - -40.20 (out_data, ideal clock)
+     - not run
+     - not run
+     - not run
+     - 1,283,365 (placed)
+     - r03_synthesis_recipe.rst
+   * - r03 B
+     - b95a369 with recipe B
+     - placement
+     - +1.45
+     - -40.19 (out_data, ideal clock)
+     - not run
+     - not run
+     - not run
+     - 1,365,655 (placed)
+     - r03_synthesis_recipe.rst
+   * - r04
+     - this commit
+     - placement
+     - +0.42
+     - -40.20 (out_data, ideal clock)
+     - -0.55 (SRAM inputs, ideal clock)
+     - not run
+     - not run
+     - 1,283,365 (placed)
+     - r04_placement.rst
+
+WNS is the worst register-to-register setup slack of the core clock at the
+slow corner; TNS is the whole design's and is made of the out_data paths,
+whose clock is ideal before the tree.

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# the checks of every landing; prints one verdict line per step and a summary
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-6}
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
+        tail -n 25 "build/ci/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# sign-off: lock, design, bench and mutants on the RTL
+step signoff_rtl signoff run signoff/lanternfish.toml --only lock,design,bench,mutants -j "$threads" \
+    --out build/signoff/ci_rtl
+
+# reference model, and its failure with the reset gains, which suit a
+# stronger input than the scenario's
+step model python3 model/lanternfish_model.py selftest
+step model_bad bash -c '! python3 model/lanternfish_model.py selftest --sub-gain 0x040D --sym-gain 0x050E'
+
+# flow through global placement, with its own stops on unconstrained
+# endpoints, unmatched constraints, illegal macros and floating supplies
+step place make place THREADS="$threads"
+
+# constraints and taps on the placed database
+step signoff_early signoff run signoff/lanternfish.toml --early build/lanternfish/place.odb -j "$threads" \
+    --out build/signoff/ci_early
+
+# floorplan and scan targets, and the check's bad case
+step check_floorplan make check_floorplan
+step check_floorplan_bad make check_floorplan_bad
+
+# four-state reset on the synthesized netlist, and its bad case
+step reset_x scripts/reset_x.sh build/lanternfish/synth.v
+step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

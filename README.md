@@ -1,0 +1,82 @@
+# Lanternfish-CSC
+
+Lanternfish-CSC is a packaged receiver chip in IHP SG13G2 that combines the
+complex soft symbols of four antennas of a deep-space ground array. Each lane
+tracks its square-wave subcarrier with a Costas loop and its symbols with a
+transition-tracking loop, and stores complex soft symbols in a 2,048-symbol
+deskew buffer of two 1024x32 SRAMs. A correlator aligns every lane to the
+other lanes in delay and phase, the lanes are rotated, weighted and summed,
+and one carrier loop on the sum delivers 8-bit soft symbols at up to
+2 Msym/s on a forwarded 100 MHz output port. An SPI slave sets the loops,
+delays and weights, and an MBIST controller tests the eight SRAMs. The chip
+runs at 100 MHz inside a ring of 74 pads, and its scan chains shift in four
+groups on staggered 25 MHz clocks.
+
+![placed design](runs/place.png)
+
+The specification is doc/spec.rst, the port and register manual
+doc/interface.rst, the review of the plan doc/design_review.rst and the
+reference model doc/model.rst.
+
+## Status
+
+Not signed off. The RTL, the testbench and the flow through placement are in
+place; clock tree, routing, GDS and the full sign-off run have not been run.
+Figures below come from the runs named (records in runs/) at the commit that
+carries this README unless a commit is given.
+
+| Target (specification) | Measured | Run | State |
+|---|---|---|---|
+| 100 MHz core clock, setup at slow with 5% OCV | +0.42 ns register to register, placed, ideal clocks | r04 | open until routed and signed off |
+| hold in func, mbist, capture and shift, slow and fast | SRAM inputs -0.55 ns with ideal clocks (the early SRAM clock branch is not built yet) | r04 | open |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | +3.27 ns setup, placed | r04 | hold not run |
+| output port, 4.0 ns to out_clk into 10 pF | -4.51 ns with an ideal master clock; about +0.6 ns expected with the tree | r04 | open |
+| SPI, 40% of its period | +3.10 ns, placed | r04 | open until signed off |
+| carrier loop at most 10 cycles | 10, asserted in every bench run | bench | met |
+| lane timing loop at most 6 cycles | 6, asserted in every bench run | bench | met |
+| symbol_cycles at most 50.1 | 49.999 | bench test=sustained | met |
+| symbols_lost 0 | 0 | bench test=sustained | met |
+| about 32,000 cells | 74,574 at LAGS = 2 (81,602 at LAGS = 4) | r03, r01 | open (listed) |
+| eight 1024x32 SRAMs | 8 | r04 | met |
+| core utilization 52% | 50.3% at placement | r04 | final figure needs the routed database |
+| hold buffers under 8% of cell area | not built | | open |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | not run | | open |
+| eight chains within 10% | 1,140 to 1,193 (4.6%) | r04 | met at placement; flush not run |
+| GDS with seal ring and fill, DRC, LVS | not built | | open |
+
+## Building and testing
+
+The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
+--only lock,design,bench,mutants` on the RTL, the reference model's self-test,
+the flow through placement (`make place`), `signoff run --early` on the placed
+database, the floorplan and scan check and the four-state reset check, each
+with its failing case.
+
+| Command | What it does |
+|---|---|
+| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
+| `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
+| `make bench` | the testbench runs under sign-off |
+| `make reset_x` | four-state (Icarus) reset check on the synthesized netlist |
+| `make model` | the reference model's self-test |
+| `make ci` | all of the above that CI runs |
+
+Tools: the `signoff` command installed on the build machine is the project's
+sign-off and must be on PATH, with Yosys (read_slang built in), OpenROAD,
+Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP
+SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. `build/` may be a link to a folder
+elsewhere; a clean checkout builds into its own `build/`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `lanternfish` is the chip top with its pads, `lf_core` the core |
+| tb/ | the self-checking chip testbench |
+| model/ | the Python reference model |
+| constraints/ | SDC for the modes func, mbist, capture and shift over one file of clocks, ports and crossings |
+| flow/ | the Tcl flow: synthesis, floorplan, grid, placement with scan |
+| signoff/ | sign-off configuration, the locked limits and the list of open items |
+| scripts/, tests/ | the project's own checks and their cases |
+| doc/ | specification, interface manual, review table, model |
+| runs/ | run table and run records |
