@@ -99,3 +99,6 @@ reset_x: $(BUILD)/synth.v
 
 model:
 	python3 model/lanternfish_model.py selftest
+
+# clock tree, routing and finish
+-include flow/backend.mk
