@@ -89,7 +89,8 @@
       "+test=spi",
       "+test=mbist",
       "+test=delay_range",
-      "+test=lane_input"
+      "+test=lane_input",
+      "+test=constant_input"
     ],
     "timescale": "1ns/1ps"
   },

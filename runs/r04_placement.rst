@@ -39,5 +39,21 @@ early, covers it. The ``out_data`` paths see out_clk's delay chain and pad as
 zero (see r02). The register-to-register paths meet the 5% criterion with
 room to spare.
 
+The other modes on the same database, slow corner, ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+   * - capture
+     - +1.58 (SRAM read)
+     - +0.23
+   * - shift
+     - +0.28 (``lane0_data[0]`` into chain 0's head, launched against
+       lane port 0's group clock 30 ns earlier)
+     - +0.23
+
 The layout picture is runs/place.png (density map, SRAM towers on the west
 and south edges, the monitor corner empty at the north-east).

@@ -5,13 +5,13 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-runs=(sustained search two_lanes resets spi mbist delay_range lane_input)
+runs=(sustained search two_lanes resets spi mbist delay_range lane_input constant_input)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
 build=build/tb
-threads=4
+threads=6
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 rtl=(rtl/lf_pkg.sv)

@@ -15,6 +15,9 @@ module lane_source #(
   bit q_next;
   real spare_noise;
   bit spare_valid;
+  real cached_phase_deg = 0.0;
+  real cached_cos = 1.0;
+  real cached_sin = 0.0;
 
   function automatic real uniform();
     logic [63:0] r;
@@ -53,19 +56,38 @@ module lane_source #(
   task automatic sample_at(input real t_ns, output logic [7:0] i_byte, output logic [7:0] q_byte);
     real position;
     real level;
-    real angle;
+    real rotation_cos;
+    real rotation_sin;
     int symbol;
     int quarter;
+    if (lane_fixed[LANE]) begin
+      i_byte = lane_fixed_i[LANE];
+      q_byte = lane_fixed_q[LANE];
+      return;
+    end
     position = (t_ns - signal_origin_ns) / SYMBOL_NS * (1.0 + 1.0e-6 * rate_offset_ppm)
                - real'(lane_delay[LANE]) - lane_timing[LANE];
     symbol = $rtoi($floor(position));
     quarter = $rtoi($floor(4.0 * position));
     level = lane_amplitude[LANE] * real'(symbol_value(symbol));
     if (quarter % 2 != 0) level = -level;
-    angle = lane_phase_deg[LANE] * PI / 180.0
-            + 2.0 * PI * carrier_offset_hz * (t_ns - signal_origin_ns) * 1.0e-9;
-    i_byte = quantize(level * $cos(angle) + lane_noise[LANE] * gaussian());
-    q_byte = quantize(level * $sin(angle) + lane_noise[LANE] * gaussian());
+    if (carrier_offset_hz != 0.0) begin
+      real angle;
+      angle = lane_phase_deg[LANE] * PI / 180.0
+              + 2.0 * PI * carrier_offset_hz * (t_ns - signal_origin_ns) * 1.0e-9;
+      rotation_cos = $cos(angle);
+      rotation_sin = $sin(angle);
+    end else begin
+      if (lane_phase_deg[LANE] != cached_phase_deg) begin
+        cached_phase_deg = lane_phase_deg[LANE];
+        cached_cos = $cos(cached_phase_deg * PI / 180.0);
+        cached_sin = $sin(cached_phase_deg * PI / 180.0);
+      end
+      rotation_cos = cached_cos;
+      rotation_sin = cached_sin;
+    end
+    i_byte = quantize(level * rotation_cos + lane_noise[LANE] * gaussian());
+    q_byte = quantize(level * rotation_sin + lane_noise[LANE] * gaussian());
   endtask
 
   // byte for the edge at t: I of a fresh sample, or the Q held from the last one
@@ -105,12 +127,12 @@ module lane_source #(
       end
       lane_clk = 1'b1;
 
-      // data change 2 ns after the edge, inside the 1.0 to 4.5 ns window
-      #(2.0);
-      next_byte($realtime - 2.0 + lane_period_ns[LANE]);
-      #(lane_period_ns[LANE] / 2.0 - 2.0);
+      // the clock falls with the data change, 4 ns after the rise and inside the
+      // 1.0 to 4.5 ns window, so that a lane costs two time steps per period
+      #(4.0);
       lane_clk = 1'b0;
-      #(lane_period_ns[LANE] / 2.0);
+      next_byte($realtime - 4.0 + lane_period_ns[LANE]);
+      #(lane_period_ns[LANE] - 4.0);
     end
   end
 

@@ -156,6 +156,10 @@ module lanternfish_tb;
     reg_read(lane_reg(lane, offset), data);
   endtask
 
+  // The byte pairing of a lane is not known after its own reset, but every lane that
+  // is matched against one reference must agree on how that reference was paired.
+  bit [1:0] reference_pairings[LANES] = '{2'b11, 2'b11, 2'b11, 2'b11};
+
   // signal sources
   localparam int TIMELINE = 2100;
   int true_delay[LANES];
@@ -172,6 +176,7 @@ module lanternfish_tb;
       lane_timing[g] = default_timing[g];
       lane_pause_periods[g] = 0;
       lane_extra_byte[g] = 1'b0;
+      lane_fixed[g] = 1'b0;
     end
   endtask
 
@@ -194,6 +199,7 @@ module lanternfish_tb;
     release_ns = signal_origin_ns + SYMBOL_NS * $ceil(($realtime - signal_origin_ns) / SYMBOL_NS);
     #(release_ns - $realtime);
     rst_n = 1'b1;
+    reference_pairings = '{2'b11, 2'b11, 2'b11, 2'b11};
   endtask
 
   // rst_n gets a falling edge, so that asynchronous resets act from any start state in
@@ -260,29 +266,44 @@ module lanternfish_tb;
     end
   endtask
 
-  // one search; returns once CORR_STATUS counts it
-  task automatic run_search(input int dwell_log2, input bit auto_mode = 1'b0);
+  // a search is started, and finished once CORR_STATUS counts it, so that a test can
+  // read registers while it runs
+  int search_count;
+  bit search_auto;
+  int search_dwell_log2;
+  real search_end_ns;
+
+  task automatic start_search(input int dwell_log2, input bit auto_mode = 1'b0);
     logic [15:0] status;
-    int searches;
-    real length_ns;
-    real deadline;
     reg_read(REG_CORR_STATUS, status);
-    searches = status[15:8];
+    search_count = status[15:8];
+    search_auto = auto_mode;
+    search_dwell_log2 = dwell_log2;
     reg_write(REG_CORR_CTRL, 16'((dwell_log2 << 4) | (auto_mode ? 3 : 1)));
-    length_ns = real'(64 / lags) * real'(1 << dwell_log2) * SYMBOL_NS;
-    #(length_ns);
-    deadline = $realtime + length_ns + 40000.0;
+    search_end_ns = $realtime + real'(64 / lags) * real'(1 << dwell_log2) * SYMBOL_NS;
+  endtask
+
+  task automatic finish_search();
+    logic [15:0] status;
+    real deadline;
+    if ($realtime < search_end_ns) #(search_end_ns - $realtime);
+    deadline = $realtime + real'(64 / lags) * real'(1 << search_dwell_log2) * SYMBOL_NS + 40000.0;
     forever begin
       reg_read(REG_CORR_STATUS, status);
-      if (status[15:8] != searches[7:0] && (auto_mode || !status[0])) break;
+      if (status[15:8] != search_count[7:0] && (search_auto || !status[0])) break;
       if ($realtime > deadline) begin
         fail($sformatf("search not finished, CORR_STATUS 0x%04h", status));
         break;
       end
       wait_symbols(2);
     end
-    note($sformatf("search %0d done, dwell %0d symbols", status[15:8], 1 << dwell_log2));
+    note($sformatf("search %0d done, dwell %0d symbols", status[15:8], 1 << search_dwell_log2));
     if ($test$plusargs("verbose")) show_lanes();
+  endtask
+
+  task automatic run_search(input int dwell_log2, input bit auto_mode = 1'b0);
+    start_search(dwell_log2, auto_mode);
+    finish_search();
   endtask
 
   task automatic expect_trim(input int lane, input int trim, input int lag, input bit aligned);
@@ -328,18 +349,25 @@ module lanternfish_tb;
   task automatic match_pairing(input int lane, input int reference, input real degrees, input real tolerance,
                                output int combination);
     real best;
+    bit [1:0] fitting;
     best = 360.0;
     combination = -1;
+    fitting = 2'b00;
     for (int c = 0; c < 4; c++) begin
       real distance;
       distance = angle_distance(degrees, pairing_phase(lane, reference, c[0], c[1]), 180.0);
-      if (distance < best) begin
-        best = distance;
-        if (distance <= tolerance) combination = c;
+      if (distance <= tolerance && reference_pairings[reference][c[1]]) begin
+        fitting[c[1]] = 1'b1;
+        if (distance < best) begin
+          best = distance;
+          combination = c;
+        end
       end
     end
     if (combination < 0)
       fail($sformatf("lane %0d PHASE %0.1f deg fits no pairing of lane and reference bytes", lane, degrees));
+    else
+      reference_pairings[reference] = fitting;
   endtask
 
   // output checks
@@ -505,6 +533,32 @@ module lanternfish_tb;
                      smallest, largest));
   endtask
 
+  // the carrier loop turns through about 200 degrees in a steady window, and the rotation
+  // must keep the soft-symbol level the same at every phase
+  task automatic check_flat(input string what, input real from_ns, input real to_ns, input int block,
+                            input real ratio);
+    int first;
+    int last;
+    real lowest;
+    real highest;
+    first = output_at(from_ns);
+    last = output_at(to_ns) - 1;
+    lowest = 1.0e9;
+    highest = 0.0;
+    for (int j = first; j + block - 1 <= last; j += block) begin
+      real total;
+      total = 0.0;
+      for (int k = j; k < j + block; k++) total += (out_value[k] < 0) ? -0.5 - real'(out_value[k]) : real'(out_value[k]) + 0.5;
+      total /= real'(block);
+      if (total < lowest) lowest = total;
+      if (total > highest) highest = total;
+    end
+    if (highest == 0.0 || highest > ratio * lowest)
+      fail($sformatf("%s: soft-symbol level of blocks of %0d from %0.2f to %0.2f", what, block, lowest, highest));
+    else
+      note($sformatf("%s: soft-symbol level of blocks of %0d from %0.2f to %0.2f", what, block, lowest, highest));
+  endtask
+
   task automatic check_spacing(input string what, input real from_ns, input real to_ns, input int longest);
     int first;
     int last;
@@ -606,6 +660,7 @@ module lanternfish_tb;
       "mbist": test_mbist();
       "delay_range": test_delay_range();
       "lane_input": test_lane_input();
+      "constant_input": test_constant_input();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (u_spi.miso_errors != 0) fail($sformatf("spi_miso not low outside read data %0d times", u_spi.miso_errors));

@@ -8,49 +8,76 @@ task automatic test_sustained();
   int last;
   real cycles_per_symbol;
   logic [15:0] status;
+  int samples;
+  real carrier_total;
+  real sub_total[LANES];
+  real sym_total[LANES];
 
-  // doppler on the symbols and subcarrier, and a carrier offset, so that every frequency term works
+  // doppler on the symbols and subcarrier, and a carrier offset, so that every frequency term works;
+  // lane 2 is the reference, so that the search moves lane 0 too
   rate_offset_ppm = 20.0;
-  carrier_offset_hz = 300.0;
-  bring_up(40.0, 16.0, 53, 58, 49, 55);
+  carrier_offset_hz = 2000.0;
+  bring_up(40.0, 12.0, 53, 58, 49, 55);
+  reg_write(REG_REF_LANE, 16'h0002);
   wait_qualified(4'hF, 200);
   run_search(4, 1'b1);
-  for (int g = 1; g < LANES; g++) begin
+  for (int g = 0; g < LANES; g++) begin
     real degrees;
     int pairing;
-    expect_trim(g, 0, 0, 1'b1);
-    read_phase(g, degrees);
-    match_pairing(g, 0, degrees, 8.0, pairing);
+    if (g != 2) begin
+      expect_trim(g, 0, 0, 1'b1);
+      read_phase(g, degrees);
+      match_pairing(g, 2, degrees, 8.0, pairing);
+    end
   end
 
+  // the loop frequency terms wander by several steps from one read to the next, so their
+  // means over the window are checked
   window_start = $realtime + 4.0 * SYMBOL_NS;
   window_end = window_start + 600.0 * SYMBOL_NS;
   wait_symbols(4);
   lock_watch = 1'b1;
+  samples = 0;
+  carrier_total = 0.0;
+  sub_total = '{0.0, 0.0, 0.0, 0.0};
+  sym_total = '{0.0, 0.0, 0.0, 0.0};
   while ($realtime < window_end - 40.0 * SYMBOL_NS) begin
     reg_read(REG_STATUS, status);
     if (status[7:4] != 4'hF || !status[12] || !status[15])
       fail($sformatf("STATUS 0x%04h during the steady window", status));
-    wait_symbols(40);
+    reg_read(REG_CAR_FREQ, status);
+    carrier_total += real'($signed(status));
+    for (int g = 0; g < LANES; g++) begin
+      lane_read(g, SUB_ADJ, status);
+      sub_total[g] += real'($signed(status));
+      lane_read(g, SYM_ADJ, status);
+      sym_total[g] += real'($signed(status));
+    end
+    samples++;
+    wait_symbols(10);
   end
   #(window_end - $realtime);
   lock_watch = 1'b0;
-  reg_read(REG_CAR_FREQ, status);
-  note($sformatf("CAR_FREQ %0d", $signed(status)));
   if (lock_low_edges != 0) fail($sformatf("status_lock low for %0d cycles of the window", lock_low_edges));
+
+  // 2 kHz is one thousandth of a turn per symbol, 65.5 in the upper half of the frequency term
+  note($sformatf("CAR_FREQ %0.1f on average over %0d reads", carrier_total / real'(samples), samples));
+  if (carrier_total / real'(samples) < 56.0 || carrier_total / real'(samples) > 75.0)
+    fail($sformatf("CAR_FREQ %0.1f on average with a 2 kHz carrier offset", carrier_total / real'(samples)));
 
   // 20 ppm leaves both lane frequency terms below one step of their upper halves
   for (int g = 0; g < LANES; g++) begin
-    logic [15:0] sub_adjust;
-    logic [15:0] sym_adjust;
-    lane_read(g, SUB_ADJ, sub_adjust);
-    lane_read(g, SYM_ADJ, sym_adjust);
-    if ($signed(sub_adjust) < -1 || $signed(sub_adjust) > 1 || $signed(sym_adjust) < -1 || $signed(sym_adjust) > 1)
-      fail($sformatf("lane %0d SUB_ADJ %0d SYM_ADJ %0d at 20 ppm", g, $signed(sub_adjust), $signed(sym_adjust)));
+    real sub_mean;
+    real sym_mean;
+    sub_mean = sub_total[g] / real'(samples);
+    sym_mean = sym_total[g] / real'(samples);
+    if (sub_mean < -1.0 || sub_mean > 1.0 || sym_mean < -1.0 || sym_mean > 1.0)
+      fail($sformatf("lane %0d SUB_ADJ %0.1f SYM_ADJ %0.1f on average at 20 ppm", g, sub_mean, sym_mean));
   end
 
-  check_stream("steady window", window_start, window_end, 0, lost, offset);
+  check_stream("steady window", window_start, window_end, 2, lost, offset);
   check_level("steady window", window_start, window_end, mean_level(window_start, window_end) / 4.0, 3.3, 4.7);
+  check_flat("steady window", window_start, window_end, 100, 1.045);
   first = output_at(window_start);
   last = output_at(window_end) - 1;
   cycles_per_symbol = cycles_per_output(first, last);
@@ -74,6 +101,7 @@ task automatic test_search();
   real snr_after;
   real degrees;
   int pairing;
+  logic [15:0] held_phase[LANES];
 
   // the lanes acquire quietly on wide loop gains; the per-antenna SNR is 12.5 A^2 / sigma^2
   // for 25 samples a symbol, and 38 LSB rms keeps clipping rare
@@ -110,7 +138,20 @@ task automatic test_search();
   read_phase(2, degrees);
   match_pairing(2, 0, degrees, 30.0, pairing);
 
-  run_search(8);
+  // PHASE keeps the angles of the last accepted search while the next one runs
+  start_search(8);
+  wait_symbols(300);
+  for (int g = 1; g < LANES; g++) lane_read(g, PHASE, held_phase[g]);
+  if (real'(held_phase[2]) * 360.0 / 65536.0 != degrees)
+    fail($sformatf("lane 2 PHASE 0x%04h early in the second search, %0.1f deg after the first", held_phase[2], degrees));
+  wait_symbols(4800);
+  for (int g = 1; g < LANES; g++) begin
+    logic [15:0] value;
+    lane_read(g, PHASE, value);
+    if (value != held_phase[g])
+      fail($sformatf("lane %0d PHASE moved from 0x%04h to 0x%04h inside a search", g, held_phase[g], value));
+  end
+  finish_search();
   kept = $realtime;
   expect_trim(2, 5, 0, 1'b1);
   expect_trim(1, 0, 0, 1'b1);
@@ -125,7 +166,7 @@ task automatic test_search();
     fail($sformatf("soft-symbol SNR %0.2f dB with four aligned lanes, %0.2f dB before", snr_after, snr_before));
 endtask
 
-// two lanes, lane 2 five symbols late against reference lane 3, and only lane 2 may move;
+// two lanes, lane 1 five symbols late against reference lane 3, and only lane 1 may move;
 // the symbols run 1000 ppm fast so that the lane frequency terms can be read
 task automatic test_two_lanes();
   logic [15:0] status;
@@ -139,20 +180,25 @@ task automatic test_two_lanes();
   int sub_step;
   int sym_step;
 
+  // lane 1 carries its signal in I alone and lane 3 in Q alone, so that each loop must
+  // track 1000 ppm on the real and on the imaginary products of its detectors; the noise
+  // is low because at 16 LSB rms SYM_ADJ wanders by two steps either way
   rate_offset_ppm = 1000.0;
-  sources_on(40.0, 16.0);
+  sources_on(40.0, 4.0);
+  lane_phase_deg[1] = 0.0;
+  lane_phase_deg[3] = 90.0;
   place_lane(0, 40);
-  place_lane(1, 40);
-  place_lane(2, 235);
+  place_lane(1, 235);
+  place_lane(2, 40);
   place_lane(3, 33);
   first_reset();
   read_lags();
   lane_write(0, LANE_CTRL, 16'h0001);
-  lane_write(1, LANE_CTRL, 16'h0001);
+  lane_write(2, LANE_CTRL, 16'h0001);
   reg_write(REG_REF_LANE, 16'h0003);
-  lane_write(2, DELAY, 16'd240);
+  lane_write(1, DELAY, 16'd240);
   lane_write(3, DELAY, 16'd33);
-  expect_reg(REG_STATUS, 16'h0003, 16'h000F, "lanes 0 and 1 in reset");
+  expect_reg(REG_STATUS, 16'h0005, 16'h000F, "lanes 0 and 2 in reset");
 
   // a search with only the reference qualified runs and moves nothing; a second START is ignored
   wait_qualified(4'b1000, 150);
@@ -170,32 +216,32 @@ task automatic test_two_lanes();
   wait_symbols(12);
   reg_read(REG_CORR_STATUS, status);
   if (status[0] || status[15:8] != 8'(searches + 1)) fail("START written while busy was not ignored");
-  expect_trim(2, 0, 0, 1'b0);
+  expect_trim(1, 0, 0, 1'b0);
   lane_read(3, TRIM, value);
   if (value != 0) fail("reference lane TRIM moved");
   expect_reg(REG_STATUS, 16'h0880, 16'h0FF0, "only the reference qualified and aligned");
 
-  wait_qualified(4'b1100, 300);
+  wait_qualified(4'b1010, 300);
   run_search(4);
-  expect_trim(2, -5, -5, 1'b1);
+  expect_trim(1, -5, -5, 1'b1);
   lane_read(3, TRIM, value);
   if (value != 0) fail("reference lane TRIM moved in the first search");
-  read_phase(2, degrees);
-  match_pairing(2, 3, degrees, 8.0, pairing);
+  read_phase(1, degrees);
+  match_pairing(1, 3, degrees, 8.0, pairing);
   start = $realtime + 4.0 * SYMBOL_NS;
 
   run_search(4);
-  expect_trim(2, -5, 0, 1'b1);
+  expect_trim(1, -5, 0, 1'b1);
   lane_read(3, TRIM, value);
   if (value != 0) fail("reference lane TRIM moved in the second search");
-  expect_reg(REG_STATUS, 16'h1CC3, 16'h1FFF, "two lanes qualified, aligned and locked");
+  expect_reg(REG_STATUS, 16'h1AA5, 16'h1FFF, "two lanes qualified, aligned and locked");
   if (status_lock !== 1'b1) fail("status_lock low with LOCK set");
   stream_ok("two aligned lanes", start, $realtime, 3);
   unit = mean_level(start, $realtime) / 2.0;
   check_level("two aligned lanes", start, $realtime, unit, 1.3, 2.7);
 
   // frequency terms at 1000 ppm: 5.2 and 2.6 steps of their upper halves
-  for (int g = 2; g < LANES; g++) begin
+  for (int g = 1; g < LANES; g += 2) begin
     logic [15:0] sub_adjust;
     logic [15:0] sym_adjust;
     lane_read(g, SUB_ADJ, sub_adjust);
@@ -204,28 +250,28 @@ task automatic test_two_lanes();
       fail($sformatf("lane %0d SUB_ADJ %0d SYM_ADJ %0d at 1000 ppm", g, $signed(sub_adjust), $signed(sym_adjust)));
   end
 
-  // lane 2 given the true steps: the low halves wait for the high halves, which clear the terms
+  // lane 1 given the true steps: the low halves wait for the high halves, which clear the terms
   sub_step = $rtoi(343597383.68 * 1.001 + 0.5);
   sym_step = $rtoi(171798691.84 * 1.001 + 0.5);
-  lane_write(2, SUB_FREQ_LO, sub_step[15:0]);
-  lane_write(2, SYM_FREQ_LO, sym_step[15:0]);
-  lane_read(2, SUB_ADJ, value);
+  lane_write(1, SUB_FREQ_LO, sub_step[15:0]);
+  lane_write(1, SYM_FREQ_LO, sym_step[15:0]);
+  lane_read(1, SUB_ADJ, value);
   if ($signed(value) < 3) fail($sformatf("SUB_ADJ %0d after a write of SUB_FREQ_LO alone", $signed(value)));
-  lane_write(2, SUB_FREQ_HI, sub_step[31:16]);
-  lane_write(2, SYM_FREQ_HI, sym_step[31:16]);
+  lane_write(1, SUB_FREQ_HI, sub_step[31:16]);
+  lane_write(1, SYM_FREQ_HI, sym_step[31:16]);
   wait_symbols(40);
-  expect_reg(lane_reg(2, SUB_FREQ_LO), sub_step[15:0], 16'hFFFF, "SUB_FREQ_LO");
-  expect_reg(lane_reg(2, SUB_FREQ_HI), sub_step[31:16], 16'hFFFF, "SUB_FREQ_HI");
-  expect_reg(lane_reg(2, SYM_FREQ_HI), sym_step[31:16], 16'hFFFF, "SYM_FREQ_HI");
-  for (int g = 2; g < LANES; g++) begin
+  expect_reg(lane_reg(1, SUB_FREQ_LO), sub_step[15:0], 16'hFFFF, "SUB_FREQ_LO");
+  expect_reg(lane_reg(1, SUB_FREQ_HI), sub_step[31:16], 16'hFFFF, "SUB_FREQ_HI");
+  expect_reg(lane_reg(1, SYM_FREQ_HI), sym_step[31:16], 16'hFFFF, "SYM_FREQ_HI");
+  for (int g = 1; g < LANES; g += 2) begin
     logic [15:0] sub_adjust;
     logic [15:0] sym_adjust;
     lane_read(g, SUB_ADJ, sub_adjust);
     lane_read(g, SYM_ADJ, sym_adjust);
-    if (g == 2 && ($signed(sub_adjust) < -1 || $signed(sub_adjust) > 1 || $signed(sym_adjust) < -1 || $signed(sym_adjust) > 1))
-      fail($sformatf("lane 2 SUB_ADJ %0d SYM_ADJ %0d with the true steps", $signed(sub_adjust), $signed(sym_adjust)));
+    if (g == 1 && ($signed(sub_adjust) < -1 || $signed(sub_adjust) > 1 || $signed(sym_adjust) < -1 || $signed(sym_adjust) > 1))
+      fail($sformatf("lane 1 SUB_ADJ %0d SYM_ADJ %0d with the true steps", $signed(sub_adjust), $signed(sym_adjust)));
     if (g == 3 && ($signed(sub_adjust) < 3 || $signed(sym_adjust) < 1))
-      fail($sformatf("lane 3 SUB_ADJ %0d SYM_ADJ %0d after lane 2's writes", $signed(sub_adjust), $signed(sym_adjust)));
+      fail($sformatf("lane 3 SUB_ADJ %0d SYM_ADJ %0d after lane 1's writes", $signed(sub_adjust), $signed(sym_adjust)));
   end
   start = $realtime;
   wait_symbols(20);
@@ -547,6 +593,23 @@ task automatic test_spi();
   #(200.0);
   if (status_alert !== 1'b0) fail("status_alert high with ALERT clear");
 
+  // in capture mode every lane port runs on clk, so lane clocks 10% fast overflow no FIFO;
+  // the lanes stop before test_mode falls, or their own clocks would overflow at once
+  test_mode = 1'b1;
+  for (int g = 0; g < LANES; g++) begin
+    lane_period_ns[g] = 9.0;
+    lane_running[g] = 1'b1;
+  end
+  #(4000.0);
+  if (status_alert !== 1'b0) fail("status_alert set in capture mode with fast lane clocks");
+  for (int g = 0; g < LANES; g++) begin
+    lane_running[g] = 1'b0;
+    lane_period_ns[g] = 10.0;
+  end
+  #(100.0);
+  test_mode = 1'b0;
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "ALERT after capture mode with fast lane clocks");
+
   // scan shift and capture with the lane pins toggling, then back to function through rst_n;
   // out_data carries the chains meanwhile, so the monitor rests
   monitor_armed = 1'b0;
@@ -570,6 +633,31 @@ task automatic test_spi();
   if (status_alert !== 1'b0) fail("status_alert set after scan and rst_n");
 endtask
 
+// EN raised a number of cycles after a soft symbol, and dropped again during the March run
+task automatic stopped_march(input real from_ns, input int offset, input real held_symbols, input real unit);
+  real stopped;
+  @(posedge out_clk iff out_valid === 1'b1);
+  repeat (offset) @(posedge clk);
+  reg_write(REG_MBIST_CTRL, 16'h0001);
+  #(1000.0);
+  check_level($sformatf("up to MBIST, EN %0d cycles after a symbol", offset), from_ns, $realtime, unit, 3.5, 4.5);
+  stream_ok("up to MBIST", from_ns, $realtime, 0);
+  out_silent = 1'b1;
+  silent_reason = "MBIST owns the SRAMs";
+  expect_reg(REG_STATUS, 16'h4000, 16'hC0F0, "MBIST owns the SRAMs");
+  expect_reg(REG_MBIST_STATUS, 16'h0001, 16'h000F, "MBIST busy");
+  wait_symbols(held_symbols);
+  reg_write(REG_MBIST_CTRL, 16'h0000);
+  stopped = $realtime;
+  expect_reg(REG_MBIST_STATUS, 16'h0000, 16'h0003, "MBIST stopped by EN low");
+  expect_reg(REG_STATUS, 16'h0000, 16'h4000, "SRAMs handed back");
+  wait_symbols(60);
+  out_silent = 1'b0;
+  wait_qualified(4'hF, 200);
+  wait_symbols(4);
+  stream_ok("after the stopped March run", resumed_at(stopped), $realtime, 0);
+endtask
+
 // MBIST entered and left with the lanes running
 task automatic test_mbist();
   real start;
@@ -587,24 +675,15 @@ task automatic test_mbist();
   unit = mean_level(start, $realtime) / 4.0;
 
   // EN dropped during the March run; every symbol up to the handover is whole
-  reg_write(REG_MBIST_CTRL, 16'h0001);
-  #(1000.0);
-  check_level("up to MBIST", start, $realtime, unit, 3.5, 4.5);
-  stream_ok("up to MBIST", start, $realtime, 0);
-  out_silent = 1'b1;
-  silent_reason = "MBIST owns the SRAMs";
-  expect_reg(REG_STATUS, 16'h4000, 16'hC0F0, "MBIST owns the SRAMs");
-  expect_reg(REG_MBIST_STATUS, 16'h0001, 16'h000F, "MBIST busy");
-  wait_symbols(40);
-  reg_write(REG_MBIST_CTRL, 16'h0000);
-  start = $realtime;
-  expect_reg(REG_MBIST_STATUS, 16'h0000, 16'h0003, "MBIST stopped by EN low");
-  expect_reg(REG_STATUS, 16'h0000, 16'h4000, "SRAMs handed back");
-  wait_symbols(60);
-  out_silent = 1'b0;
-  wait_qualified(4'hF, 200);
-  wait_symbols(40);
-  stream_ok("after the stopped March run", resumed_at(start), $realtime, 0);
+  stopped_march(start, 0, 40.0, unit);
+
+  // the same with EN raised at other points of the combiner's schedule, since a symbol
+  // that the handover cuts short must be dropped, not sent with lanes missing
+  for (int offset = 13; offset < 40; offset += 12) begin
+    start = $realtime + 4.0 * SYMBOL_NS;
+    wait_symbols(20);
+    stopped_march(start, offset, 4.0, unit);
+  end
 
   // full March C-
   reg_write(REG_MBIST_CTRL, 16'h0001);
@@ -773,4 +852,70 @@ task automatic test_lane_input();
   wait_symbols(40);
   stream_ok("after IQ_SLIP", start, $realtime, 0);
   check_level("after IQ_SLIP", start, $realtime, unit, 3.4, 4.6);
+endtask
+
+// lanes fed constant bytes, where the soft symbols and loop terms can be worked out exactly
+task automatic test_constant_input();
+  real start;
+  int count;
+
+  // zero bytes give zero soft symbols, so the lock detector's block mean is exactly 0
+  sources_on(0.0, 0.0);
+  for (int g = 0; g < LANES; g++) begin
+    lane_fixed[g] = 1'b1;
+    lane_fixed_i[g] = 8'd0;
+    lane_fixed_q[g] = 8'd0;
+    place_lane(g, 33);
+  end
+  first_reset();
+  read_lags();
+  for (int g = 0; g < LANES; g++) lane_write(g, DELAY, 16'd33);
+  reg_write(REG_OUT_SHIFT, 16'h0000);
+  reg_write(REG_LOCK_THRESH, 16'h0000);
+  wait_qualified(4'hF, 200);
+  start = $realtime;
+  wait_symbols(140);
+  expect_reg(REG_STATUS, 16'h9000, 16'h9000, "LOCK with zero input and LOCK_THRESH 0");
+  if (status_lock !== 1'b1) fail("status_lock low with zero input and LOCK_THRESH 0");
+  count = output_at($realtime) - output_at(start);
+  if (count < 130) fail($sformatf("%0d outputs in 140 symbol periods of zero input", count));
+  for (int j = output_at(start); j < output_at($realtime); j++)
+    if (out_value[j] != 0) fail($sformatf("out_data %0d with zero input", out_value[j]));
+  reg_write(REG_LOCK_THRESH, 16'h0001);
+  wait_symbols(140);
+  expect_reg(REG_STATUS, 16'h0000, 16'h1000, "LOCK with zero input and LOCK_THRESH 1");
+  if (status_lock !== 1'b0) fail("status_lock high with zero input and LOCK_THRESH 1");
+
+  // I bytes of 1 with the subcarrier NCO stopped: both references stay +1, DUMP_SHIFT 4
+  // turns 25 samples into Z = Q = 1, so e_s = 1 and KI = 24 adds 2^16 to the frequency
+  // term, one step of SUB_ADJ, at every symbol; the NCO phase stays in its first quadrant
+  // for some 35 symbols
+  for (int g = 0; g < LANES; g++) begin
+    lane_write(g, LANE_CTRL, 16'h0001);
+    lane_write(g, SUB_FREQ_LO, 16'h0000);
+    lane_write(g, SUB_FREQ_HI, 16'h0000);
+    lane_write(g, SUB_GAIN, 16'h1800);
+    lane_write(g, DUMP_SHIFT, 16'h0004);
+    lane_fixed_i[g] = 8'd1;
+  end
+  for (int g = 0; g < LANES; g++) begin
+    logic [15:0] early;
+    logic [15:0] late;
+    logic [15:0] timing;
+    real first_read;
+    real symbols;
+    lane_write(g, LANE_CTRL, 16'h0000);
+    wait_symbols(4);
+    first_read = $realtime;
+    lane_read(g, SUB_ADJ, early);
+    wait_symbols(8);
+    symbols = ($realtime - first_read) / SYMBOL_NS;
+    lane_read(g, SUB_ADJ, late);
+    lane_read(g, SYM_ADJ, timing);
+    if ($signed(early) < 1 || real'($signed(late) - $signed(early)) < symbols - 1.5
+        || real'($signed(late) - $signed(early)) > symbols + 1.5)
+      fail($sformatf("lane %0d SUB_ADJ %0d then %0d over %0.1f symbols with e_s = 1", g, $signed(early),
+                     $signed(late), symbols));
+    if (timing != 16'h0000) fail($sformatf("lane %0d SYM_ADJ %0d with a constant input", g, $signed(timing)));
+  end
 endtask
