@@ -376,10 +376,12 @@ check.
      - 0x00A0
      - see the delay search above
 
-CORR_THRESH counts in units of 2^24, but the largest peak seen is 7.6 x 10^5
-(6 dB, 256-symbol dwells) and about 2.5 x 10^5 at -5 dB with 1024-symbol
-dwells. Any value other than 0 therefore rejects every search, and 0 lets a
-noise peak move an aligned lane.
+The largest peaks seen are 7.6 x 10^5 (6 dB, 256-symbol dwells) and about
+2.5 x 10^5 at -5 dB with 1024-symbol dwells. In units of 2^24, as first
+specified, any CORR_THRESH other than 0 rejected every search, so the register
+now counts in units of 2^8 and a peak of 0 never moves a lane. A threshold of
+0 still lets a noise peak move an aligned lane at -5 dB with 256-symbol
+dwells (5 of 24 aligned lanes in the search scenario's seeds).
 
 At -5 dB two effects of the odd count of 25 samples per symbol limit the lane
 loops. Over a symbol, r_i r_q sums to plus or minus one rather than zero, so

@@ -192,7 +192,7 @@ class Backend:
         results = {}
         for g in search.lanes:
             magnitude, lag, (c_re, c_im) = search.peak[g]
-            accepted = magnitude >= self.registers.corr_thresh << 24
+            accepted = magnitude > 0 and magnitude >= self.registers.corr_thresh << 8
             phase = cordic.angle(c_re, c_im)
             results[g] = dict(magnitude=magnitude, lag=lag, phase=phase, accepted=accepted,
                               delay=clamp_delay(search.start_delay[g] + lag),
