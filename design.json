@@ -90,7 +90,7 @@
       "+test=mbist",
       "+test=delay_range",
       "+test=lane_input",
-      "+test=constant_input"
+      "+test=noiseless"
     ],
     "timescale": "1ns/1ps"
   },

@@ -793,6 +793,15 @@ The self-checking testbench drives the pins only. Its runs:
      - delays of 33 and 2014 with trims at both ends of the lag range
    * - lane input
      - I/Q slip, FIFO extremes
+   * - noiseless
+     - zero input, a DC input with the subcarrier NCO stopped, and a clean
+       lane under a carrier offset: output level, LOCK against LOCK_THRESH
+       and the frequency term's step
    * - loop latency
      - the RTL's assertions of the 6-cycle timing loop and 10-cycle carrier
        loop are live in every run
+
+The search run passes at its default noise seed; over seeds 0 to 6 it fails
+at one (seed 3, a lane found at lag -30 with 256-symbol dwells at -5 dB per
+antenna), which the 1,024-symbol dwell of the Loop gains table avoids at twice
+the run time.

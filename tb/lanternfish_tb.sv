@@ -50,11 +50,13 @@ module lanternfish_tb;
     .status_alert (status_alert)
   );
 
-  // lane clocks in distinct phases to clk
-  lane_source #(.LANE(0), .FIRST_EDGE_NS(2.37)) u_lane0 (.lane_clk(lane0_clk), .lane_data(lane0_data));
-  lane_source #(.LANE(1), .FIRST_EDGE_NS(4.81)) u_lane1 (.lane_clk(lane1_clk), .lane_data(lane1_data));
-  lane_source #(.LANE(2), .FIRST_EDGE_NS(7.13)) u_lane2 (.lane_clk(lane2_clk), .lane_data(lane2_data));
-  lane_source #(.LANE(3), .FIRST_EDGE_NS(9.62)) u_lane3 (.lane_clk(lane3_clk), .lane_data(lane3_data));
+  // the lane clocks share one phase, 2.5 ns after clk rises; with no delays in the simulation
+  // only the order of lane and clk edges matters, so every phase inside the cycle acts alike,
+  // and a shared one keeps the simulator to four time steps per period
+  lane_source #(.LANE(0), .FIRST_EDGE_NS(2.5)) u_lane0 (.lane_clk(lane0_clk), .lane_data(lane0_data));
+  lane_source #(.LANE(1), .FIRST_EDGE_NS(2.5)) u_lane1 (.lane_clk(lane1_clk), .lane_data(lane1_data));
+  lane_source #(.LANE(2), .FIRST_EDGE_NS(2.5)) u_lane2 (.lane_clk(lane2_clk), .lane_data(lane2_data));
+  lane_source #(.LANE(3), .FIRST_EDGE_NS(2.5)) u_lane3 (.lane_clk(lane3_clk), .lane_data(lane3_data));
 
   spi_master u_spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
@@ -156,8 +158,8 @@ module lanternfish_tb;
     reg_read(lane_reg(lane, offset), data);
   endtask
 
-  // The byte pairing of a lane is not known after its own reset, but every lane that
-  // is matched against one reference must agree on how that reference was paired.
+  // a lane's byte pairing is unknown after its own reset, but all lanes matched against
+  // one reference must agree on how that reference was paired
   bit [1:0] reference_pairings[LANES] = '{2'b11, 2'b11, 2'b11, 2'b11};
 
   // signal sources
@@ -266,8 +268,8 @@ module lanternfish_tb;
     end
   endtask
 
-  // a search is started, and finished once CORR_STATUS counts it, so that a test can
-  // read registers while it runs
+  // a search is started, then finished once CORR_STATUS counts it, so that a test can
+  // read registers in between
   int search_count;
   bit search_auto;
   int search_dwell_log2;
@@ -317,6 +319,21 @@ module lanternfish_tb;
       fail($sformatf("lane %0d peak lag %0d, expected %0d", lane, peak_lag(status), lag));
     if (status[2] != aligned)
       fail($sformatf("lane %0d aligned %0b, expected %0b", lane, status[2], aligned));
+  endtask
+
+  // means over eight reads, because the loop frequency terms wander by a step from one
+  // symbol to the next
+  task automatic mean_adjust(input int lane, output real sub_mean, output real sym_mean);
+    logic [15:0] value;
+    sub_mean = 0.0;
+    sym_mean = 0.0;
+    for (int r = 0; r < 8; r++) begin
+      lane_read(lane, SUB_ADJ, value);
+      sub_mean += real'($signed(value)) / 8.0;
+      lane_read(lane, SYM_ADJ, value);
+      sym_mean += real'($signed(value)) / 8.0;
+      wait_symbols(2);
+    end
   endtask
 
   function automatic real angle_mod(real degrees, real turn);
@@ -533,8 +550,8 @@ module lanternfish_tb;
                      smallest, largest));
   endtask
 
-  // the carrier loop turns through about 200 degrees in a steady window, and the rotation
-  // must keep the soft-symbol level the same at every phase
+  // means of the soft-symbol magnitude over blocks of outputs, with half an LSB added
+  // back to the floored out_data
   task automatic check_flat(input string what, input real from_ns, input real to_ns, input int block,
                             input real ratio);
     int first;
@@ -548,7 +565,8 @@ module lanternfish_tb;
     for (int j = first; j + block - 1 <= last; j += block) begin
       real total;
       total = 0.0;
-      for (int k = j; k < j + block; k++) total += (out_value[k] < 0) ? -0.5 - real'(out_value[k]) : real'(out_value[k]) + 0.5;
+      for (int k = j; k < j + block; k++)
+        total += (out_value[k] < 0) ? -0.5 - real'(out_value[k]) : real'(out_value[k]) + 0.5;
       total /= real'(block);
       if (total < lowest) lowest = total;
       if (total > highest) highest = total;
@@ -660,7 +678,7 @@ module lanternfish_tb;
       "mbist": test_mbist();
       "delay_range": test_delay_range();
       "lane_input": test_lane_input();
-      "constant_input": test_constant_input();
+      "noiseless": test_noiseless();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (u_spi.miso_errors != 0) fail($sformatf("spi_miso not low outside read data %0d times", u_spi.miso_errors));

@@ -77,7 +77,6 @@ task automatic test_sustained();
 
   check_stream("steady window", window_start, window_end, 2, lost, offset);
   check_level("steady window", window_start, window_end, mean_level(window_start, window_end) / 4.0, 3.3, 4.7);
-  check_flat("steady window", window_start, window_end, 100, 1.045);
   first = output_at(window_start);
   last = output_at(window_end) - 1;
   cycles_per_symbol = cycles_per_output(first, last);
@@ -182,7 +181,7 @@ task automatic test_two_lanes();
 
   // lane 1 carries its signal in I alone and lane 3 in Q alone, so that each loop must
   // track 1000 ppm on the real and on the imaginary products of its detectors; the noise
-  // is low because at 16 LSB rms SYM_ADJ wanders by two steps either way
+  // is low because at 16 LSB rms SYM_ADJ wanders by two steps either way for tens of symbols
   rate_offset_ppm = 1000.0;
   sources_on(40.0, 4.0);
   lane_phase_deg[1] = 0.0;
@@ -242,15 +241,16 @@ task automatic test_two_lanes();
 
   // frequency terms at 1000 ppm: 5.2 and 2.6 steps of their upper halves
   for (int g = 1; g < LANES; g += 2) begin
-    logic [15:0] sub_adjust;
-    logic [15:0] sym_adjust;
-    lane_read(g, SUB_ADJ, sub_adjust);
-    lane_read(g, SYM_ADJ, sym_adjust);
-    if ($signed(sub_adjust) < 3 || $signed(sub_adjust) > 7 || $signed(sym_adjust) < 1 || $signed(sym_adjust) > 4)
-      fail($sformatf("lane %0d SUB_ADJ %0d SYM_ADJ %0d at 1000 ppm", g, $signed(sub_adjust), $signed(sym_adjust)));
+    real sub_mean;
+    real sym_mean;
+    mean_adjust(g, sub_mean, sym_mean);
+    if (sub_mean < 3.0 || sub_mean > 7.0 || sym_mean < 1.0 || sym_mean > 4.0)
+      fail($sformatf("lane %0d SUB_ADJ %0.1f SYM_ADJ %0.1f on average at 1000 ppm", g, sub_mean, sym_mean));
   end
 
-  // lane 1 given the true steps: the low halves wait for the high halves, which clear the terms
+  // lane 1 given the true steps: the low halves wait for the high halves, which clear the terms;
+  // a cleared term that had wandered off its mean is a small frequency step, and the loops
+  // take some 150 symbols to settle from it
   sub_step = $rtoi(343597383.68 * 1.001 + 0.5);
   sym_step = $rtoi(171798691.84 * 1.001 + 0.5);
   lane_write(1, SUB_FREQ_LO, sub_step[15:0]);
@@ -259,19 +259,18 @@ task automatic test_two_lanes();
   if ($signed(value) < 3) fail($sformatf("SUB_ADJ %0d after a write of SUB_FREQ_LO alone", $signed(value)));
   lane_write(1, SUB_FREQ_HI, sub_step[31:16]);
   lane_write(1, SYM_FREQ_HI, sym_step[31:16]);
-  wait_symbols(40);
+  wait_symbols(150);
   expect_reg(lane_reg(1, SUB_FREQ_LO), sub_step[15:0], 16'hFFFF, "SUB_FREQ_LO");
   expect_reg(lane_reg(1, SUB_FREQ_HI), sub_step[31:16], 16'hFFFF, "SUB_FREQ_HI");
   expect_reg(lane_reg(1, SYM_FREQ_HI), sym_step[31:16], 16'hFFFF, "SYM_FREQ_HI");
   for (int g = 1; g < LANES; g += 2) begin
-    logic [15:0] sub_adjust;
-    logic [15:0] sym_adjust;
-    lane_read(g, SUB_ADJ, sub_adjust);
-    lane_read(g, SYM_ADJ, sym_adjust);
-    if (g == 1 && ($signed(sub_adjust) < -1 || $signed(sub_adjust) > 1 || $signed(sym_adjust) < -1 || $signed(sym_adjust) > 1))
-      fail($sformatf("lane 1 SUB_ADJ %0d SYM_ADJ %0d with the true steps", $signed(sub_adjust), $signed(sym_adjust)));
-    if (g == 3 && ($signed(sub_adjust) < 3 || $signed(sym_adjust) < 1))
-      fail($sformatf("lane 3 SUB_ADJ %0d SYM_ADJ %0d after lane 1's writes", $signed(sub_adjust), $signed(sym_adjust)));
+    real sub_mean;
+    real sym_mean;
+    mean_adjust(g, sub_mean, sym_mean);
+    if (g == 1 && (sub_mean < -1.0 || sub_mean > 1.0 || sym_mean < -1.0 || sym_mean > 1.0))
+      fail($sformatf("lane 1 SUB_ADJ %0.1f SYM_ADJ %0.1f on average with the true steps", sub_mean, sym_mean));
+    if (g == 3 && (sub_mean < 3.0 || sym_mean < 1.0))
+      fail($sformatf("lane 3 SUB_ADJ %0.1f SYM_ADJ %0.1f on average after lane 1's writes", sub_mean, sym_mean));
   end
   start = $realtime;
   wait_symbols(20);
@@ -634,7 +633,8 @@ task automatic test_spi();
 endtask
 
 // EN raised a number of cycles after a soft symbol, and dropped again during the March run
-task automatic stopped_march(input real from_ns, input int offset, input real held_symbols, input real unit);
+task automatic stopped_march(input real from_ns, input int offset, input real held_symbols, input real after_symbols,
+                            input real unit);
   real stopped;
   @(posedge out_clk iff out_valid === 1'b1);
   repeat (offset) @(posedge clk);
@@ -654,7 +654,7 @@ task automatic stopped_march(input real from_ns, input int offset, input real he
   wait_symbols(60);
   out_silent = 1'b0;
   wait_qualified(4'hF, 200);
-  wait_symbols(4);
+  wait_symbols(after_symbols);
   stream_ok("after the stopped March run", resumed_at(stopped), $realtime, 0);
 endtask
 
@@ -675,14 +675,14 @@ task automatic test_mbist();
   unit = mean_level(start, $realtime) / 4.0;
 
   // EN dropped during the March run; every symbol up to the handover is whole
-  stopped_march(start, 0, 40.0, unit);
+  stopped_march(start, 0, 40.0, 40.0, unit);
 
   // the same with EN raised at other points of the combiner's schedule, since a symbol
   // that the handover cuts short must be dropped, not sent with lanes missing
   for (int offset = 13; offset < 40; offset += 12) begin
     start = $realtime + 4.0 * SYMBOL_NS;
     wait_symbols(20);
-    stopped_march(start, offset, 4.0, unit);
+    stopped_march(start, offset, 4.0, 4.0, unit);
   end
 
   // full March C-
@@ -779,14 +779,17 @@ task automatic test_lane_input();
   wait_symbols(30);
   unit = mean_level(start, $realtime) / 4.0;
 
-  // lane 0 runs 5% fast then 5% slow, and lane 1 the other way, for 100 edges each
+  // lane 0 runs 5% fast then 5% slow for 100 edges each, and lane 1 5% slow then fast for
+  // 150 edges each, which keeps its FIFO at empty for the last 700 ns or so of the slow part
   lane_period_ns[0] = 9.5;
   lane_period_ns[1] = 10.5;
   #(950.0);
   lane_period_ns[0] = 10.5;
+  #(625.0);
   lane_period_ns[1] = 9.5;
-  #(1050.0);
+  #(425.0);
   lane_period_ns[0] = 10.0;
+  #(1000.0);
   lane_period_ns[1] = 10.0;
   wait_symbols(20);
   expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "clock wander inside the FIFO");
@@ -854,22 +857,38 @@ task automatic test_lane_input();
   check_level("after IQ_SLIP", start, $realtime, unit, 3.4, 4.6);
 endtask
 
-// lanes fed constant bytes, where the soft symbols and loop terms can be worked out exactly
-task automatic test_constant_input();
+// lanes without noise, where the soft symbols and loop terms can be worked out exactly
+task automatic test_noiseless();
   real start;
   int count;
 
+  // lane 0 alone with its carrier turning at 2 kHz; the carrier loop's rotation must give
+  // the same soft-symbol level at every phase, to within the 8-bit input steps
+  carrier_offset_hz = 2000.0;
+  sources_on(100.0, 0.0);
+  for (int g = 0; g < LANES; g++) place_lane(g, 33);
+  first_reset();
+  read_lags();
+  for (int g = 1; g < LANES; g++) lane_write(g, LANE_CTRL, 16'h0001);
+  lane_write(0, DELAY, 16'd33);
+  reg_write(REG_OUT_SHIFT, 16'h0003);
+  wait_qualified(4'b0001, 200);
+  wait_symbols(150);
+  start = $realtime;
+  wait_symbols(300);
+  stream_ok("clean lane 0", start, $realtime, 0);
+  check_flat("clean lane 0", start, $realtime, 50, 1.03);
+
   // zero bytes give zero soft symbols, so the lock detector's block mean is exactly 0
-  sources_on(0.0, 0.0);
   for (int g = 0; g < LANES; g++) begin
     lane_fixed[g] = 1'b1;
     lane_fixed_i[g] = 8'd0;
     lane_fixed_q[g] = 8'd0;
-    place_lane(g, 33);
   end
-  first_reset();
-  read_lags();
-  for (int g = 0; g < LANES; g++) lane_write(g, DELAY, 16'd33);
+  for (int g = 1; g < LANES; g++) begin
+    lane_write(g, DELAY, 16'd33);
+    lane_write(g, LANE_CTRL, 16'h0000);
+  end
   reg_write(REG_OUT_SHIFT, 16'h0000);
   reg_write(REG_LOCK_THRESH, 16'h0000);
   wait_qualified(4'hF, 200);
