@@ -34,14 +34,16 @@ carries this README unless a commit is given.
 | SPI, 40% of its period | +3.10 ns, placed | r04 | open until signed off |
 | carrier loop at most 10 cycles | 10, asserted in every bench run | bench | met |
 | lane timing loop at most 6 cycles | 6, asserted in every bench run | bench | met |
-| symbol_cycles at most 50.1 | 49.999 | bench test=sustained | met |
-| symbols_lost 0 | 0 | bench test=sustained | met |
+| symbol_cycles at most 50.1 | 49.998 | bench test=sustained, commit b5c3e72 | met |
+| symbols_lost 0 | 0 | bench test=sustained, commit b5c3e72 | met |
 | about 32,000 cells | 74,574 at LAGS = 2 (81,602 at LAGS = 4) | r03, r01 | open (listed) |
 | eight 1024x32 SRAMs | 8 | r04 | met |
 | core utilization 52% | 50.3% at placement | r04 | final figure needs the routed database |
 | hold buffers under 8% of cell area | not built | | open |
 | static IR drop at most 2% per rail at 1.25 times the worse workload | not run | | open |
 | eight chains within 10% | 1,140 to 1,193 (4.6%) | r04 | met at placement; flush not run |
+| mutants caught, 26 of 30 and 14 of 20 in control logic | 26 of 30 and 16 of 20 | signoff mutants, commit b5c3e72 | met, in CI |
+| coverage, 90% of lines and branches | 98.9% of lines, 98.7% of branches | signoff coverage, commit b5c3e72 | met, not yet in CI (joins at RTL freeze) |
 | GDS with seal ring and fill, DRC, LVS | not built | | open |
 
 ## Building and testing
