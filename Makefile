@@ -87,7 +87,7 @@ clean:
 	rm -rf $(BUILD)
 
 # verification
-.PHONY: ci bench reset_x model
+.PHONY: ci bench reset_x model chain_flush chain_flush_bad
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
@@ -102,3 +102,17 @@ model:
 
 # clock tree, routing and finish
 -include flow/backend.mk
+
+# scan shift simulation on the placed netlist
+$(BUILD)/place.v: $(BUILD)/place.odb
+	echo "read_db $(BUILD)/place.odb; write_verilog $(BUILD)/place.v" | openroad -no_init -exit > $(BUILD)/place_netlist.log 2>&1
+
+chain_flush: $(BUILD)/place.v
+	scripts/chain_flush.sh $(BUILD)/place.v $(BUILD)/chains.txt
+
+# the check must reject a chain report whose length disagrees with the flush
+chain_flush_bad: $(BUILD)/place.v
+	@if scripts/chain_flush.sh $(BUILD)/place.v tests/cases/chains_bad.txt > $(BUILD)/chain_flush_bad.log 2>&1; then \
+	  echo "chain flush passed a wrong chain report"; exit 1; \
+	fi
+	@grep "^CHAIN_FLUSH FAIL" $(BUILD)/chain_flush_bad.log

@@ -43,6 +43,9 @@ step signoff_early signoff run signoff/lanternfish.toml --early build/lanternfis
 step check_floorplan make check_floorplan
 step check_floorplan_bad make check_floorplan_bad
 
+# every chain flushed on the placed netlist with the staggered group clocks
+step chain_flush make chain_flush
+
 # four-state reset on the synthesized netlist, and its bad case
 step reset_x scripts/reset_x.sh build/lanternfish/synth.v
 step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'
