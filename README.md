@@ -41,7 +41,7 @@ carries this README unless a commit is given.
 | core utilization 52% | 50.3% at placement | r04 | final figure needs the routed database |
 | hold buffers under 8% of cell area | not built | | open |
 | static IR drop at most 2% per rail at 1.25 times the worse workload | not run | | open |
-| eight chains within 10% | 1,140 to 1,193 (4.6%) | r04 | met at placement; flush not run |
+| eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the placed netlist | r04, r05 | met at placement; routed netlist not run |
 | mutants caught, 26 of 30 and 14 of 20 in control logic | 26 of 30 and 16 of 20 | signoff mutants, commit b5c3e72 | met, in CI |
 | coverage, 90% of lines and branches | 98.9% of lines, 98.7% of branches | signoff coverage, commit b5c3e72 | met, not yet in CI (joins at RTL freeze) |
 | GDS with seal ring and fill, DRC, LVS | not built | | open |
@@ -51,8 +51,10 @@ carries this README unless a commit is given.
 The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
 --only lock,design,bench,mutants` on the RTL, the reference model's self-test,
 the flow through placement (`make place`), `signoff run --early` on the placed
-database, the floorplan and scan check and the four-state reset check, each
-with its failing case.
+database, the floorplan and scan check, the scan chain flush on the placed
+netlist and the four-state reset check. The failing cases of the model, the
+floorplan check and the reset check run in CI too; the flush's failing case
+is in run record r05.
 
 | Command | What it does |
 |---|---|
@@ -60,6 +62,7 @@ with its failing case.
 | `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
 | `make bench` | the testbench runs under sign-off |
 | `make reset_x` | four-state (Icarus) reset check on the synthesized netlist |
+| `make chain_flush` | scan shift simulation through every chain on the placed netlist |
 | `make model` | the reference model's self-test |
 | `make ci` | all of the above that CI runs |
 
