@@ -157,8 +157,7 @@ plan and the requirements.
      - medium
      - No-fill layers over the monitor area before fill, and a check of the
        final GDS that the area is empty below TopMetal1.
-     - not built yet: the finish stage and its GDS check come with the first
-       routed run
+     - GDS keep-out check on final.gds (run r06), and its failing case
    * - S7
      - Found by the bench's reset run: the reference lane, after its own soft
        reset, reloaded its write index from lane 1 a symbol off. As the

@@ -65,6 +65,17 @@ Runs
      - 1,283,365 (placed)
      - r04_placement.rst
 
+   * - r06
+     - 886e42a
+     - detailed route, finish
+     - -0.09 (extracted)
+     - -0.12
+     - -0.06 at fast (SRAM A_ADDR)
+     - 0
+     - 0 (router), decks not run
+     - 1,350,650 (routed)
+     - r06_routed.rst
+
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's and is made of the out_data paths,
 whose clock is ideal before the tree.

@@ -12,7 +12,7 @@ delays and weights, and an MBIST controller tests the eight SRAMs. The chip
 runs at 100 MHz inside a ring of 74 pads, and its scan chains shift in four
 groups on staggered 25 MHz clocks.
 
-![placed design](runs/place.png)
+![routed design](runs/route.png)
 
 The specification is doc/spec.rst, the port and register manual
 doc/interface.rst, the review of the plan doc/design_review.rst and the
@@ -20,17 +20,19 @@ reference model doc/model.rst.
 
 ## Status
 
-Not signed off. The RTL, the testbench and the flow through placement are in
-place; clock tree, routing, GDS and the full sign-off run have not been run.
+Not signed off. The RTL, the testbench and the flow through placement run in
+CI; the back end (clock tree, routing, finish to a GDS with seal ring and
+fill) has run once (r06) and is not in CI; the full sign-off run has not been
+made.
 Figures below come from the runs named (records in runs/) at the commit that
 carries this README unless a commit is given.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz core clock, setup at slow with 5% OCV | +0.42 ns register to register, placed, ideal clocks | r04 | open until routed and signed off |
-| hold in func, mbist, capture and shift, slow and fast | SRAM inputs -0.55 ns with ideal clocks (the early SRAM clock branch is not built yet) | r04 | open |
+| 100 MHz core clock, setup at slow with 5% OCV | -0.09 ns after routing, extracted (+0.42 ns placed) | r06, r04 | open (listed) |
+| hold in func, mbist, capture and shift, slow and fast | func: +0.08 ns slow, -0.06 ns fast (SRAM A_ADDR) after routing; other modes not timed after the tree | r06 | open (listed) |
 | lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | +3.27 ns setup, placed | r04 | hold not run |
-| output port, 4.0 ns to out_clk into 10 pF | -4.51 ns with an ideal master clock; about +0.6 ns expected with the tree | r04 | open |
+| output port, 4.0 ns to out_clk into 10 pF | +0.04 ns setup at slow, +0.36 ns at fast, hold above 3 ns, after routing | r06 | met in the flow's timing; not signed off |
 | SPI, 40% of its period | +3.10 ns, placed | r04 | open until signed off |
 | carrier loop at most 10 cycles | 10, asserted in every bench run | bench | met |
 | lane timing loop at most 6 cycles | 6, asserted in every bench run | bench | met |
@@ -38,13 +40,13 @@ carries this README unless a commit is given.
 | symbols_lost 0 | 0 | bench test=sustained, commit b5c3e72 | met |
 | about 32,000 cells | 74,574 at LAGS = 2 (81,602 at LAGS = 4) | r03, r01 | open (listed) |
 | eight 1024x32 SRAMs | 8 | r04 | met |
-| core utilization 52% | 50.3% at placement | r04 | final figure needs the routed database |
-| hold buffers under 8% of cell area | not built | | open |
+| core utilization 52% | 51.7% on the routed database (core 2,207.5 um) | r06 | met |
+| hold buffers under 8% of cell area | 0.50% (410 cells) | r06 | met |
 | static IR drop at most 2% per rail at 1.25 times the worse workload | not run | | open |
 | eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the placed netlist | r04, r05 | met at placement; routed netlist not run |
 | mutants caught, 26 of 30 and 14 of 20 in control logic | 26 of 30 and 16 of 20 | signoff mutants, commit b5c3e72 | met, in CI |
 | coverage, 90% of lines and branches | 98.9% of lines, 98.7% of branches | signoff coverage, commit b5c3e72 | met, not yet in CI (joins at RTL freeze) |
-| GDS with seal ring and fill, DRC, LVS | not built | | open |
+| GDS with seal ring and fill, DRC, LVS | GDS written with seal ring and Metal fill, monitor area empty below TopMetal1; router DRC 0, 10 antenna nets; DRC and LVS decks not run | r06 | open (listed) |
 
 ## Building and testing
 
