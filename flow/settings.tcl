@@ -20,7 +20,7 @@ set macro_libs_slow [list \
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 # Mapping for delay at 6 ns, with Booth multipliers, met the core clock at
 # placement with 74,574 cells, where the buffered area recipe needed 94,485
-# (runs/r03_synthesis_recipe.rst). abc's default script ignores -D and leaves
+# (run record r03). abc's default script ignores -D and leaves
 # ripple-carry adders.
 set abc_script {+strash;dch,-f;map,-D,6000;topo}
 set abc_period_ps 10000
