@@ -40,7 +40,7 @@ carries this README unless a commit is given.
 | symbols_lost 0 | 0 | bench test=sustained, commit b5c3e72 | met |
 | about 32,000 cells | 74,574 at LAGS = 2 (81,602 at LAGS = 4) | r03, r01 | open (listed) |
 | eight 1024x32 SRAMs | 8 | r04 | met |
-| core utilization 52% | 51.7% on the routed database (core 2,207.5 um) | r06 | met |
+| core utilization 52% | 51.7% on the routed database (core 2,207.5 um) | r06 | at target; sized again at RTL freeze |
 | hold buffers under 8% of cell area | 0.50% (410 cells) | r06 | met |
 | static IR drop at most 2% per rail at 1.25 times the worse workload | not run | | open |
 | eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the placed netlist | r04, r05 | met at placement; routed netlist not run |
