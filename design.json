@@ -90,7 +90,8 @@
       "+test=mbist",
       "+test=delay_range",
       "+test=lane_input",
-      "+test=noiseless"
+      "+test=noiseless",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -797,6 +797,12 @@ The self-checking testbench drives the pins only. Its runs:
      - zero input, a DC input with the subcarrier NCO stopped, and a clean
        lane under a carrier offset: output level, LOCK against LOCK_THRESH
        and the frequency term's step
+   * - test mode
+     - buffers filled with data that repeat every 2,048 symbols, then 60
+       symbols of capture with random lane bytes: every stored symbol read
+       after ``test_mode`` falls is whole, and MBIST passes. Shift in bursts
+       with random lane bytes, left through ``rst_n``: reset values, MBIST
+       passes, and the lanes start as after a clean reset
    * - loop latency
      - the RTL's assertions of the 6-cycle timing loop and 10-cycle carrier
        loop are live in every run

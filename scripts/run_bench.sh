@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-runs=(sustained search two_lanes resets spi mbist delay_range lane_input noiseless)
+runs=(sustained search two_lanes resets spi mbist delay_range lane_input noiseless test_mode)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -105,6 +105,7 @@ module lane_source #(
       lane_data = i_byte;
       q_next = 1'b1;
     end
+    if (lane_random[LANE]) lane_data = 8'($rtoi(256.0 * uniform()));
   endtask
 
   initial begin

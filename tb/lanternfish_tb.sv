@@ -679,6 +679,7 @@ module lanternfish_tb;
       "delay_range": test_delay_range();
       "lane_input": test_lane_input();
       "noiseless": test_noiseless();
+      "test_mode": test_test_mode();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (u_spi.miso_errors != 0) fail($sformatf("spi_miso not low outside read data %0d times", u_spi.miso_errors));

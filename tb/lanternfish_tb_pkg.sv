@@ -53,16 +53,20 @@ package lanternfish_tb_pkg;
   bit lane_extra_byte[LANES];
   int lane_pause_periods[LANES];
   bit lane_fixed[LANES];
+  bit lane_random[LANES];
   logic [7:0] lane_fixed_i[LANES];
   logic [7:0] lane_fixed_q[LANES];
   real signal_origin_ns = 0.0;
   real carrier_offset_hz = 0.0;
   real rate_offset_ppm = 0.0;
   int unsigned data_seed = 32'h1F3D_5A71;
+  int symbol_period = 0;
 
-  // transmitted BPSK symbol m, +1 or -1, from a hash so that any index can be read
+  // transmitted BPSK symbol m, +1 or -1, from a hash so that any index can be read;
+  // a symbol_period of 2048 repeats the data once per deskew buffer turn
   function automatic int symbol_value(int index);
     logic [63:0] hash;
+    if (symbol_period > 0) index = ((index % symbol_period) + symbol_period) % symbol_period;
     hash = {32'(index), 32'(index)} ^ ({32'h0, data_seed} * 64'h9E37_79B9_7F4A_7C15);
     hash = hash ^ (hash >> 33);
     hash = hash * 64'hFF51_AFD7_ED55_8CCD;

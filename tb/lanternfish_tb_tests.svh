@@ -938,3 +938,129 @@ task automatic test_noiseless();
     if (timing != 16'h0000) fail($sformatf("lane %0d SYM_ADJ %0d with a constant input", g, $signed(timing)));
   end
 endtask
+
+// full March C- with the lanes running, from EN written to EN cleared
+task automatic full_march(input string what);
+  logic [15:0] status;
+  real deadline;
+  reg_write(REG_MBIST_CTRL, 16'h0001);
+  #(1000.0);
+  out_silent = 1'b1;
+  silent_reason = "MBIST owns the SRAMs";
+  deadline = $realtime + 300000.0;
+  do begin
+    #(10000.0);
+    reg_read(REG_MBIST_STATUS, status);
+  end while (!status[1] && $realtime < deadline);
+  note($sformatf("MBIST_STATUS 0x%04h %s", status, what));
+  if (status[3:0] != 4'b0110 || status[7:4] != 0)
+    fail($sformatf("MBIST_STATUS 0x%04h after March C- %s", status, what));
+  expect_reg(REG_ALERT, 16'h0000, 16'h0010, $sformatf("no MBIST_FAIL %s", what));
+  reg_write(REG_MBIST_CTRL, 16'h0000);
+  expect_reg(REG_STATUS, 16'h0000, 16'h4000, $sformatf("SRAMs handed back %s", what));
+  wait_symbols(60);
+  out_silent = 1'b0;
+endtask
+
+// random bytes on every lane while test_mode is high; out_data carries the chains in
+// shift, so the monitor rests until the lanes carry data again
+task automatic test_pins(input bit on);
+  if (on) begin
+    monitor_armed = 1'b0;
+    for (int g = 0; g < LANES; g++) lane_random[g] = 1'b1;
+  end else begin
+    for (int g = 0; g < LANES; g++) lane_random[g] = 1'b0;
+    held_known = 1'b0;
+    last_valid = 1'b0;
+    monitor_armed = 1'b1;
+  end
+endtask
+
+// scan capture and shift against the deskew buffers; a word written in test mode would
+// break the buffers' repeating contents
+task automatic test_test_mode();
+  real start;
+  real unit;
+  real left;
+  int window;
+
+  // data that repeat every 2048 symbols give every buffer word one known value once the
+  // buffer has turned after lock, whatever the write index has become
+  symbol_period = 2048;
+  bring_up(40.0, 8.0, 100, 104, 97, 102);
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  for (int g = 1; g < LANES; g++) expect_trim(g, 0, 0, 1'b1);
+  if ($realtime < signal_origin_ns + 2450.0 * SYMBOL_NS) #(signal_origin_ns + 2450.0 * SYMBOL_NS - $realtime);
+  start = $realtime - 64.0 * SYMBOL_NS;
+  stream_ok("buffers full", start, $realtime, 0);
+  unit = mean_level(start, $realtime) / 4.0;
+  check_level("buffers full", start, $realtime, unit, 3.5, 4.5);
+
+  // capture for 60 symbols; once test_mode is low the combiner reads the words stored
+  // before it, and from about 40 outputs on the words of the symbols that arrived during it
+  test_pins(1'b1);
+  @(posedge clk);
+  test_mode = 1'b1;
+  scan_en = 1'b0;
+  repeat (3000) @(posedge clk);
+  test_mode = 1'b0;
+  left = $realtime;
+  test_pins(1'b0);
+  window = 85;
+  wait_symbols(real'(window) + 4.0);
+  stream_ok("stored symbols after capture", left + 2.0 * SYMBOL_NS, left + real'(window) * SYMBOL_NS, 0);
+  check_level("stored symbols after capture", left + 2.0 * SYMBOL_NS, left + real'(window) * SYMBOL_NS, unit,
+              3.5, 4.5);
+  expect_reg(REG_STATUS, 16'h0000, 16'h4000, "MBIST ownership after capture");
+  expect_reg(REG_MBIST_STATUS, 16'h0000, 16'h00FF, "MBIST_STATUS after capture");
+  expect_reg(REG_ALERT, 16'h0000, 16'h0010, "MBIST_FAIL after capture");
+
+  // MBIST and the requalified lanes without a reset; the byte pairing after test mode
+  // is not given, so only the symbols are checked
+  full_march("after capture");
+  wait_qualified(4'hF, 200);
+  start = $realtime;
+  wait_symbols(40);
+  stream_ok("after capture and MBIST", start, $realtime, 0);
+
+  // shift in bursts with single capture cycles, left through rst_n, which acts directly
+  // while test_mode is high; every WEIGHT is 0 first, so that no lane is qualified,
+  // because the combiner's read latency assertion does not hold on staggered group clocks
+  for (int g = 0; g < LANES; g++) lane_write(g, WEIGHT, 16'h0000);
+  wait_symbols(4);
+  test_pins(1'b1);
+  @(posedge clk);
+  test_mode = 1'b1;
+  for (int burst = 0; burst < 3; burst++) begin
+    scan_en = 1'b1;
+    repeat (1200) @(posedge clk);
+    scan_en = 1'b0;
+    @(posedge clk);
+  end
+  rst_n = 1'b0;
+  #(100.0);
+  test_mode = 1'b0;
+  chip_reset(300.0);
+  test_pins(1'b0);
+  out_silent = 1'b1;
+  silent_reason = "no lane can be qualified after rst_n";
+  #(40.0);
+  expect_reg(REG_STATUS, 16'h0000, 16'hFFFF, "STATUS after shift and rst_n");
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "ALERT after shift and rst_n");
+  expect_reg(REG_MBIST_STATUS, 16'h0000, 16'hFFFF, "MBIST_STATUS after shift and rst_n");
+  if (status_alert !== 1'b0) fail("status_alert set after shift and rst_n");
+  full_march("after shift and rst_n");
+
+  // the lanes start as after a clean reset
+  for (int g = 0; g < LANES; g++) lane_write(g, DELAY, 16'(true_delay[g]));
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  for (int g = 1; g < LANES; g++) expect_trim(g, 0, 0, 1'b1);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  stream_ok("after shift and rst_n", start, $realtime, 0);
+  check_level("after shift and rst_n", start, $realtime, unit, 3.5, 4.5);
+endtask
