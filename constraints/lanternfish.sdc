@@ -76,6 +76,9 @@ switch $lf_mode {
     shift {
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 1 [get_ports scan_en]
+        # the tester holds rst_n high while it shifts, since a reset would
+        # clear the chains, so the reset tree is timed in capture alone
+        set_case_analysis 1 [get_ports rst_n]
     }
 }
 
@@ -102,14 +105,17 @@ if {$functional} {
     # clock, and bits 0 and 1 also feed the heads of chains 2g and 2g+1
     foreach lane {0 1 2 3} {
         set data [get_ports lane${lane}_data*]
-        set heads [get_ports [list lane${lane}_data[0] lane${lane}_data[1]]]
         if {$lf_mode eq "shift"} {
+            # in shift bits 0 and 1 carry only scan data, which the tester
+            # drives on their chains' group clock
+            set heads [get_ports [list lane${lane}_data[0] lane${lane}_data[1]]]
+            set others [get_ports [lmap bit {2 3 4 5 6 7} {string cat lane${lane}_data\[$bit\]}]]
             set outside [at_mean_arrival shift_clk[lindex $lane_port_group $lane]]
-            set_input_delay {*}$outside -max [expr {0.2 * $shift_period}] $data
-            set_input_delay {*}$outside -min 0.0 $data
+            set_input_delay {*}$outside -max [expr {0.2 * $shift_period}] $others
+            set_input_delay {*}$outside -min 0.0 $others
             set outside [at_mean_arrival shift_clk$lane]
-            set_input_delay {*}$outside -max [expr {0.2 * $shift_period}] -add_delay $heads
-            set_input_delay {*}$outside -min 0.0 -add_delay $heads
+            set_input_delay {*}$outside -max [expr {0.2 * $shift_period}] $heads
+            set_input_delay {*}$outside -min 0.0 $heads
         } else {
             set outside [at_mean_arrival clk]
             set_input_delay {*}$outside -max [expr {0.2 * $core_period}] $data

@@ -57,8 +57,10 @@ Test
 edge of ``clk`` (edges g + 1, g + 5 and so on after ``scan_en`` rises), so a
 tester running ``clk`` at 100 MHz shifts each group at 25 MHz, the groups
 10 ns apart. Chain 2g+c enters on ``lane<g>_data[c]`` and leaves on
-``out_data[2g+c]``. ``rst_n`` reaches every flip-flop directly in test mode.
-The SRAMs are disabled while ``test_mode`` is high.
+``out_data[2g+c]``. ``rst_n`` reaches every flip-flop directly in test mode
+and must stay high while ``scan_en`` is high, since a reset would clear the
+chains. Its timing in test mode is signed off in capture only, as an input
+2 ns after the clock. The SRAMs are disabled while ``test_mode`` is high.
 
 .. list-table::
    :header-rows: 1
