@@ -1,25 +1,50 @@
-.PHONY: cts route finish check_gds_keepout check_gds_keepout_bad
+.PHONY: cts route eco finish timing_modes check_gds_keepout check_gds_keepout_bad
 
-CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/cts.tcl
-ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/route.tcl
-FINISH_INPUTS := $(BUILD)/route.odb flow/settings.tcl flow/finish.tcl flow/finish_gds.py
+CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/cts.tcl \
+  flow/cts_modes.tcl
+ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/route.tcl
+ECO_INPUTS := $(BUILD)/route.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl \
+  flow/extract.tcl flow/eco.tcl
+FINISH_INPUTS := $(BUILD)/eco.odb flow/settings.tcl flow/finish.tcl flow/finish_gds.py
 
 $(BUILD)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call input_hash,$(SDC))
 $(BUILD)/route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call input_hash,$(SDC))
+$(BUILD)/eco.sha256: $(ECO_INPUTS) FORCE
+	$(call input_hash,$(SDC))
 $(BUILD)/finish.sha256: $(FINISH_INPUTS) FORCE
 	$(call input_hash)
 
+# The tree and the functional setup repair come first, then slew, setup and
+# hold in each mode, a session each.
+REPAIR_STEPS := capture shift func
+HOLD_MARGIN ?= 0.1
 $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 	$(call run_stage,cts,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl)
+	@in=$(BUILD)/cts_tree.odb; for step in $(REPAIR_STEPS); do \
+	  out=$(BUILD)/cts_$$step.odb; \
+	  echo "cts $$step: $(BUILD)/cts_$$step.log"; \
+	  MODE=$$step IN=$$in OUT=$$out HOLD_MARGIN=$(HOLD_MARGIN) $(FLOW_ENV) \
+	    $(OPENROAD) flow/cts_modes.tcl > $(BUILD)/cts_$$step.log 2>&1 || { tail -n 30 $(BUILD)/cts_$$step.log; exit 1; }; \
+	  grep -h "worst setup" $(BUILD)/cts_$$step.log; \
+	  in=$$out; \
+	done; cp $$in $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(OPENROAD) flow/route.tcl)
+# A round of repair on the routed database in one mode, on its own
+# extraction. A capture round after func stopped in detailed routing with
+# DRT-1231 (run r07), so only func runs.
+ECO_ROUND = DB=$(BUILD)/$(1).odb SPEF=$(BUILD)/$(1).spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
+  MODE=$(2) IN=$(BUILD)/$(1).odb SPEF=$(BUILD)/$(1).spef OUT=$(BUILD)/$(3).odb $(FLOW_ENV) $(OPENROAD) flow/eco.tcl
+$(BUILD)/eco.odb: $(BUILD)/eco.sha256
+	$(call run_stage,eco_func,$(call ECO_ROUND,route,func,eco))
 $(BUILD)/final.gds: $(BUILD)/finish.sha256
 	$(call run_stage,finish,$(FLOW_ENV) $(OPENROAD) flow/finish.tcl)
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 
 check_gds_keepout: $(BUILD)/final.gds
@@ -33,3 +58,19 @@ check_gds_keepout_bad:
 	  echo "keep-out check passed a bad layout"; exit 1; \
 	fi
 	@grep "^FAIL" $(BUILD)/check_gds_keepout_bad.log
+
+# every mode at slow and fast, one session each, on a database (and its SPEF
+# when routed)
+TIMING_DB ?= $(BUILD)/cts.odb
+TIMING_SPEF ?=
+TIMING_DIR ?= $(BUILD)/timing_$(basename $(notdir $(TIMING_DB)))
+timing_modes:
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(TIMING_DIR)/*.failed
+	@for mode in func mbist capture shift; do for corner in slow fast; do \
+	  ( MODE=$$mode CORNER=$$corner DB=$(TIMING_DB) SPEF=$(TIMING_SPEF) REPORT=$(TIMING_DIR)/$$mode.$$corner.rpt \
+	    BUILD_DIR=$(BUILD) THREADS=1 $(OPENROAD) flow/mode_timing.tcl > $(TIMING_DIR)/$$mode.$$corner.log 2>&1 \
+	    || echo "$$mode $$corner: failed, see $(TIMING_DIR)/$$mode.$$corner.log" > $(TIMING_DIR)/$$mode.$$corner.failed ) & \
+	done; done; wait
+	@grep -h "worst setup" $(TIMING_DIR)/*.log
+	@! cat $(TIMING_DIR)/*.failed 2>/dev/null | grep .

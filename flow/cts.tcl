@@ -2,16 +2,7 @@ source flow/settings.tcl
 
 set_thread_count $threads
 
-# slow and fast corners
-set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-define_corners slow fast
-read_liberty -corner slow $cell_lib_slow
-foreach lib $macro_libs_slow {
-  read_liberty -corner slow $lib
-}
-read_liberty -corner fast $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit_lib/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-read_liberty -corner fast $kit_lib/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib
+source flow/corners.tcl
 
 read_db $build_dir/place.odb
 set block [ord::get_db_block]
@@ -127,24 +118,19 @@ foreach bterm [$block getBTerms] {
 # left out of repair and of this session's figures, and judged with one
 # corner loaded.
 set_false_path -to [get_ports {out_data* out_valid}]
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+
+# Without a margin repair stopped at -0.19 ns on the demodulator's v_re
+# registers, which were still -0.09 ns after extraction (run r06).
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
   -max_iterations $repair_iterations
 
-# scan_en is freed from its case value for a first hold pass, so that the
-# scan data paths inside each group get their hold buffers too. A second pass
-# with scan_en held checks the functional view on the legalized placement.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning
+# Hold, slew and the test modes are repaired after this session, one mode
+# and one corner at a time.
 detailed_placement
 check_placement -verbose
 global_connect
 
-write_db $build_dir/cts.tmp.odb
-file rename -force $build_dir/cts.tmp.odb $build_dir/cts.odb
+write_db $build_dir/cts_tree.odb
 
 # reports
 estimate_parasitics -placement
@@ -197,19 +183,3 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $re
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $report
 report_checks -path_delay max -scenes slow -group_path_count 1 -fields {slew cap fanout} >> $report
-
-set hold_area 0
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-puts [format "hold buffers: %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold_area $cell_area \
-  [expr {100 * $hold_area / $cell_area}]]

@@ -2,16 +2,7 @@ source flow/settings.tcl
 
 set_thread_count $threads
 
-# slow and fast corners
-set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-define_corners slow fast
-read_liberty -corner slow $cell_lib_slow
-foreach lib $macro_libs_slow {
-  read_liberty -corner slow $lib
-}
-read_liberty -corner fast $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit_lib/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-read_liberty -corner fast $kit_lib/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib
+source flow/corners.tcl
 
 read_db $build_dir/cts.odb
 set block [ord::get_db_block]
@@ -83,45 +74,38 @@ foreach corner {slow fast} {
 }
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# A margin of 30% leaves room for the detailed router's detours; with 10% the
+# first routed run kept ten nets over the ratio.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas
 
+# detailed route
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
+write_db $build_dir/route_first.odb
+
+# Nets still over the antenna ratio after detailed routing get diodes and are
+# routed again, at most twice.
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file $build_dir/route_antenna_$round.rpt]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement
+  check_placement
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
+}
+check_antennas -report_file $build_dir/route_antenna.rpt
+
 # filler
-# Plain filler only, since the decap cells break M1.b next to some neighbours.
+# Plain filler only, since the decap cells break M1.b next to some
+# neighbours. It goes in after routing, so that antenna diodes still find
+# room.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
-check_antennas -report_file $build_dir/route_antenna.rpt
-
 write_db $build_dir/route.tmp.odb
 file rename -force $build_dir/route.tmp.odb $build_dir/route.odb
-
-# extracted timing
-# Each bond pin lies exactly on its pad's pin shape, which stops the
-# extractor (ODB-0420), so the pins leave this session once the database is
-# written. The port nets then carry no parasitics.
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    odb::dbBPin_destroy $pin
-  }
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build_dir/route.spef
-read_spef -corner slow $build_dir/route.spef
-read_spef -corner fast $build_dir/route.spef
-
-set report $build_dir/route_timing.rpt
-foreach corner {slow fast} {
-  puts [format "extracted, %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-}
-report_tns
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report
-report_checks -path_delay max -scenes slow -group_path_count 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 1 >> $report
 report_wire_length -net * -detailed_route -summary

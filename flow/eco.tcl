@@ -1,0 +1,124 @@
+source flow/settings.tcl
+
+set_thread_count $threads
+
+source flow/corners.tcl
+
+# One mode a session, each with both corners loaded: func first, then
+# capture, whose reset tree is timed from the rst_n pin.
+set mode $::env(MODE)
+read_db $::env(IN)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $platform/setRC.tcl
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+
+# The extraction rules hold one nominal model; sign-off reads about 11% more
+# resistance and capacitance at slow and less at fast, hence the margins.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
+# With both corners loaded, out_clk's latency mixes them, so the symbol port
+# is left out of the functional session and judged with one corner loaded.
+if {$mode eq "func"} {
+  set_false_path -to [get_ports {out_data* out_valid}]
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s: worst setup %.3f ns, worst hold %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+}
+report_slack "$mode, routed"
+
+# fixed cells
+# Every cell placed so far stays where it is, so that only new and resized
+# cells move when the repairs are legalized.
+remove_fillers
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+foreach bterm [$block getBTerms] {
+  [$bterm getNet] setDoNotTouch 1
+}
+
+# repair
+global_route -start_incremental
+
+# Nets that test_mode holds constant in func, in the reset and clock-select
+# logic, are repaired for slew and load in the test-mode session, with the
+# case values lifted as at placement.
+if {$mode ne "func"} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held $port $value
+      unset_case_analysis $port
+    }
+  }
+  repair_design
+  foreach {port value} $held {
+    set_case_analysis $value $port
+  }
+}
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+  -skip_buffer_removal -max_iterations $repair_iterations
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
+
+# resized cells may move too
+dict for {name master} $routed_masters {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach name [dict keys $routed_masters] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets on added or resized cells lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE" && (![dict exists $routed_masters $name]
+      || [dict get $routed_masters $name] ne $master)} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
+check_antennas -report_file $build_dir/eco_antenna.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db $::env(OUT).tmp
+file rename -force $::env(OUT).tmp $::env(OUT)
