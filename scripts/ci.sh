@@ -22,8 +22,8 @@ step() {
     fi
 }
 
-# sign-off: lock, design, bench and mutants on the RTL
-step signoff_rtl signoff run signoff/lanternfish.toml --only lock,design,bench,mutants -j "$threads" \
+# sign-off: lock, design, bench, mutants and coverage on the RTL
+step signoff_rtl signoff run signoff/lanternfish.toml --only lock,design,bench,mutants,coverage -j "$threads" \
     --out build/signoff/ci_rtl
 
 # reference model, and its failure with the reset gains, which suit a
@@ -42,6 +42,9 @@ step signoff_early signoff run signoff/lanternfish.toml --early build/lanternfis
 # floorplan and scan targets, and the check's bad case
 step check_floorplan make check_floorplan
 step check_floorplan_bad make check_floorplan_bad
+
+# the routed database's utilization and hold-buffer check, on its bad case
+step check_routed_bad make check_routed_bad
 
 # every chain flushed on the placed netlist with the staggered group clocks
 step chain_flush make chain_flush

@@ -2,9 +2,13 @@ include = "signoff/lanternfish.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D stage=place (or cts, route) judges an earlier database of the flow
+[vars]
+stage = "final"
+
 [files]
 synth = "build/lanternfish/synth.v"
-odb = "build/lanternfish/final.odb"
+odb = "build/lanternfish/$stage.odb"
 gds = "build/lanternfish/final.gds"
 
 [[macro]]
@@ -48,3 +52,64 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, chain stitching and lock-up latches are added by the flow after synthesis"
+
+# output pads
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad",
+  "u_pad_status_lock/pad", "u_pad_status_alert/pad"]
+reason = "the board load of 10 pF that the specification gives every output lies above the 16 mA pad's Liberty limit (2.1 pF at slow) and inside its delay tables, which reach 15 pF"
+
+# scan lock-up latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lock-up latch stands where a chain leaves flip-flops that reach the group clock through a clock mux, and holds the bit for half a period"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_lane_port_*.u_fifo.write_gray_reg", "u_core.u_lane_port_*.u_fifo.read_gray_reg"]
+reason = "Gray-coded lane FIFO pointers, one bit changing per lane or core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_lane_port_*.overflow_toggle_reg", "u_core.u_lane_port_*.slip_toggle_reg", "u_core.u_spi_slave.request_toggle_reg"]
+reason = "toggles, each flipped once per event and held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+reason = "the SPI chip select is asynchronous to clk and clears the SPI hold through a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_regfile.lane_soft_reset_reg"]
+reason = "the chip reset and each lane's soft reset reach the lane clock domains only through their reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lane_port_*.u_fifo.memory_reg"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.hold_write_reg", "u_core.u_spi_slave.hold_addr_reg", "u_core.u_spi_slave.hold_data_reg"]
+reason = "the SPI holding register, taken once under the synchronized request toggle and stable for at least eight SPI periods after it flips"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regfile.rsp_rdata_reg"]
+to = ["u_core.u_spi_slave.miso_shift_reg"]
+reason = "the read data is written within 20 clk cycles (200 ns) of the request and loaded into the MISO shift register at the 16th sclk edge, at least eight SPI periods (320 ns) after the request, so it is stable there"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_rst_sync_core.stage_q_reg"]
+to = ["u_core.u_spi_slave.request_toggle_reg", "u_core.u_spi_slave.hold_write_reg", "u_core.u_spi_slave.hold_addr_reg", "u_core.u_spi_slave.hold_data_reg"]
+reason = "the core reset clears the SPI request registers asynchronously; at its release the SPI hold keeps the bit counter at 0, so no read or write request is decoded and these registers load their own values on any sclk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.spi_hold_reg"]
+to = ["u_core.u_spi_slave.bit_count_reg", "u_core.u_spi_slave.mosi_shift_reg", "u_core.u_spi_slave.miso_shift_reg"]
+reason = "the SPI hold clears only after spi_cs_n has been seen high, and spi_cs_n high keeps the frame reset asserted by itself, so the frame reset is released by spi_cs_n falling, which is timed as recovery against spi_sclk"
