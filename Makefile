@@ -87,9 +87,13 @@ clean:
 	rm -rf $(BUILD)
 
 # verification
-.PHONY: ci bench reset_x model chain_flush chain_flush_bad
+.PHONY: ci signoff bench reset_x model chain_flush chain_flush_final chain_flush_bad
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# every stage to the GDS and views, the signoff command and the own checks
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
 
 bench:
 	signoff run signoff/lanternfish.toml --only lock,design,bench --out build/signoff/bench
@@ -110,9 +114,16 @@ $(BUILD)/place.v: $(BUILD)/place.odb
 chain_flush: $(BUILD)/place.v
 	scripts/chain_flush.sh $(BUILD)/place.v $(BUILD)/chains.txt
 
+# the same on the final netlist, with its tree, hold buffers and diodes
+chain_flush_final: $(BUILD)/final.gds
+	scripts/chain_flush.sh $(BUILD)/final.v $(BUILD)/chains.txt
+
 # the check must reject a chain report whose length disagrees with the flush
 chain_flush_bad: $(BUILD)/place.v
 	@if scripts/chain_flush.sh $(BUILD)/place.v tests/cases/chains_bad.txt > $(BUILD)/chain_flush_bad.log 2>&1; then \
 	  echo "chain flush passed a wrong chain report"; exit 1; \
 	fi
 	@grep "^CHAIN_FLUSH FAIL" $(BUILD)/chain_flush_bad.log
+-include flow/checks.mk
+-include flow/views.mk
+-include flow/ir_shift.mk
