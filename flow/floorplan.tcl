@@ -133,14 +133,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each port sits on its pad's bond pin
-set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+# each port sits on its pad's pin
+# The port is drawn on Metal5, the top signal layer, so that the router needs
+# no via stack to a grid layer on the wide pad pin. The finish stage draws it
+# past the pad's outer edge.
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "pad"} {
       set box [$iterm getBBox]
       set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      odb::dbBox_create $pin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       $pin setPlacementStatus FIRM
     }
   }
@@ -150,6 +153,16 @@ place_corners sg13g2_Corner
 foreach side {NORTH SOUTH EAST WEST} {
   place_io_fill -row IO_$side {*}$io_fillers
 }
+
+# pad ring supplies
+# The ring's buses join by abutment. They must already sit on the chip's
+# supply nets, or abutment puts them on nets of their own and the core ring
+# finds no supply pad to strap to.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
 connect_by_abutment
 remove_io_rows
 

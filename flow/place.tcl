@@ -5,7 +5,14 @@ read_db $build_dir/pdn.odb
 set block [ord::get_db_block]
 
 # scan swap
-set scan_enable [scan_core_net $block scan_en]
+# The flops shift only while test_mode and scan_en are both high, since
+# scan_en alone must leave the function alone, so their enable comes from an
+# and gate on the two pads' core nets.
+set scan_enable [odb::dbNet_create $block scan_shift_enable]
+set shift_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_shift_gate]
+[$shift_gate findITerm A] connect [scan_core_net $block test_mode]
+[$shift_gate findITerm B] connect [scan_core_net $block scan_en]
+[$shift_gate findITerm X] connect $scan_enable
 lassign [scan_swap $block $scan_swap $scan_exclude $scan_enable] swapped kept
 puts "scan swap: $swapped flops swapped, [llength $kept] kept out of the chains"
 foreach name $kept {
@@ -62,6 +69,11 @@ if {$loose ne {}} {
 
 # repair
 estimate_parasitics -placement
+
+# A port net runs from its pin to its pad cell, where no buffer may stand.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  [$bterm getNet] setDoNotTouch 1
+}
 
 # Repair leaves nets that case analysis holds constant alone, yet scan_en and
 # test_mode must reach every load in the test modes, so their case values
