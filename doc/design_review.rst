@@ -149,8 +149,9 @@ plan and the requirements.
      - medium
      - The SRAM wrapper forces A_MEN, A_BIST_MEN and A_BIST_EN low while
        ``test_mode`` is high (MBIST).
-     - equivalence holds the wrapper in functional mode; shift-mode IR
-       script; scan shift simulation
+     - bench run test_mode (capture leaves the stored symbols whole; fails
+       without the A_MEN gate); equivalence holds the wrapper in functional
+       mode; shift-mode IR script; scan shift simulation
    * - S6
      - Metal fill would be placed in the process monitor area, since routing
        blockages are not drawn shapes, and the keep-out check ran before fill.

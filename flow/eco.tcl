@@ -116,6 +116,18 @@ detailed_placement
 check_placement
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
 check_antennas -report_file $build_dir/eco_antenna.rpt
+
+# every net of cells has a wire; run r07 ended with ten new nets unrouted
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getBTerms]] == 0
+      && [llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {$unrouted ne {}} {
+  error "[llength $unrouted] nets without a wire after the ECO: [lrange $unrouted 0 9]"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -48,10 +48,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # scan
+# Only test_mode is held, so that the comparison also covers scan_en high in
+# function, which must change nothing.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { test_mode = 0 }
 stage = "layout"
-reason = "scan flip-flops, chain stitching and lock-up latches are added by the flow after synthesis"
+reason = "scan flip-flops, their shift enable, chain stitching and lock-up latches are added by the flow after synthesis"
 
 # output pads
 [[timing.macro_pin]]
@@ -113,3 +115,9 @@ scheme = "other"
 from = ["u_core.u_spi_slave.spi_hold_reg"]
 to = ["u_core.u_spi_slave.bit_count_reg", "u_core.u_spi_slave.mosi_shift_reg", "u_core.u_spi_slave.miso_shift_reg"]
 reason = "the SPI hold clears only after spi_cs_n has been seen high, and spi_cs_n high keeps the frame reset asserted by itself, so the frame reset is released by spi_cs_n falling, which is timed as recovery against spi_sclk"
+
+# decks
+# The extra rules take over an hour on this die. A release leaves them out
+# above 10,000 cells, and so does this configuration.
+[decks]
+extra_rules = false
