@@ -1,0 +1,4 @@
+source flow/views.tcl
+
+read_db $database
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
