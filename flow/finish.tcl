@@ -3,6 +3,41 @@ source flow/settings.tcl
 read_db $build_dir/route.odb
 set block [ord::get_db_block]
 
+# ports
+# Each port is drawn past its pad's outer edge by its own depth, toward the
+# bond pad, since a port lying wholly inside the pad's pin shape stops the
+# extractor (ODB-0420). Drawn so at the floorplan, it made placement repair
+# crash (RSZ-2008).
+set die_center [expr {[[$block getDieArea] xMax] / 2}]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    set boxes [lmap box [$pin getBoxes] {
+      list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set drawn [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set width [expr {$x1 - $x0}]
+      set depth [expr {$y1 - $y0}]
+      if {$width > $depth} {
+        if {$y0 > $die_center} {
+          incr y1 $depth
+        } else {
+          incr y0 -$depth
+        }
+      } elseif {$x0 > $die_center} {
+        incr x1 $width
+      } else {
+        incr x0 -$width
+      }
+      odb::dbBox_create $drawn $layer $x0 $y0 $x1 $y1
+    }
+    $drawn setPlacementStatus $status
+  }
+}
+
 write_db $build_dir/final.tmp.odb
 file rename -force $build_dir/final.tmp.odb $build_dir/final.odb
 write_def $build_dir/final.def
@@ -42,9 +77,22 @@ exec -ignorestderr klayout -zz -r flow/finish_gds.py \
   -rd monitor=$monitor \
   -rd output=$unfilled >@ stdout
 
-# metal fill
+# Activ and GatPoly fill
 # The kit's Activ and GatPoly fill does not finish in useful time on a die
-# of this size, so only the metal layers are filled here.
+# of this size, so an own fill on the kit's filler rules takes its place.
+set front_end_filled $build_dir/final_front_end.gds
+exec -ignorestderr klayout -zz -r flow/fill_front_end.py \
+  -rd input_file=$unfilled -rd output_file=$front_end_filled >@ stdout
+
+# metal fill
+# The kit's metal fill finds too little room between the rails of the row
+# filler cells (Metal1) and between the pin vias over the core (Metal2), and
+# both stay below 25% there (M1Fil.h, M2Fil.h). An own fill of Metal1 to
+# Metal5 goes first, and the kit's fill takes what is left and TopMetal1
+# and TopMetal2.
+set metal_filled $build_dir/final_metal.gds
+exec -ignorestderr klayout -zz -r flow/fill_metal.py \
+  -rd input_file=$front_end_filled -rd output_file=$metal_filled >@ stdout
 exec -ignorestderr klayout -n sg13g2 -zz -r $kit_scripts/filler.py \
-  -rd output_file=$build_dir/final.gds -rd no_activ $unfilled >@ stdout
-file delete $unfilled
+  -rd output_file=$build_dir/final.gds -rd no_activ $metal_filled >@ stdout
+file delete $unfilled $front_end_filled $metal_filled

@@ -4,6 +4,12 @@ import re
 import sys
 
 SIDE_ORDER = ["west", "south", "east", "north"]
+# pad cell, and the bond pad centred on it outside its outer edge beyond
+# 7 um of exit metal
+PAD_WIDTH = 80.0
+PAD_DEPTH = 180.0
+BOND_PAD_SIDE = 70.0
+EXIT_LENGTH = 7.0
 
 
 def read_def(path):
@@ -33,13 +39,20 @@ def main():
     height = (die[3] - die[1]) / units
     rows = []
     for name, pad in pads.items():
-        # pad cells are 80 um wide and 180 um deep; the centre of the cell
         x = pad["x"] / units
         y = pad["y"] / units
         distances = {"west": x, "east": width - x, "south": y, "north": height - y}
         side = min(distances, key=distances.get)
+        along = PAD_WIDTH / 2
+        outside = EXIT_LENGTH + BOND_PAD_SIDE / 2
+        centre = {
+            "west": (x - outside, y + along),
+            "east": (x + PAD_DEPTH + outside, y + along),
+            "south": (x + along, y - outside),
+            "north": (x + along, y + PAD_DEPTH + outside),
+        }[side]
         signal = pad["signal"] or pad["master"].replace("sg13g2_IOPad", "").upper()
-        rows.append((side, x, y, signal, pad["master"], name))
+        rows.append((side, *centre, signal, pad["master"], name))
     # counter-clockwise from the north end of the west side
     keys = {
         "west": lambda row: -row[2],
@@ -61,8 +74,8 @@ def main():
         "     - Side",
         "     - Signal",
         "     - Pad cell",
-        "     - Cell origin x (um)",
-        "     - Cell origin y (um)",
+        "     - Bond pad centre x (um)",
+        "     - Bond pad centre y (um)",
     ]
     for number, (side, x, y, signal, master, name) in enumerate(ordered, start=1):
         lines += [
