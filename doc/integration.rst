@@ -34,9 +34,10 @@ south side, lane 2 to the west; the output port on the east side; SPI, clock,
 reset, test and status on the north side. Each lane clock pad sits in the
 middle of its eight data pads, and ``out_clk`` in the middle of the output
 pads. The pad order is set in the floorplan script, and the table below is
-written from the placed layout by ``scripts/bonding_list.py``. Pads are
-numbered counter-clockwise from the north end of the west side, and each
-coordinate is the pad cell's lower-left corner in the die's frame.
+written from the final layout by ``scripts/bonding_list.py``. Pads are
+numbered counter-clockwise from the north end of the west side. Each pad has
+the kit's 70 um square bond pad 7 um outside its cell's outer edge, and each
+coordinate is the centre of that bond pad in the die's frame (run r08).
 
 .. include:: bonding_list.rst
 

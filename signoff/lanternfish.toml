@@ -79,13 +79,26 @@ from = ["u_core.u_lane_port_*.overflow_toggle_reg", "u_core.u_lane_port_*.slip_t
 reason = "toggles, each flipped once per event and held until the other side has seen it"
 
 [[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_slave.bit_count_reg", "u_core.u_spi_slave.mosi_shift_reg", "u_core.u_spi_slave.miso_shift_reg"]
+reason = "spi_cs_n high is the SPI frame's own reset: it clears the bit counter and shift registers asynchronously, and its fall is timed as recovery against spi_sclk within the 40% budget"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n"]
 reason = "the SPI chip select is asynchronous to clk and clears the SPI hold through a synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester owns the reset, and rst_n reaches every flip-flop, timed in capture as an input 2 ns after the clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_regfile.lane_soft_reset_reg"]
+modes = ["func", "mbist"]
 reason = "the chip reset and each lane's soft reset reach the lane clock domains only through their reset synchronizers"
 
 [[crossing]]
@@ -121,3 +134,11 @@ reason = "the SPI hold clears only after spi_cs_n has been seen high, and spi_cs
 # above 10,000 cells, and so does this configuration.
 [decks]
 extra_rules = false
+
+# supply feed points, one on each supply pad where its bond pad lands;
+# written by scripts/power_sources.tcl from the final database
+[power]
+sources.VDD = [["TopMetal2", 2808.500, 2413.000], ["TopMetal2", 2808.500, 537.000], ["TopMetal2", 403.000, 2808.500], ["TopMetal2", 1318.000, 141.500], ["TopMetal2", 141.500, 1633.000]]
+sources.VSS = [["TopMetal2", 2808.500, 2558.000], ["TopMetal2", 2808.500, 392.000], ["TopMetal2", 568.000, 2808.500], ["TopMetal2", 1423.000, 141.500], ["TopMetal2", 141.500, 1528.000]]
+sources.IOVDD = [["TopMetal2", 2808.500, 681.000], ["TopMetal2", 2383.000, 2808.500], ["TopMetal2", 1528.000, 141.500], ["TopMetal2", 141.500, 1423.000]]
+sources.IOVSS = [["TopMetal2", 2808.500, 2269.000], ["TopMetal2", 2548.000, 2808.500], ["TopMetal2", 1633.000, 141.500], ["TopMetal2", 141.500, 1318.000]]
