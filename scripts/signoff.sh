@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# the whole sign-off: every stage from the RTL to the GDS and the hand-off
+# views, the signoff command with every check, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+mkdir -p build/signoff_own
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/signoff_own/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
+        tail -n 25 "build/signoff_own/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# the flow, to the finished GDS
+step build make finish THREADS="$threads"
+
+# the signoff command, every check, figures into runs/signoff.csv
+step signoff signoff run signoff/lanternfish.toml -j "$threads" --record --out build/signoff/lanternfish
+
+# hand-off views
+step views make views THREADS="$threads"
+
+# own checks on the final database and netlist, each with its failing case
+step check_routed make check_routed
+step check_routed_bad make check_routed_bad
+step ir_shift make ir_shift
+step ir_shift_bad make ir_shift_bad
+step chain_flush_final make chain_flush_final
+step chain_flush_bad make chain_flush_bad
+step reset_x_final scripts/reset_x.sh build/lanternfish/final.v
+step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'
+step check_gds_keepout make check_gds_keepout
+step check_gds_keepout_bad make check_gds_keepout_bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -15,57 +15,65 @@ groups on staggered 25 MHz clocks.
 ![routed design](runs/route.png)
 
 The specification is doc/spec.rst, the port and register manual
-doc/interface.rst, the review of the plan doc/design_review.rst and the
-reference model doc/model.rst.
+doc/interface.rst, the review of the plan doc/design_review.rst, the
+reference model doc/model.rst and the integration notes, with pad order and
+bonding list, doc/integration.rst.
 
 ## Status
 
-Not signed off. The RTL, the testbench and the flow through placement run in
-CI; the back end (clock tree, routing, finish to a GDS with seal ring and
-fill) has run once (r06) and is not in CI; the full sign-off run has not been
-made.
-Figures below come from the runs named (records in runs/) at the commit that
-carries this README unless a commit is given.
+Not signed off. The RTL is frozen at commit b5c3e72 (rtl/ has not changed
+since). The first whole sign-off run (run r08, `signoff run
+signoff/lanternfish.toml` with every check, on a database built by the
+make flow from a fresh build folder) reached SIGNOFF FAIL; every miss is in
+signoff/pending with its figure and in run record r08. Its database still
+had the scan-enable fault that the flow has fixed since (commit 16f2984);
+that fix has run through placement and the chain flush only.
+
+Figures come from run r08 unless another run is named (records in runs/).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz core clock, setup at slow with 5% OCV | -0.09 ns after routing, extracted (+0.42 ns placed) | r06, r04 | open (listed) |
-| hold in func, mbist, capture and shift, slow and fast | func: +0.08 ns slow, -0.06 ns fast (SRAM A_ADDR) after routing; other modes not timed after the tree | r06 | open (listed) |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | +3.27 ns setup, placed | r04 | hold not run |
-| output port, 4.0 ns to out_clk into 10 pF | +0.04 ns setup at slow, +0.36 ns at fast, hold above 3 ns, after routing | r06 | met in the flow's timing; not signed off |
-| SPI, 40% of its period | +3.10 ns, placed | r04 | open until signed off |
-| carrier loop at most 10 cycles | 10, asserted in every bench run | bench | met |
-| lane timing loop at most 6 cycles | 6, asserted in every bench run | bench | met |
-| symbol_cycles at most 50.1 | 49.998 | bench test=sustained, commit b5c3e72 | met |
-| symbols_lost 0 | 0 | bench test=sustained, commit b5c3e72 | met |
-| about 32,000 cells | 74,574 at LAGS = 2 (81,602 at LAGS = 4) | r03, r01 | open (listed) |
-| eight 1024x32 SRAMs | 8 | r04 | met |
-| core utilization 52% | 51.7% on the routed database (core 2,207.5 um) | r06 | at target; sized again at RTL freeze |
-| hold buffers under 8% of cell area | 0.50% (410 cells) | r06 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | not run | | open |
-| eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the placed netlist | r04, r05 | met at placement; routed netlist not run |
-| mutants caught, 26 of 30 and 14 of 20 in control logic | 26 of 30 and 16 of 20 | signoff mutants, commit b5c3e72 | met, in CI |
-| coverage, 90% of lines and branches | 98.9% of lines, 98.7% of branches | signoff coverage, commit b5c3e72 | met, not yet in CI (joins at RTL freeze) |
-| GDS with seal ring and fill, DRC, LVS | GDS written with seal ring and Metal fill, monitor area empty below TopMetal1; router DRC 0, 10 antenna nets; DRC and LVS decks not run | r06 | open (listed) |
+| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist, capture: -0.42 ns on 2 endpoints (combiner step to sample_im); shift met | r08 | open (listed) |
+| hold at slow and fast, every mode, shift with its stagger | met in all four modes at all three corners | r08 | met |
+| recovery in capture (rst_n to every flip-flop) | -0.77 ns at slow, 452 endpoints | r08 | open (listed) |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met (signoff slack) | r08 | met |
+| output port, 4.0 ns to out_clk into 10 pF | met (signoff slack) | r08 | met |
+| SPI, 40% of its period | met, but the crossing of spi_cs_n into the core has no bound from spi_sclk | r08 | open ('tool:' row) |
+| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | bench | met |
+| symbol_cycles at most 50.1, symbols_lost 0 | 49.998 and 0 | r08 (bench) | met |
+| about 32,000 cells | 74,548 at synthesis (LAGS = 2) | r08 | open (listed) |
+| core utilization 52% | 51.85% on the routed database (core 2,207.52 um, die 2,950 um) | r08 | met |
+| hold buffers under 8% of cell area | 0.86% (716 cells, 11,681 um2) | r08 | met |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | shift: 0.49% VDD, 0.41% VSS; functional: see r08 | r08 | see r08 |
+| eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the final netlist | r08 | met |
+| MBIST passes on the final netlist | bench run mbist at gate level: see r08 | r08 | see r08 |
+| mutants, 26 of 30 and 14 of 20 in control logic | see r08 | r08 | in CI |
+| coverage, 90% of lines and branches | 98.9% and 98.7% | r08 | met, in CI |
+| GDS with seal ring and fill, DRC and LVS | see r08 | r08 | see r08 |
 
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
---only lock,design,bench,mutants` on the RTL, the reference model's self-test,
-the flow through placement (`make place`), `signoff run --early` on the placed
-database, the floorplan and scan check, the scan chain flush on the placed
-netlist and the four-state reset check. The failing cases of the model, the
-floorplan check and the reset check run in CI too; the flush's failing case
-is in run record r05.
+--only lock,design,bench,mutants,coverage` on the RTL, the reference model's
+self-test and its failing case, the flow through placement (`make place`),
+`signoff run --early` on the placed database, the floorplan and scan check
+and its failing case, the routed-database check's failing case, the scan
+chain flush on the placed netlist and the four-state reset check with its
+failing case.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages to placement; each reruns only when the content of its inputs changes |
+| `make cts`, `make route`, `make finish` | clock tree with repair in every mode, routing with antenna rounds, GDS with seal ring, bond pads and fill |
+| `make eco` | a repair round on the routed database (outside the chain to the GDS, see run r07) |
+| `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
+| `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
+| `make signoff` | every stage to the GDS, `signoff run` with every check (figures into runs/signoff.csv), the views and the own checks |
 | `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
-| `make bench` | the testbench runs under sign-off |
-| `make reset_x` | four-state (Icarus) reset check on the synthesized netlist |
-| `make chain_flush` | scan shift simulation through every chain on the placed netlist |
-| `make model` | the reference model's self-test |
+| `make check_routed` | utilization and hold-buffer share of the final database |
+| `make ir_shift` | static IR drop per rail in shift with random fill, fed at the supply pads |
+| `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
+| `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
 | `make ci` | all of the above that CI runs |
 
 Tools: the `signoff` command installed on the build machine is the project's
@@ -82,8 +90,8 @@ elsewhere; a clean checkout builds into its own `build/`.
 | tb/ | the self-checking chip testbench |
 | model/ | the Python reference model |
 | constraints/ | SDC for the modes func, mbist, capture and shift over one file of clocks, ports and crossings |
-| flow/ | the Tcl flow: synthesis, floorplan, grid, placement with scan |
+| flow/ | the Tcl flow: synthesis, floorplan, grid, placement with scan, clock tree, routing, ECO, finish, views |
 | signoff/ | sign-off configuration, the locked limits and the list of open items |
 | scripts/, tests/ | the project's own checks and their cases |
-| doc/ | specification, interface manual, review table, model |
-| runs/ | run table and run records |
+| doc/ | specification, interface manual, review table, model, integration notes |
+| runs/ | run table, run records and runs/signoff.csv |
