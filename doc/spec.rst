@@ -647,8 +647,11 @@ placed cell area instead:
      - 4,838,000 um2, a square of 2,200 um
 
 The core side is a whole number of 30.24 um steps (rows and sites), which
-gives 2,207.52 um, and the die is 2,950 um. The core is sized again at RTL
-freeze from the cell area of the first routed run.
+gives 2,207.52 um, and the die is 2,950 um. At RTL freeze the routed
+database of run r08 holds 1,358,516 um2 of cells (scan, tree, hold and
+antenna cells included, fill excluded) and the SRAMs, 51.85% of the core
+less the corner. Exactly 52% would need a core of 2,204.36 um, off the grid,
+so the outline stays at a core of 2,207.52 um and a die of 2,950 um.
 
 Size
 ~~~~
@@ -757,7 +760,10 @@ flip-flops after the floorplan, and chains are stitched by placement after
 global placement, each inside its group. The lane-side and SPI flip-flops of a
 group, which reach the group clock through a clock mux, stand together at the
 head of one chain with a lock-up latch where the chain leaves them. No chain
-ends on a synchronizer's first stage.
+ends on a synchronizer's first stage. The scan flip-flops shift while
+``test_mode`` and ``scan_en`` are both high, through an and gate on the two
+pads that the flow adds with the scan swap, so that ``scan_en`` alone leaves
+the function alone. ``rst_n`` stays high while the chains shift.
 
 Verification
 ------------

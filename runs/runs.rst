@@ -55,7 +55,7 @@ Runs
      - 1,365,655 (placed)
      - r03_synthesis_recipe.rst
    * - r04
-     - this commit
+     - 4f3bcbb
      - placement
      - +0.42
      - -40.20 (out_data, ideal clock)
@@ -75,7 +75,28 @@ Runs
      - 0 (router), decks not run
      - 1,350,650 (routed)
      - r06_routed.rst
+   * - r07
+     - aa88ac7
+     - route, ECO, finish; sign-off stopped
+     - -0.03 (out_data; nominal extraction)
+     - not read
+     - -0.005 at fast (SRAM A_BM)
+     - 0
+     - 0 (router); 56 Minimum Cut/Metal5 at sign-off
+     - 1,358,510 (routed)
+     - r07_modes_eco.rst
+   * - r08
+     - 16f2984 without the scan-enable gate
+     - sign-off, every check
+     - -0.42 (signoff, 2 endpoints)
+     - -0.67 (setup); -126 (capture recovery)
+     - +0.023 at fast, every mode met
+     - 0
+     - 0 (router and main deck)
+     - 1,358,516 (routed)
+     - r08_first_signoff.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
-slow corner; TNS is the whole design's and is made of the out_data paths,
-whose clock is ideal before the tree.
+slow corner; TNS is the whole design's, and before the tree it is made of the
+out_data paths, whose clock is ideal there. From r07 on, timing is read
+after extraction; r08's figures are the signoff command's.

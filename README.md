@@ -22,34 +22,40 @@ bonding list, doc/integration.rst.
 ## Status
 
 Not signed off. The RTL is frozen at commit b5c3e72 (rtl/ has not changed
-since). The first whole sign-off run (run r08, `signoff run
-signoff/lanternfish.toml` with every check, on a database built by the
-make flow from a fresh build folder) reached SIGNOFF FAIL; every miss is in
-signoff/pending with its figure and in run record r08. Its database still
-had the scan-enable fault that the flow has fixed since (commit 16f2984);
-that fix has run through placement and the chain flush only.
+since); the outline stays at a core of 2,207.52 um and a die of 2,950 um,
+which give 51.85% on the routed database (52% would need 2,204.36 um, off
+the 30.24 um grid of rows and sites). The first whole sign-off run (run r08,
+`signoff run signoff/lanternfish.toml` with every check, on a database that
+the make flow built in a fresh build folder) reached SIGNOFF FAIL before its
+LVS deck had finished; every miss is in signoff/pending with its figure and
+in run record r08. Its database still had a scan-enable fault that the flow
+has fixed since (commit 16f2984); that fix has run through placement and the
+chain flush only.
 
 Figures come from run r08 unless another run is named (records in runs/).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist, capture: -0.42 ns on 2 endpoints (combiner step to sample_im); shift met | r08 | open (listed) |
-| hold at slow and fast, every mode, shift with its stagger | met in all four modes at all three corners | r08 | met |
-| recovery in capture (rst_n to every flip-flop) | -0.77 ns at slow, 452 endpoints | r08 | open (listed) |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met (signoff slack) | r08 | met |
-| output port, 4.0 ns to out_clk into 10 pF | met (signoff slack) | r08 | met |
-| SPI, 40% of its period | met, but the crossing of spi_cs_n into the core has no bound from spi_sclk | r08 | open ('tool:' row) |
-| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | bench | met |
+| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist, capture: -0.42 ns on 2 endpoints (combiner step to sample_im); shift +1.59 ns | r08 | open (listed) |
+| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.023 ns (func at fast) | r08 | met |
+| recovery in capture (rst_n to every flip-flop) | -0.77 ns at slow on 452 endpoints | r08 | open (listed) |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r08 | met |
+| output port, 4.0 ns to out_clk into 10 pF | met | r08 | met |
+| SPI, 40% of its period | met; the crossing of spi_cs_n into the core has no bound from spi_sclk | r08 | open ('tool:' row) |
+| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r08 (bench) | met |
 | symbol_cycles at most 50.1, symbols_lost 0 | 49.998 and 0 | r08 (bench) | met |
 | about 32,000 cells | 74,548 at synthesis (LAGS = 2) | r08 | open (listed) |
-| core utilization 52% | 51.85% on the routed database (core 2,207.52 um, die 2,950 um) | r08 | met |
+| core utilization 52% | 51.85% on the routed database | r08 | met |
 | hold buffers under 8% of cell area | 0.86% (716 cells, 11,681 um2) | r08 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | shift: 0.49% VDD, 0.41% VSS; functional: see r08 | r08 | see r08 |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (68.7 mW, the worse): 0.41% at 1x, 0.51% at 1.25x; shift: 0.49% VDD, 0.41% VSS at 1.25x | r08 | met |
 | eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the final netlist | r08 | met |
-| MBIST passes on the final netlist | bench run mbist at gate level: see r08 | r08 | see r08 |
-| mutants, 26 of 30 and 14 of 20 in control logic | see r08 | r08 | in CI |
+| MBIST passes on the final netlist | the bench's mbist run passes at gate level from every start | r08 | met |
+| every bench run on the final netlist | lane_input fails (scan enable from scan_en alone; fixed in the flow, not yet routed) | r08 | open (listed) |
+| mutants, 26 of 30 and 14 of 20 in control logic | passed | r08 | met, in CI |
 | coverage, 90% of lines and branches | 98.9% and 98.7% | r08 | met, in CI |
-| GDS with seal ring and fill, DRC and LVS | see r08 | r08 | see r08 |
+| GDS with seal ring, bond pads and fill; DRC | main deck without a marker; density rules not finished when recorded | r08 | open |
+| LVS | not reached | r08 | open (listed) |
+| electrical limits, clock skew at port registers | 204 slew and 11 capacitance misses; reset synchronizers 1.66 ns early | r08 | open (listed) |
 
 ## Building and testing
 
