@@ -37,16 +37,15 @@ Build
 Sign-off
 --------
 
-The run had not reached its verdict when this record was written, since
-the LVS deck was still extracting after 45 minutes. The checks that had
-ended:
+The run took 61 minutes and ended in SIGNOFF FAIL, with 19 checks passed
+and ``constrained`` open. By check:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, size, structure, bench, coverage, mutants, placement, macros, antenna, corners, parasitics, exceptions, sdc, routing, drc
+   * - lock, design, size, structure, bench, coverage, mutants, placement, macros, antenna, corners, parasitics, exceptions, sdc, routing, drc, lvs, goals
      - pass
    * - slack
      - hold met in every mode at all three corners (worst +0.023 ns, func at fast); setup -0.42 ns at slow on 2 endpoints in func, mbist and capture (``u_combiner.step_reg[2]`` to ``sample_im_reg[10]``); capture recovery -0.77 ns on 452 endpoints (``rst_n`` through the bypass); shift met (+1.59 ns setup, +0.10 ns hold)
@@ -67,7 +66,9 @@ ended:
    * - drc
      - pass: the kit's main deck (front end, back end, wells) and its density rules without a marker, after our Activ, GatPoly and metal fill; the extra rules were left out, as a release leaves them out above 10,000 cells; SRAMs, pads and pad fillers are black boxes
    * - lvs
-     - still extracting when this record was written
+     - pass, 23 of 23 items (extraction took about an hour); the kit's pads, pad fillers and SRAMs are black boxes
+   * - rtl
+     - 8,929 registers and 24 SRAM inputs differ from the RTL with ``scan_en`` free, from the scan-enable fault; one register's reset differs (``u_core.sample_valid``), not yet explained
 
 The scan-enable fault: every scan flop's SCE came straight from the
 ``scan_en`` pad, so ``scan_en`` high with ``test_mode`` low shifted the whole

@@ -26,9 +26,10 @@ since); the outline stays at a core of 2,207.52 um and a die of 2,950 um,
 which give 51.85% on the routed database (52% would need 2,204.36 um, off
 the 30.24 um grid of rows and sites). The first whole sign-off run (run r08,
 `signoff run signoff/lanternfish.toml` with every check, on a database that
-the make flow built in a fresh build folder) had ended every check but LVS,
-which was still extracting, when this was written, so it has no verdict yet;
-every miss is in signoff/pending with its figure and in run record r08. Its database still had a scan-enable fault that the flow
+the make flow built in a fresh build folder) reached SIGNOFF FAIL with 19
+checks passed, DRC and LVS among them; every miss is in signoff/pending
+with its figure and in run record r08, and its figures are in
+runs/signoff.csv. Its database still had a scan-enable fault that the flow
 has fixed since (commit 16f2984); that fix has run through placement and the
 chain flush only.
 
@@ -50,11 +51,11 @@ Figures come from run r08 unless another run is named (records in runs/).
 | static IR drop at most 2% per rail at 1.25 times the worse workload | functional (68.7 mW, the worse): 0.41% at 1x, 0.51% at 1.25x; shift: 0.49% VDD, 0.41% VSS at 1.25x | r08 | met |
 | eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the final netlist | r08 | met |
 | MBIST passes on the final netlist | the bench's mbist run passes at gate level from every start | r08 | met |
-| every bench run on the final netlist | lane_input fails (scan enable from scan_en alone; fixed in the flow, not yet routed) | r08 | open (listed) |
+| every bench run on the final netlist; equivalence with the synthesized netlist and the RTL | lane_input fails, and equiv and rtl fail with scan_en free (scan enable from scan_en alone; fixed in the flow, not yet routed) | r08 | open (listed) |
 | mutants, 26 of 30 and 14 of 20 in control logic | passed | r08 | met, in CI |
 | coverage, 90% of lines and branches | 98.9% and 98.7% | r08 | met, in CI |
 | GDS with seal ring, bond pads and fill; DRC | the kit's main deck and density rules without a marker (extra rules left out, as at a release) | r08 | met |
-| LVS | not reached | r08 | open (listed) |
+| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r08 | met |
 | electrical limits, clock skew at port registers | 204 slew and 11 capacitance misses; reset synchronizers 1.66 ns early | r08 | open (listed) |
 
 ## Building and testing
