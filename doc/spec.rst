@@ -543,6 +543,27 @@ wrappers (``lf_sram_1024x32``, ``lf_clock_gate``, ``lf_clock_mux``,
 In shift, a path from group g to group h sees a capture edge 10 ns times
 ((h - g) mod 4) after launch, or 40 ns within a group.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder gives each group gate, the SRAM branches and the lane and
+SPI clocks trees of their own, and does not balance them against each other.
+The clock stage then adds three things. Each group gate (an slgcp_1) drives
+a buf_16 placed beside it, which takes the wire to its tree roots. Every
+early register tree of ``clk`` gets delay cells at its root until its mean
+arrival at slow matches the latest group's, and the ungated stagger counter
+and core reset synchronizer get theirs at their clock pins. The registers of
+``out_data`` and ``out_valid`` leave their group's tree for a branch of
+their own off the gate's buffer, with a repeater every 400 um and one leaf
+for each half of the east edge, set 0.35 ns before the register mean.
+
+Balance matters in capture, where ``rst_n`` reaches every flip-flop through
+the synchronizer bypass, so that every register is a port register and must
+arrive within 0.5 ns of their mean. An early synchronizer also made hold
+repair pad the shared reset tree in func. The early symbol registers win
+setup at the output port, whose clock ``out_clk`` has only the pad and the
+delay chain as insertion.
+
 Resets
 ------
 

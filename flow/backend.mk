@@ -19,7 +19,8 @@ $(BUILD)/finish.sha256: $(FINISH_INPUTS) FORCE
 # The tree and the functional setup repair come first, then slew, setup and
 # hold in each mode, a session each.
 REPAIR_STEPS := capture shift func
-HOLD_MARGIN ?= 0.1
+# A margin of 0.1 ns left -0.02 ns at fast after routing (run r09).
+HOLD_MARGIN ?= 0.15
 $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 	$(call run_stage,cts,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl)
 	@in=$(BUILD)/cts_tree.odb; for step in $(REPAIR_STEPS); do \

@@ -102,8 +102,209 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
-report_clock_skew -setup -scenes slow
-report_clock_skew -hold -scenes fast
+# clock latency balance
+# The builder gives each group gate a tree of its own and never balances them
+# against each other. Routed in run r09, group 0 arrived 0.85 ns and group 3 0.3 ns
+# before groups 1 and 2, and the reset synchronizers and stagger counter on
+# the ungated clock 1.9 ns before. In capture rst_n makes every register a
+# port register, which must lie within 0.5 ns of their mean, and the early
+# synchronizers had hold repair pad the shared reset tree by 1.9 ns. Each
+# early branch therefore gets delay cells at its root, measured at the slow
+# corner as they go in.
+proc slow_latency {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set sum [expr {$sum + [dict get $times clk slow]}]
+  }
+  return [expr {$sum / [llength $pins] * 1e9}]
+}
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# the gate, mux or pad at the head of a clock net's tree
+proc tree_root {net} {
+  set inst [[$net getFirstOutput] getInst]
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] && ![string match clock_* $name]} {
+    return $name
+  }
+  return [tree_root [[$inst findITerm A] getNet]]
+}
+
+# gate drivers
+# The builder leaves each group gate, an slgcp_1, driving 0.2 pF of wire to
+# its tree roots, with 1.1 ns of slew and 0.9 ns of delay at slow. A buf_16
+# beside each gate takes that load.
+set gate_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match u_core.u_clock_reset.u_gate_*.u_cell [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  lassign [$inst getLocation] x y
+  set driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name clock_gate_drive \
+    -net_name clock_gate_drive -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set_dont_touch $driver
+  dict set gate_nets [$inst getName] [[[sta::sta_to_db_inst $driver] findITerm X] getNet]
+}
+estimate_parasitics -placement
+
+set register_pins [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend register_pins [tree_root [$iterm getNet]] $iterm
+}
+set target 0.0
+dict for {root iterms} $register_pins {
+  set latency [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
+  puts [format "clk registers behind %s: %d at %.3f ns" $root [llength $iterms] $latency]
+  if {[string match *u_gate_* $root]} {
+    set target [expr {max($target, $latency)}]
+  }
+}
+
+# Delay cells go in one at a time ahead of the load pins, which stay on one
+# net, until the arrival there has grown by the amount needed.
+proc delay_branch {load_iterms needed} {
+  global block
+  set pins [lmap iterm $load_iterms {sta_pin $iterm}]
+  set start [slow_latency $pins]
+  lassign [[lindex $load_iterms 0] getAvgXY] found x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  for {set cells 0} {$cells < 30} {incr cells} {
+    set remaining [expr {$needed - ([slow_latency $pins] - $start)}]
+    if {$remaining < 0.08} {
+      break
+    } elseif {$remaining > 0.6} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$remaining > 0.3} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      set cell sg13g2_buf_2
+    }
+    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name clock_delay -net_name clock_delay]
+  }
+  return [expr {[slow_latency $pins] - $start}]
+}
+
+# Behind a group gate the delay goes ahead of the register tree, which the
+# builder roots at a clkbuf_regs buffer of its own where the gate also
+# clocks srams or a clock mux.
+dict for {root iterms} $register_pins {
+  set latency [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
+  if {![string match *u_gate_* $root] || $target - $latency < 0.1} {
+    continue
+  }
+  set gate_net [dict get $gate_nets $root]
+  set loads {}
+  set all_loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend all_loads $iterm
+      if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {$loads eq {}} {
+    set loads $all_loads
+  }
+  puts [format "clock delay behind %s: %.3f ns" $root [delay_branch $loads [expr {$target - $latency}]]]
+}
+
+# The ungated registers take theirs at their own clock pins.
+set ungated [dict create]
+foreach iterm [dict get $register_pins u_pad_clk] {
+  dict lappend ungated [[$iterm getNet] getName] $iterm
+}
+dict for {net iterms} $ungated {
+  set needed [expr {$target - [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]}]
+  if {$needed > 0.1} {
+    puts [format "clock delay at %s: %.3f ns" [[[lindex $iterms 0] getInst] getName] \
+      [delay_branch $iterms $needed]]
+  }
+}
+
+# symbol port registers
+# out_data meets out_clk with only a few tens of ps at slow, and most of the
+# path is the pad into 10 pF, so the registers that drive the port, which
+# stand at their pads along 1.3 mm of the east edge, take a branch of their
+# own off their group gate's driver: a trunk with a buffer every 400 um, one leaf for
+# each half. Delay cells at its root then set it 0.35 ns before the other
+# registers, inside the port registers' window of 0.5 ns.
+set symbol_iterms {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_out_port.data_q_reg* [$inst getName]]
+      || [$inst getName] eq "u_core.u_out_port.out_valid_reg"} {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    lappend symbol_iterms [list $y $x [$inst findITerm CLK]]
+  }
+}
+set symbol_iterms [lsort -integer -index 0 $symbol_iterms]
+set symbol_gate [$block findInst [tree_root [[lindex $symbol_iterms 0 2] getNet]]]
+set end_x [expr {round([tcl::mathop::+ {*}[lmap item $symbol_iterms {lindex $item 1}]] / [llength $symbol_iterms])}]
+set end_y [expr {round([tcl::mathop::+ {*}[lmap item $symbol_iterms {lindex $item 0}]] / [llength $symbol_iterms])}]
+lassign [$symbol_gate getLocation] start_x start_y
+set spacing [expr {400 * [$block getDbUnitsPerMicron]}]
+set steps [expr {max(1, int(ceil(hypot($end_x - $start_x, $end_y - $start_y) / $spacing)))}]
+proc clock_buffer {name master input x y} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+set trunk_input [dict get $gate_nets [$symbol_gate getName]]
+for {set step 1} {$step <= $steps} {incr step} {
+  set buffer [clock_buffer clock_symbol_trunk_$step sg13g2_buf_16 $trunk_input \
+    [expr {$start_x + ($end_x - $start_x) * $step / $steps}] [expr {$start_y + ($end_y - $start_y) * $step / $steps}]]
+  if {$step == 1} {
+    set trunk_root [$buffer findITerm A]
+  }
+  set trunk_input [[$buffer findITerm X] getNet]
+}
+set half [expr {([llength $symbol_iterms] + 1) / 2}]
+foreach leaf {0 1} group [list [lrange $symbol_iterms 0 [expr {$half - 1}]] [lrange $symbol_iterms $half end]] {
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group])}]
+  set buffer [clock_buffer clock_symbol_leaf_$leaf sg13g2_buf_8 $trunk_input $x $y]
+  foreach item $group {
+    set iterm [lindex $item 2]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm X] getNet]
+    # a tree buffer left without loads goes
+    if {[llength [$old_net getITerms]] == 1} {
+      set orphan [[$old_net getFirstOutput] getInst]
+      odb::dbInst_destroy $orphan
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+global_connect
+estimate_parasitics -placement
+set symbol_pins [lmap item $symbol_iterms {sta_pin [lindex $item 2]}]
+set needed [expr {$target - 0.35 - [slow_latency $symbol_pins]}]
+if {$needed > 0.1} {
+  delay_branch [list $trunk_root] $needed
+}
+puts [format "symbol port registers: %.3f ns" [slow_latency $symbol_pins]]
+global_connect
+estimate_parasitics -placement
 
 # repair
 # A port net runs from a bond pin to its pad cell, where no buffer may stand,

@@ -33,8 +33,12 @@ proc report_slack {label} {
 report_slack before
 
 # slew and load, setup, then hold
-repair_design
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+# Routed wires run longer than the placement estimate and sign-off reads
+# about 12% more capacitance at slow: with no margins run r08 kept 204 slew
+# and two load misses on long data nets, and lost 0.46 ns of setup on the
+# combiner between the flow's estimate and sign-off.
+repair_design -slew_margin 30 -cap_margin 25
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
   -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 detailed_placement
