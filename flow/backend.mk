@@ -5,7 +5,7 @@ CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/setti
 ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/route.tcl
 ECO_INPUTS := $(BUILD)/route.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl \
   flow/extract.tcl flow/eco.tcl
-FINISH_INPUTS := $(BUILD)/route.odb flow/settings.tcl flow/finish.tcl flow/finish_gds.py $(wildcard flow/fill_*.py)
+FINISH_INPUTS := $(BUILD)/eco.odb flow/settings.tcl flow/finish.tcl flow/finish_gds.py $(wildcard flow/fill_*.py)
 
 $(BUILD)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call input_hash,$(SDC))
@@ -33,15 +33,13 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 	done; cp $$in $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(OPENROAD) flow/route.tcl)
-# A round of repair on the routed database in one mode, on its own
-# extraction. It stays outside the chain to the GDS: in run r07 the func
-# round left ten new nets unrouted and gained no slack, and a capture round
-# stopped in detailed routing with DRT-1231.
+# A round of repair on the routed database, on its own extraction, in func:
+# slew and load, setup, then hold. The finish reads its database.
 ECO_MODE ?= func
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
-	$(call run_stage,eco,DB=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
+	$(call run_stage,eco,{ DB=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
 	  MODE=$(ECO_MODE) IN=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef OUT=$(BUILD)/eco.odb $(FLOW_ENV) \
-	  $(OPENROAD) flow/eco.tcl)
+	  $(OPENROAD) flow/eco.tcl; })
 $(BUILD)/final.gds: $(BUILD)/finish.sha256
 	$(call run_stage,finish,$(FLOW_ENV) $(OPENROAD) flow/finish.tcl)
 

@@ -53,11 +53,12 @@ foreach bterm [$block getBTerms] {
 # repair
 global_route -start_incremental
 
-# Nets that test_mode holds constant in func, in the reset and clock-select
-# logic, are repaired for slew and load in the test-mode session, with the
-# case values lifted as at placement.
+# Slew and load on the extracted wires, with margins for sign-off's 12% more
+# capacitance at slow. In a test mode the case values are lifted, as at
+# placement, so that the reset and clock-select nets that test_mode holds
+# constant in func are repaired too.
+set held {}
 if {$mode ne "func"} {
-  set held {}
   foreach port [all_inputs] {
     set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
     if {$value in {0 1}} {
@@ -65,12 +66,15 @@ if {$mode ne "func"} {
       unset_case_analysis $port
     }
   }
-  repair_design
-  foreach {port value} $held {
-    set_case_analysis $value $port
-  }
 }
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+repair_design -slew_margin 15 -cap_margin 15
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+
+# Sign-off read the combiner's worst path 0.46 ns worse than this nominal
+# extraction at slow (run r08), hence the setup margin.
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
   -skip_buffer_removal -max_iterations $repair_iterations
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_gate_cloning
 
@@ -82,9 +86,6 @@ dict for {name master} $routed_masters {
   }
 }
 detailed_placement
-foreach name [dict keys $routed_masters] {
-  [$block findInst $name] setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Nets on added or resized cells lose their wires and are routed again.
@@ -110,12 +111,26 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-detailed_placement
-check_placement
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
+
+# Diodes go in after detailed routing, as in the routing stage. The routed
+# cells stay locked until then: a legalization with them free moved
+# neighbours under routed wires, and the router stopped with DRT-1231.
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file $build_dir/eco_antenna_$round.rpt]
+  puts "eco antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement
+  check_placement
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
+}
 check_antennas -report_file $build_dir/eco_antenna.rpt
+foreach name [dict keys $routed_masters] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 
 # every net of cells has a wire; run r07 ended with ten new nets unrouted
 set unrouted {}

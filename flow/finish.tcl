@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # ports
