@@ -100,9 +100,12 @@ for number in (10, 30, 50, 67):
     area = inside - keepout.sized(um(0.42)) - pya.Region(top.begin_shapes_rec(layout.layer(number, 23)))
     # Metal2 carries few wires but many pin vias over the core, and its
     # gaps there take cut pieces, where the squares kept it below 25%
-    # (M2Fil.h).
+    # (M2Fil.h). Metal3 takes them too: the squares left one 800 um window
+    # beside the monitor corner below 25% in run r10 (M3Fil.h).
     if number == 10:
         place(area, layout.layer(number, 22), squares[:1], cut=True)
+    elif number == 30:
+        place(area, layout.layer(number, 22), squares, cut=True)
     else:
         place(area, layout.layer(number, 22), squares)
 

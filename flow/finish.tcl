@@ -3,6 +3,31 @@ source flow/settings.tcl
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
+# names and supplies
+# A Verilog reader refuses a net and a cell of one name, which insert_buffer
+# gives the tree stage's delay cells and gate drivers, so such nets take a
+# suffix. Those cells carry dont_touch, which global_connect skips, so their
+# supply pins are tied here; the rails already join them.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      $iterm connect [dict get $supplies [$iterm getSigType]]
+    }
+  }
+  $inst setDoNotTouch $held
+}
+
 # ports
 # Each port is drawn past its pad's outer edge by its own depth, toward the
 # bond pad, since a port lying wholly inside the pad's pin shape stops the
