@@ -562,7 +562,11 @@ the synchronizer bypass, so that every register is a port register and must
 arrive within 0.5 ns of their mean. An early synchronizer also made hold
 repair pad the shared reset tree in func. The early symbol registers win
 setup at the output port, whose clock ``out_clk`` has only the pad and the
-delay chain as insertion.
+delay chain as insertion. The offsets are set on placement parasitics, which
+overrate the symbol branch's long trunk: routed, it arrived 0.645 ns before
+the mean of the 14 port registers of ``clk`` at slow (run r10), beyond the
+window, while ``out_data`` met its budget; after the repair round on the
+routed database the window held at 0.436 ns (run r11).
 
 Resets
 ------

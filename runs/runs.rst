@@ -95,6 +95,36 @@ Runs
      - 0 (router and main deck)
      - 1,358,516 (routed)
      - r08_first_signoff.rst
+   * - r09
+     - 59e3d40, clean checkout
+     - make signoff, every check
+     - -0.198 (signoff); out_data -0.530
+     - -3.85 (func at slow, 3.56 of it out_data); -1.02 (capture recovery)
+     - -0.007 at fast (spi_cs_n synchronizer)
+     - 0
+     - 0 (router and main deck)
+     - 1,358,708 (routed)
+     - r09_clean_signoff.rst
+   * - r10
+     - adcf7cb (r09's stages to placement)
+     - make signoff, every check
+     - -0.317 (signoff, 2 endpoints)
+     - -0.61 (func at slow)
+     - +0.025 at fast, every mode met
+     - 0
+     - 1 (M3Fil.h)
+     - 1,367,891 (routed)
+     - r10_clock_balance.rst
+   * - r11
+     - d5d79e6 (r10's folder, with the repair round on the routed database)
+     - make signoff, every check
+     - +0.144 (signoff, func); capture recovery -0.209
+     - 0 (setup); -2.79 (capture recovery)
+     - +0.134 at fast, every mode met
+     - 0
+     - 0 (router and main deck)
+     - 1,368,727 (routed)
+     - r10_clock_balance.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the
