@@ -33,13 +33,20 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 	done; cp $$in $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(OPENROAD) flow/route.tcl)
-# A round of repair on the routed database, on its own extraction, in func:
-# slew and load, setup, then hold. The finish reads its database.
-ECO_MODE ?= func
+# Rounds of repair on the routed database, each on its own extraction: func
+# (slew and load, setup, hold), then capture, whose reset tree is timed from
+# the rst_n pin. The func round's fanout buffers on the reset trunk left
+# -0.209 ns of recovery in capture (run r11). The finish reads the last
+# round's database.
+ECO_STEPS ?= func capture
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
-	$(call run_stage,eco,{ DB=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
-	  MODE=$(ECO_MODE) IN=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef OUT=$(BUILD)/eco.odb $(FLOW_ENV) \
-	  $(OPENROAD) flow/eco.tcl; })
+	$(call run_stage,eco,{ in=$(BUILD)/route.odb; for step in $(ECO_STEPS); do \
+	  echo "eco $$step: $(BUILD)/eco_$$step.odb"; \
+	  DB=$$in SPEF=$${in%.odb}.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
+	  MODE=$$step IN=$$in SPEF=$${in%.odb}.spef OUT=$(BUILD)/eco_$$step.odb $(FLOW_ENV) \
+	    $(OPENROAD) flow/eco.tcl || { in=; break; }; \
+	  in=$(BUILD)/eco_$$step.odb; \
+	done; [ -n "$$in" ] && cp $$in $(BUILD)/eco.odb; })
 $(BUILD)/final.gds: $(BUILD)/finish.sha256
 	$(call run_stage,finish,$(FLOW_ENV) $(OPENROAD) flow/finish.tcl)
 

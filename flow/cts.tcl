@@ -125,10 +125,13 @@ proc sta_pin {iterm} {
 }
 
 # the gate, mux or pad at the head of a clock net's tree
+# Tree repair adds buffers of its own (wire*) on long leaf nets, so every
+# buffer and delay cell is passed through.
 proc tree_root {net} {
   set inst [[$net getFirstOutput] getInst]
   set name [$inst getName]
-  if {![string match clkbuf_* $name] && ![string match clock_* $name]} {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
     return $name
   }
   return [tree_root [[$inst findITerm A] getNet]]
@@ -151,7 +154,7 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name clock_gate_drive \
-    -net_name clock_gate_drive -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    -net_name clock_gate_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
   set_dont_touch $driver
   dict set gate_nets [$inst getName] [[[sta::sta_to_db_inst $driver] findITerm X] getNet]
 }
@@ -192,7 +195,7 @@ proc delay_branch {load_iterms needed} {
       set cell sg13g2_buf_2
     }
     set_dont_touch [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-      -buffer_name clock_delay -net_name clock_delay]
+      -buffer_name clock_delay -net_name clock_delay_net]
   }
   return [expr {[slow_latency $pins] - $start}]
 }
@@ -259,7 +262,7 @@ set spacing [expr {400 * [$block getDbUnitsPerMicron]}]
 set steps [expr {max(1, int(ceil(hypot($end_x - $start_x, $end_y - $start_y) / $spacing)))}]
 proc clock_buffer {name master input x y} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $input
@@ -329,7 +332,17 @@ repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_l
 # and one corner at a time.
 detailed_placement
 check_placement -verbose
+
+# global_connect skips dont_touch cells, which the delay cells and gate
+# drivers are, so they are freed for it
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 write_db $build_dir/cts_tree.odb
 

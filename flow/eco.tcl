@@ -53,6 +53,39 @@ foreach bterm [$block getBTerms] {
 # repair
 global_route -start_incremental
 
+# sram read data
+# Repair never buffers a macro's output, and two read-data nets of 58 fF on
+# this extraction read 73 fF at sign-off against the SRAM's 64 fF (run r11).
+# A net above 48 fF gets a buffer at the pin that takes every load.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set load [sta::Net_capacitance [sta::find_net [$net getName]] [sta::cmd_scene] max]
+    if {$load < 48e-15} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_read_buffer \
+      -net_name sram_read -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+      [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers sram outputs buffered"
+
 # Slew and load on the extracted wires, with margins for sign-off's 12% more
 # capacitance at slow. In a test mode the case values are lifted, as at
 # placement, so that the reset and clock-select nets that test_mode holds
@@ -67,7 +100,8 @@ if {$mode ne "func"} {
     }
   }
 }
-repair_design -slew_margin 15 -cap_margin 15
+# A 2.1 ns slew here read 2.52 ns at sign-off on a 540 um net (run r11).
+repair_design -slew_margin 25 -cap_margin 25
 foreach {port value} $held {
   set_case_analysis $value $port
 }
@@ -111,13 +145,13 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
+detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -droute_end_iter 40 -verbose 1
 
 # Diodes go in after detailed routing, as in the routing stage. The routed
 # cells stay locked until then: a legalization with them free moved
 # neighbours under routed wires, and the router stopped with DRT-1231.
 for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas -report_file $build_dir/eco_antenna_$round.rpt]
+  set violations [check_antennas -report_file $build_dir/eco_${mode}_antenna_$round.rpt]
   puts "eco antenna round $round: $violations nets"
   if {$violations == 0} {
     break
@@ -125,9 +159,9 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   detailed_placement
   check_placement
-  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
+  detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -droute_end_iter 40 -verbose 1
 }
-check_antennas -report_file $build_dir/eco_antenna.rpt
+check_antennas -report_file $build_dir/eco_${mode}_antenna.rpt
 foreach name [dict keys $routed_masters] {
   [$block findInst $name] setPlacementStatus PLACED
 }

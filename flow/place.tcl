@@ -43,6 +43,13 @@ set lengths [scan_stitch $block $scan_chains_per_group $lockup_latch $tie_high \
   $sync_first_stage $build_dir/chains.txt]
 puts "scan chains: $lengths"
 
+# one tie cell per load
+# Synthesis leaves one tie cell per module, and the one that holds an SRAM
+# pair's write masks drove 131 pins through 0.48 ns at every corner, against
+# the macro's 0.38 ns at fast (run r11).
+repair_tie_fanout -separation 2 [join $tie_high /]
+repair_tie_fanout -separation 2 [join $tie_low /]
+
 # every endpoint, scan data pins included, is timed
 # A port that is the source of a clock (out_clk) is no data endpoint: its
 # timing is that clock's latency, which the output checks already use.

@@ -14,7 +14,9 @@ foreach lib $macro_libs_slow {
 read_slang {*}$rtl_files --top $design --keep-hierarchy --ignore-assertions
 hierarchy -check -top $design
 
-synth -top $design -noabc -booth -run :check
+# The fsm pass recodes state registers one-hot under new names, which leaves
+# the netlist's registers unmatched against the RTL's, so it is left out.
+synth -top $design -noabc -booth -nofsm -run :check
 check -assert
 
 # flops are named after their register bits so that the constraints, the
