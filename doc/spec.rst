@@ -784,8 +784,10 @@ flip-flops each at 9,300 flip-flops (1,140 to 1,193 in run r03). Flip-flops are 
 flip-flops after the floorplan, and chains are stitched by placement after
 global placement, each inside its group. The lane-side and SPI flip-flops of a
 group, which reach the group clock through a clock mux, stand together at the
-head of one chain with a lock-up latch where the chain leaves them. No chain
-ends on a synchronizer's first stage. The scan flip-flops shift while
+head of one chain with a lock-up latch where the chain leaves them. No chain,
+and no clock domain's segment ahead of a lock-up latch, ends on a
+synchronizer's first stage, since the scan-out pad or the latch would load
+that stage. The scan flip-flops shift while
 ``test_mode`` and ``scan_en`` are both high, through an and gate on the two
 pads that the flow adds with the scan swap, so that ``scan_en`` alone leaves
 the function alone. ``rst_n`` stays high while the chains shift.

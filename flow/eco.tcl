@@ -86,6 +86,33 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers sram outputs buffered"
 
+# sram inputs
+# Repair leaves the macro's own slew limit alone: a nor2b_1 drove an SRAM
+# enable through 0.67 ns at slow on sign-off's extraction, against 0.595 ns
+# (run r12). An input above 0.45 ns here gets a buffer beside the pin.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] < 0.45} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -buffer_name sram_input_buffer \
+      -net_name sram_input -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+      [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers sram inputs buffered"
+
 # Slew and load on the extracted wires, with margins for sign-off's 12% more
 # capacitance at slow. In a test mode the case values are lifted, as at
 # placement, so that the reset and clock-select nets that test_mode holds

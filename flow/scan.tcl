@@ -291,11 +291,14 @@ proc scan_stitch {block chains_per_group latch_master tie_master sync_first_stag
       }
       lappend segments gate_$group [scan_serpentine [lindex $parts $chain] $x $y]
 
-      # the chain never ends on a synchronizer's first stage
-      set last_segment [lindex $segments end]
-      if {[llength $last_segment] > 1 && [string match $sync_first_stage [scan_plain [lindex $last_segment end]]]} {
-        set last_segment [lreplace $last_segment end-1 end [lindex $last_segment end] [lindex $last_segment end-1]]
-        lset segments end $last_segment
+      # No segment ends on a synchronizer's first stage, since a lock-up
+      # latch or the scan-out pad would load it (run r12: a lane's slip
+      # synchronizer fed a lock-up latch).
+      for {set position 1} {$position < [llength $segments]} {incr position 2} {
+        set flops [lindex $segments $position]
+        if {[llength $flops] > 1 && [string match $sync_first_stage [scan_plain [lindex $flops end]]]} {
+          lset segments $position [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+        }
       }
 
       set previous $scan_in

@@ -125,6 +125,16 @@ Runs
      - 0 (router and main deck)
      - 1,368,727 (routed)
      - r10_clock_balance.rst
+   * - r12
+     - 0e9e3df (clean checkout)
+     - make signoff, every check
+     - +0.416 (signoff, func, mbist, capture)
+     - 0
+     - +0.125 at fast, every mode met
+     - 0
+     - 0 (router and main deck)
+     - 1,378,392 (routed)
+     - r12_clean_signoff.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

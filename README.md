@@ -23,47 +23,49 @@ bonding list, doc/integration.rst.
 
 Not signed off. The RTL is frozen at commit b5c3e72 (rtl/ has not changed
 since). The outline stays at a core of 2,207.52 um and a die of 2,950 um,
-which give 52.06% on run r11's routed database.
+which give 52.26% on run r12's routed database.
 
-Run r09 is `make signoff` from a clean checkout of commit 59e3d40: it
-rebuilt everything, reached SIGNOFF FAIL with 22 checks passed, DRC and
-LVS among them, and every own check passed. It confirmed the scan-enable
-fix (every bench run passes on the final netlist, and equivalence holds)
-and showed group clock trees up to 0.87 ns apart. The latest run, r11, is
-`make signoff` at commit d5d79e6, in a build folder that kept run r09's
-stages up to placement: SIGNOFF FAIL with 24 checks passed and the misses
-below, each listed in signoff/pending with its figure. Its figures are in
-runs/signoff.csv; records r09 and r10 (which covers r11) are in runs/.
+Run r12 is `make signoff` from a clean checkout of commit 0e9e3df: it
+rebuilt everything and reached SIGNOFF FAIL with 25 checks passed. Setup,
+hold and recovery are met in every mode and corner, and rtl, gatesim, equiv,
+DRC and LVS pass. Three checks fail (one synchronizer that feeds a scan
+lock-up latch, one clock net over an antenna ratio, two SRAM enable pins
+over the macro's slew limit), and the `spi_cs_n` crossing stays open on
+its 'tool:' rows. Each miss is listed in signoff/pending with its figure.
+The stitching and repair fixes that followed the run were
+tried on run r12's databases and have not been through `make signoff`.
+Figures are in runs/signoff.csv and the record runs/r12_clean_signoff.rst.
 
-Figures come from run r11 unless another run is named.
+Figures come from run r12 unless another run is named.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz, setup at slow with 5% OCV, every mode | met: func and mbist +0.144 ns; capture and shift met in setup | r11 | met |
-| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.134 ns (fast) | r11 | met |
-| recovery in capture (rst_n to every flip-flop) | -0.209 ns at slow on 21 endpoints | r11 | open (listed) |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r11 | met |
-| output port, 4.0 ns to out_clk into 10 pF | met | r11 | met |
-| SPI, 40% of its period | met; the crossing of spi_cs_n into the core has no bound from spi_sclk | r11 | open ('tool:' row) |
-| registers on port paths within 0.5 ns of their mean; clock slew at most 150 ps | 0.436 ns; 142.6 ps | r11 | met |
-| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r11 (bench) | met |
-| symbol_cycles at most 50.1, symbols_lost 0 | 49.998 and 0 | r11 (bench) | met |
-| about 32,000 cells | 74,548 at synthesis (LAGS = 2) | r11 | open (listed) |
-| core utilization 52% | 52.06% on the routed database | r11 | met |
-| hold buffers under 8% of cell area | 1.36% (hold and delay cells, 18,561 um2) | r11 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (68.5 mW, the worse): 0.42% at 1x; shift: 0.50% VDD, 0.56% VSS at 1.25x | r11 | met |
-| eight chains within 10%, every chain shifts | 1,140 to 1,193 (4.6%); all eight flush on the final netlist | r11 | met |
-| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r11 | met |
-| every bench run on the final netlist; equivalence with the synthesized netlist | every run passes; equivalent | r11 | met |
-| equivalence of the final netlist with the RTL | 737 registers differ, all behind state machines that synthesis recoded one-hot | r11 | open (listed) |
-| mutants, 26 of 30 and 14 of 20 in control logic | passed (86.7% and 80%) | r11 | met, in CI |
-| coverage, 90% of lines and branches | 98.9% and 98.7% | r11 | met, in CI |
-| GDS with seal ring, bond pads and fill; DRC | the kit's main deck and density rules without a marker (extra rules left out, as at a release) | r11 | met |
-| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r11 | met |
-| electrical limits | 3 slew misses by up to 16 ps at slow; SRAM write-mask pins over the macro's slew limit at fast (0.476 ns against 0.38) and typical; two SRAM read-data pins at 72.8 fF against 64 | r11 | open (listed) |
+| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist and capture +0.416 ns; shift +0.802 ns | r12 | met |
+| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.125 ns (fast) | r12 | met |
+| recovery in capture (rst_n to every flip-flop) | +1.235 ns at slow | r12 | met |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r12 | met |
+| output port, 4.0 ns to out_clk into 10 pF | met, +0.739 ns setup at slow | r12 | met |
+| SPI, 40% of its period | met; the crossing of spi_cs_n into the core has no bound from spi_sclk | r12 | open ('tool:' row) |
+| registers on port paths within 0.5 ns of their mean; clock slew at most 150 ps | 0.443 ns; 145.2 ps | r12 | met |
+| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r12 (bench) | met |
+| symbol_cycles at most 50.1, symbols_lost 0 | 49.998 and 0 | r12 (bench) | met |
+| about 32,000 cells | 74,536 at synthesis (LAGS = 2) | r12 | open (listed) |
+| core utilization 52% | 52.26% on the routed database | r12 | met |
+| hold buffers under 8% of cell area | 1.62% (hold and delay cells, 22,357 um2) | r12 | met |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.0 mW, the worse): 0.43% at 1x; shift: 0.50% VDD, 0.40% VSS at 1.25x | r12 | met |
+| eight chains within 10%, every chain shifts | 1,136 to 1,191 (4.8%); all eight flush on the final netlist | r12 | met |
+| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r12 | met |
+| every bench run on the final netlist; equivalence with the synthesized netlist and the RTL | every run passes; equivalent; every register matches the RTL | r12 | met |
+| clock-domain crossings | lane 2's slip synchronizer's first stage also feeds a scan lock-up latch | r12 | open (listed) |
+| mutants, 26 of 30 and 14 of 20 in control logic | passed (86.7% and 80%), eight survivors without a better test yet | r12 | met, in CI |
+| coverage, 90% of lines and branches | 98.9% and 98.7% | r12 | met, in CI |
+| GDS with seal ring, bond pads and fill; DRC | the kit's main deck and density rules without a marker (extra rules left out, as at a release) | r12 | met |
+| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r12 | met |
+| antenna rules | one clock leaf at 237.2 against 200 on Metal2 | r12 | open (listed) |
+| electrical limits | two SRAM enable pins at 0.673 and 0.599 ns against the macro's 0.595 ns at slow; no load miss | r12 | open (listed) |
 
-The hand-off views (`make views`) were written in runs r09 and r11; the
-packaging set (GDS, pad order and bonding list in doc/integration.rst and
+The hand-off views (`make views`) were written in runs r09, r11 and r12;
+the packaging set (GDS, pad order and bonding list in doc/integration.rst and
 doc/bonding_list.rst, IR reports from `signoff run` and `make ir_shift`)
 comes from the same build.
 
@@ -80,7 +82,7 @@ failing case.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages to placement; each reruns only when the content of its inputs changes |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in every mode, routing with antenna rounds, a repair round on the routed and extracted database, GDS with seal ring, bond pads and fill |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in every mode, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, GDS with seal ring, bond pads and fill |
 | `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
 | `make signoff` | every stage to the GDS, `signoff run` with every check (figures into runs/signoff.csv), the views and the own checks |
