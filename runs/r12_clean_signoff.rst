@@ -131,7 +131,9 @@ reports the same ratio after both repair rounds, so the diodes do not reach
 the Metal2 piece that carries the charge. No fix was tried in this session.
 
 The ``constrained`` check stays open on its two 'tool:' rows for the
-``spi_cs_n`` crossing, unchanged from earlier runs.
+``spi_cs_n`` crossing, unchanged from earlier runs. With the three misses
+listed in signoff/pending, ``signoff run --only crossings,antenna,electrical``
+on run r12's build reads each of them as open.
 
 Own checks
 ----------
