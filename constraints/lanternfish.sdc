@@ -153,13 +153,15 @@ if {$functional} {
     set_output_delay -clock spi_sclk -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
     set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-    # spi_cs_n also reaches a core synchronizer, which clears the spi hold;
-    # that path is timed against clk like the other static pins, and its
-    # spi_sclk relation, which no register of clk can meet, is cut
+    # spi_cs_n also reaches the core synchronizer that clears the spi hold.
+    # Its input delay is 16 ns after the spi_sclk edge, so a bound of one
+    # core period cannot hold; 20 ns keeps the path short without a clk
+    # relation, and hold is cut because the synchronizer takes any phase.
     set outside [at_mean_arrival clk]
     set_input_delay {*}$outside -max [expr {0.2 * $core_period}] -add_delay [get_ports spi_cs_n]
     set_input_delay {*}$outside -min 0.0 -add_delay [get_ports spi_cs_n]
-    set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
+    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
 } else {
     # in test mode the spi logic runs on its group's clock
     set clock [expr {$lf_mode eq "shift" ? "shift_clk$spi_group" : "clk"}]

@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set sdc $::env(SDC)
 read_sdc $sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal [join $routing_layers -]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
 # forwarded clock
 # The inverter of the out_clk delay chain is taken off the pad clock while the
@@ -242,9 +242,12 @@ dict for {net iterms} $ungated {
 # out_data meets out_clk with only a few tens of ps at slow, and most of the
 # path is the pad into 10 pF, so the registers that drive the port, which
 # stand at their pads along 1.3 mm of the east edge, take a branch of their
-# own off their group gate's driver: a trunk with a buffer every 400 um, one leaf for
-# each half. Delay cells at its root then set it 0.35 ns before the other
-# registers, inside the port registers' window of 0.5 ns.
+# own off their group gate's driver: a trunk with a buffer every 400 um and
+# a leaf for every 200 um of the edge. Two leaves of 650 um each ran on
+# Metal2 and broke the antenna ratio at a clock pin (run r12). Delay cells at
+# the root then set the branch 0.25 ns before the other registers, which
+# read 0.44 ns before their mean once routed (run r12, 0.35 ns set here),
+# against the port registers' window of 0.5 ns.
 set symbol_iterms {}
 foreach inst [$block getInsts] {
   if {[string match u_core.u_out_port.data_q_reg* [$inst getName]]
@@ -280,8 +283,19 @@ for {set step 1} {$step <= $steps} {incr step} {
   }
   set trunk_input [[$buffer findITerm X] getNet]
 }
-set half [expr {([llength $symbol_iterms] + 1) / 2}]
-foreach leaf {0 1} group [list [lrange $symbol_iterms 0 [expr {$half - 1}]] [lrange $symbol_iterms $half end]] {
+set leaf_span [expr {200 * [$block getDbUnitsPerMicron]}]
+set groups {}
+set group {}
+foreach item $symbol_iterms {
+  if {$group ne {} && [lindex $item 0] - [lindex $group 0 0] > $leaf_span} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $item
+}
+lappend groups $group
+set leaf 0
+foreach group $groups {
   set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
   set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group])}]
   set buffer [clock_buffer clock_symbol_leaf_$leaf sg13g2_buf_8 $trunk_input $x $y]
@@ -297,11 +311,13 @@ foreach leaf {0 1} group [list [lrange $symbol_iterms 0 [expr {$half - 1}]] [lra
       odb::dbNet_destroy $old_net
     }
   }
+  incr leaf
 }
+puts "symbol port leaves: $leaf"
 global_connect
 estimate_parasitics -placement
 set symbol_pins [lmap item $symbol_iterms {sta_pin [lindex $item 2]}]
-set needed [expr {$target - 0.35 - [slow_latency $symbol_pins]}]
+set needed [expr {$target - 0.25 - [slow_latency $symbol_pins]}]
 if {$needed > 0.1} {
   delay_branch [list $trunk_root] $needed
 }

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal [join $routing_layers -]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 estimate_parasitics -placement
 
 # With both corners loaded, out_clk's latency mixes them, so the symbol port

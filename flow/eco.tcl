@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
 # The extraction rules hold one nominal model; sign-off reads about 11% more
 # resistance and capacitance at slow and less at fast, hence the margins.

@@ -38,6 +38,32 @@ set_routing_layers -signal [join $routing_layers -]
 # met the core clock where wirelength-driven placement did not.
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# spi_cs_n synchronizer at its pad
+# The path from spi_cs_n to this synchronizer starts 16 ns after the spi_sclk
+# edge and is bounded at 20 ns, so both stages stand just inside the core
+# edge at the pad's core pin and detailed placement legalizes them there.
+set cs_pin [[$block findBTerm spi_cs_n] getNet]
+foreach iterm [$cs_pin getITerms] {
+  if {[[$iterm getMTerm] getName] eq "pad"} {
+    set cs_pad [$iterm getInst]
+  }
+}
+set cs_core_pin [[$cs_pad findITerm p2c] getBBox]
+set core [$block getCoreArea]
+set inset [expr {10 * [$block getDefUnits]}]
+set cs_x [expr {min(max([$cs_core_pin xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+set cs_y [expr {min(max([$cs_core_pin yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+set cs_stages [lsort [lmap inst [$block getInsts] {
+  expr {[string match {u_core.u_spi_slave.u_sync_cs.stage_q_reg*} [$inst getName]] ? $inst : [continue]}
+}]]
+if {[llength $cs_stages] != 2} {
+  error "spi_cs_n synchronizer: [llength $cs_stages] stages found, 2 expected"
+}
+foreach inst $cs_stages {
+  $inst setLocation $cs_x $cs_y
+  puts "spi_cs_n synchronizer: [$inst getName] at [expr {$cs_x / 1000.0}] [expr {$cs_y / 1000.0}]"
+}
+
 # scan chains
 set lengths [scan_stitch $block $scan_chains_per_group $lockup_latch $tie_high \
   $sync_first_stage $build_dir/chains.txt]

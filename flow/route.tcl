@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
 # With both corners loaded, out_clk's latency mixes them, so the symbol port
 # is left out of this session's figures and judged with one corner loaded.

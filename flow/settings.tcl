@@ -66,6 +66,9 @@ set macro_strap_pitch 20
 
 # placement and routing
 set routing_layers {Metal2 Metal5}
+# Clock nets stay off Metal2, where a 726 um leaf broke the antenna ratio
+# at a flip-flop's clock pin (run r12), and reach their pins through vias.
+set clock_routing_layers {Metal3 Metal5}
 set place_density 0.70
 set repair_iterations 20
 set scan_chains_per_group 2

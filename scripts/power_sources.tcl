@@ -1,25 +1,13 @@
 # prints the [power] sources of signoff/lanternfish.toml, one feed point for
-# each supply pad. The core ring is strapped to the pad ring's buses, which
-# run through every pad cell, and not always at a supply pad, so a core rail
-# is fed on the strap nearest each of its supply pads, where the strap meets
-# the pad ring; the short run of pad ring bus between the two is left out.
-# The pad ring's own rails have no wire and are fed at the centre of the
-# supply pad pin's TopMetal2 shape on the pad's outer edge, where the bond
-# pad lands.
+# each supply pad. A core rail is fed where its strap from the core ring
+# lands on the supply pad's bus, inside the pad cell. The pad ring's own rails
+# have no wire and are fed at the centre of the supply pad pin's TopMetal2
+# shape on the pad's outer edge, where the bond pad lands.
 # usage: DB=build/lanternfish/final.odb openroad -no_init -exit scripts/power_sources.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-
-# pad ring cells
-set ring {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isPad] || [string match sg13g2_Filler* [$master getName]]} {
-    lappend ring [$inst getBBox]
-  }
-}
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -35,41 +23,34 @@ dict for {rail entry} $pads {
   lassign $entry master pin
   set net [$block findNet $rail]
 
-  # where each strap meets the pad ring
-  set ends {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      foreach cell $ring {
-        set x0 [expr {max([$box xMin], [$cell xMin])}]
-        set y0 [expr {max([$box yMin], [$cell yMin])}]
-        set x1 [expr {min([$box xMax], [$cell xMax])}]
-        set y1 [expr {min([$box yMax], [$cell yMax])}]
-        if {$x0 < $x1 && $y0 < $y1} {
-          lappend ends [list [[$box getTechLayer] getName] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-        }
-      }
-    }
-  }
-
   set points {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
     }
-    lassign [centre [$inst getBBox]] pad_x pad_y
-    if {$ends ne {}} {
+    set pad [$inst getBBox]
+    if {$rail in {VDD VSS}} {
+      # the strap's part inside the pad
       set best {}
-      foreach end $ends {
-        lassign $end layer x y
-        set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $layer $x $y]
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            continue
+          }
+          set x0 [expr {max([$box xMin], [$pad xMin])}]
+          set y0 [expr {max([$box yMin], [$pad yMin])}]
+          set x1 [expr {min([$box xMax], [$pad xMax])}]
+          set y1 [expr {min([$box yMax], [$pad yMax])}]
+          if {$x0 < $x1 && $y0 < $y1 && ($best eq {} || ($x1 - $x0) * ($y1 - $y0) > [lindex $best 0])} {
+            set best [list [expr {($x1 - $x0) * ($y1 - $y0)}] [[$box getTechLayer] getName] \
+              [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+          }
         }
       }
-      lassign $best distance layer x y
+      if {$best eq {}} {
+        error "supply pad [$inst getName] has no $rail strap from the core ring"
+      }
+      lassign $best area layer x y
     } else {
       # the pin shape nearest the die edge
       set best {}

@@ -34,6 +34,7 @@ step views make views THREADS="$threads"
 
 # own checks on the final database and netlist, each with its failing case
 step check_routed make check_routed
+step power_sources bash -c 'diff <(DB=build/lanternfish/final.odb openroad -no_init -exit scripts/power_sources.tcl | grep "^sources\.") <(grep "^sources\." signoff/lanternfish.toml)'
 step check_routed_bad make check_routed_bad
 step ir_shift make ir_shift
 step ir_shift_bad make ir_shift_bad

@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells; synthesis settings alone move the count by half
-cells = 64000
+# about 75,000 cells at LAGS = 2, from trial synthesis; synthesis settings
+# alone move the count by half
+cells = 150000
 
 [limits]
 # 2.0% at 1.25 times the functional workload's power, and static drop is linear in current
@@ -20,7 +21,9 @@ top_layer = "Metal5"
 density = true
 
 [timing]
-max_delay_ns = 10
+# spi_cs_n reaches the core synchronizer up to 16 ns (40% of spi_sclk) after
+# its clock edge, and its bound must include that external delay
+max_delay_ns = 20
 
 # clocks
 [[timing.clock]]
@@ -86,3 +89,8 @@ max = 50.1
 [[goal]]
 figure = "bench_symbols_lost"
 max = 0
+
+# outline at RTL freeze: a 2,950 um square die, 52% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8702500

@@ -135,11 +135,11 @@ reason = "the SPI hold clears only after spi_cs_n has been seen high, and spi_cs
 [decks]
 extra_rules = false
 
-# supply feed points, one for each supply pad: on the core ring's strap
-# nearest the pad for the core rails, on the pad itself for the pad ring's;
-# written by scripts/power_sources.tcl from the final database
+# supply feed points, one for each supply pad: where the core ring's strap
+# lands in the pad for the core rails, on the pad's bond side for the pad
+# ring's; written by scripts/power_sources.tcl from the final database
 [power]
-sources.VDD = [["TopMetal2", 2650.000, 2537.995], ["TopMetal2", 2650.000, 660.995], ["TopMetal2", 300.000, 2557.995], ["TopMetal2", 300.000, 457.995], ["TopMetal2", 300.000, 1717.995]]
-sources.VSS = [["TopMetal2", 2640.000, 2564.655], ["TopMetal2", 2640.000, 398.655], ["TopMetal2", 310.000, 2524.655], ["TopMetal2", 310.000, 424.655], ["TopMetal2", 310.000, 1534.655]]
+sources.VDD = [["TopMetal2", 2645.500, 2423.000], ["TopMetal2", 2645.500, 547.000], ["TopMetal2", 403.000, 2645.500], ["TopMetal2", 1318.000, 304.500], ["TopMetal2", 304.500, 1643.000]]
+sources.VSS = [["TopMetal2", 2640.000, 2564.655], ["TopMetal2", 2640.000, 398.655], ["TopMetal1", 568.000, 2635.500], ["TopMetal1", 1423.000, 314.500], ["TopMetal2", 310.000, 1534.655]]
 sources.IOVDD = [["TopMetal2", 2808.500, 681.000], ["TopMetal2", 2383.000, 2808.500], ["TopMetal2", 1528.000, 141.500], ["TopMetal2", 141.500, 1423.000]]
 sources.IOVSS = [["TopMetal2", 2808.500, 2269.000], ["TopMetal2", 2548.000, 2808.500], ["TopMetal2", 1633.000, 141.500], ["TopMetal2", 141.500, 1318.000]]
