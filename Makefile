@@ -91,9 +91,10 @@ clean:
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# every stage to the GDS and views, the signoff command and the own checks
+# every stage to the GDS and views, the signoff command, the own checks and
+# the hand-off of the run named by RUN
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) RUN=$(RUN) scripts/signoff.sh
 
 bench:
 	signoff run signoff/lanternfish.toml --only lock,design,bench --out build/signoff/bench
@@ -127,3 +128,4 @@ chain_flush_bad: $(BUILD)/place.v
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/ir_shift.mk
+-include flow/handoff.mk

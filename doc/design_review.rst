@@ -96,9 +96,10 @@ plan and the requirements.
      - cells = 64000 lets the netlist reach 96,000 logic cells, three times
        the plan.
      - medium
-     - No change: the limit is a ceiling, twice the estimate, because
-       synthesis settings alone move IHP cell counts by half. The planned size
-       is held by the cell count per unit at first synthesis and by LAGS.
+     - No change at first: the limit is a ceiling, twice the estimate,
+       because synthesis settings alone move IHP cell counts by half. Trial
+       synthesis counted 74,574 cells at LAGS = 2, so the planned size is
+       corrected to about 75,000 cells and the ceiling to 150,000.
      - cell count per unit in runs/ at first synthesis
    * - R11
      - 52% over the core less the corner reads 50.8% over the whole core, and

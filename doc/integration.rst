@@ -4,7 +4,7 @@ Integration notes
 Lanternfish-CSC is delivered as one flat die with its own pad ring, a seal
 ring and fill, for packaging as a stand-alone part. This page gives what
 package and board design need: the pad order and bonding list, supplies,
-clocks and resets at the board, and the test protocol.
+clocks and resets at the board, the test protocol and the hand-off set.
 
 Die and pads
 ------------
@@ -33,11 +33,19 @@ Lanes 0 and 1 are on the west side, lane 0 to the north; lanes 2 and 3 on the
 south side, lane 2 to the west; the output port on the east side; SPI, clock,
 reset, test and status on the north side. Each lane clock pad sits in the
 middle of its eight data pads, and ``out_clk`` in the middle of the output
-pads. The pad order is set in the floorplan script, and the table below is
-written from the final layout by ``scripts/bonding_list.py``. Pads are
-numbered counter-clockwise from the north end of the west side. Each pad has
-the kit's 70 um square bond pad 7 um outside its cell's outer edge, and each
-coordinate is the centre of that bond pad in the die's frame (run r08).
+pads. The pad order is set in the floorplan script. The two tables below are
+written from the final database by ``scripts/pad_tables.py`` (``make
+pad_tables RUN=<run>``), here from run r12. Pads are numbered
+counter-clockwise from the north end of the west side, and the position of a
+pad is the centre of its cell along its side, measured from the die's
+south-west corner.
+
+.. include:: pad_order.rst
+
+Each pad has the kit's 70 um square bond pad 7 um outside its cell's outer
+edge, centred on the cell's pad pin, where the finish stage places it. The
+bonding list gives the centre of each bond pad in the die's frame, which is
+also the centre of its 65.8 um square passivation opening.
 
 .. include:: bonding_list.rst
 
@@ -117,3 +125,56 @@ where they leave the clock-muxed lane-side and SPI flip-flops (one, two and
 two latches). MBIST is run over SPI: write MBIST_CTRL.EN = 1, poll
 MBIST_STATUS until DONE (about 103 us), read PASS, FAIL and the failing lanes,
 and write EN = 0.
+
+Hand-off
+--------
+
+``make handoff RUN=<run>`` collects the packaging set from the final build
+into build/handoff/. It rebuilds nothing, and it fails when an input is
+missing, a report cannot be read, a picture is not written, or the signoff
+run or the shift analysis read another database than the one handed off.
+The manifest (manifest.rst) names the commit and the run and gives every
+file's size and SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - lanternfish.gds
+     - The finished die of the finish stage, with seal ring, bond pads and
+       fill. Pad cells and SRAMs are the kit's layouts.
+   * - pad_order.csv, pad_order.rst
+     - The pad order above: instance, signal, side, position and pad cell.
+   * - bonding_list.csv, bonding_list.rst
+     - The bonding list above: instance, net and bond pad centre. Every
+       passivation opening of the GDS is checked to lie on exactly one
+       entry.
+   * - ir_summary.rst
+     - Power, worst drop, its pin and location, and the verdict of each rail
+       in each mode.
+   * - ir_func_VDD.log, ir_func_VSS.log, ir_func_checks.json
+     - The signoff command's own IR reports of the functional workload, and
+       its power and ir checks with the hashes of the files that it read.
+   * - ir_shift_VDD.rpt, ir_shift_VSS.rpt
+     - The reports of ``make ir_shift``, scan shift with random fill.
+   * - ir_func_VDD.png, ir_func_VSS.png, ir_shift_VDD.png, ir_shift_VSS.png
+     - The drop map of each rail and mode over the die, from the
+       analysis's voltage at every supply pin of cells, pads and SRAMs.
+
+Both modes are solved statically at the slow corner (1.08 V, 125 C), with
+ideal supplies at the feed points. The functional mode takes the power of the
+sustained testbench run on the final netlist and is fed at the power sources
+of the sign-off configuration, one for each supply pad. The shift mode takes
+the power of random-fill shift on the staggered group clocks and is fed at
+the supply pads' own pins. The limit of 2% applies at 1.25 times either
+power, and because static drop is linear in current, the drop is scaled by
+1.25. The functional figures leave out the pad cells' own current, while the
+shift figures charge it to the core rails, which overstates the shift drop
+next to the output pads.
+
+The set leaves out IOVDD and IOVSS, which feed no core cell and are not
+solved, as well as dynamic drop, current density and the drop inside the
+SRAMs. It holds no abstract views (LEF, Liberty, netlists, SPEF and SDC come
+from ``make views``) and no package data, since pin numbers, wire lengths and
+the package's own drop belong to the package design.

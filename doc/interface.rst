@@ -437,7 +437,7 @@ Requests that meet
    * - SPI write of MBIST_CTRL.EN = 0 during a March run
      - The run stops, DONE stays 0, and the SRAMs are handed back with the
        same idle cycles.
-   * - Lane reset (SOFT_RESET or MBIST) of the effective reference lane
+   * - Lane reset (SOFT_RESET) of the effective reference lane
      - From the next combined symbol the reference is the lowest-numbered
        lane out of reset; output continues without a gap from the remaining
        qualified lanes.

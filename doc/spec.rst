@@ -7,7 +7,7 @@ and symbols, leaves the carrier phase open and stores complex soft symbols in a
 2,048-symbol deskew buffer. A correlator aligns every lane to the combined sum
 in delay and phase, the lanes are rotated, weighted and summed, and one carrier
 loop on the sum produces 8-bit soft symbols at up to 2 Msym/s. The chip is built
-in IHP SG13G2 with a 100 MHz core clock, about 32,000 cells and eight
+in IHP SG13G2 with a 100 MHz core clock, about 75,000 cells and eight
 RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs, inside a ring of 74 pads. What is seen
 at the ports and registers is given in the Lanternfish-CSC interface manual;
 this document gives the units, their arithmetic, clocks, resets, floorplan and
@@ -73,8 +73,8 @@ no loop latency forbids it, and have two pipeline stages (operands registered,
 product registered).
 
 LAGS is a parameter of ``lf_pkg`` (planned 4, accepted 2 to 8, and 64 must be a
-multiple of it). It is set to 2, which brings the chip nearest the planned
-32,000 cells (see Size below).
+multiple of it). It is set to 2, the smallest accepted count, which gives
+about 75,000 cells (see Size below).
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -498,6 +498,11 @@ edges 1, 2 and 9 of ``clk`` shifted by 2g edges.
      - lane 3 port, demodulator and buffer; lane 0 port and buffer; combiner
      - 2,278
 
+The table holds for LAGS = 2. Every lag unit has at least 368 accumulator
+flip-flops, so at LAGS = 4 no placement of the two further units keeps the
+chains within 10%, and another LAGS needs a new group assignment, which the
+floorplan and scan check in CI enforces.
+
 Units are clocked whole, and the correlator's control (1,728 flip-flops) is
 too large to sit beside a whole lane, so lane 0's port and buffer join group 3.
 The groups then lie within 5% of each other (LAGS = 2, first synthesis). The
@@ -648,7 +653,9 @@ Core size
 ~~~~~~~~~
 
 Utilization is the area of standard cells (fill and decap excluded) and SRAMs
-over the core area less the monitor corner. The target is 52%. The plan sized
+over the core area less the monitor corner. The target is 52%, held to
+within one point, since the core side moves in steps of 30.24 um (rows and
+sites) and one step changes utilization by about 1.5 points. The plan sized
 the core at about 1,905 um from an estimate of 33,600 cells. The first
 synthesis gave about twice that (see Size), and the core is sized from the
 placed cell area instead:
@@ -694,13 +701,18 @@ Size
      - 74,588
      - 9,311
 
-The plan's estimate of 33,600 cells counted about 5,500 flip-flops. The
-arithmetic of this specification needs 658 in each demodulator (three complex
-24-bit integrators, two 32-bit NCOs, their frequency terms and the multiplier
-pipeline) and 1,728 in the correlator's control, and the five multipliers of
-the combiner and the carrier loop add about 10,000 cells. LAGS = 2 comes
-nearest the plan. The netlist stays below the sign-off ceiling of 96,000
-logic cells (1.5 times the 64,000 limit).
+The planned size is about 75,000 cells at LAGS = 2, from trial synthesis
+(runs r01 and r03). The first estimate of 32,000 cells counted about 5,500
+flip-flops. The arithmetic of this specification needs 9,311: 658 in each
+demodulator (three complex 24-bit integrators, two 32-bit NCOs, their
+frequency terms and the multiplier pipeline), 1,728 in the correlator's
+control and the rest in the deskew controllers, the combiner, the carrier
+loop, the ports and the registers. By unit, the four demodulators take
+26,300 cells, the correlator and its two lags 14,900, the carrier loop and
+the combiner 13,700, the four demodulator multipliers 4,800, the lane FIFOs
+and deskew controllers 5,900 and everything else 8,900 (run r12's synthesis).
+The cell limit is 150,000, twice the estimate, because synthesis settings
+alone move IHP cell counts by half.
 
 Timing budgets
 --------------
@@ -757,7 +769,12 @@ Crossings
 Lane FIFO pointers, the SPI request and acknowledge toggles, the SPI hold, the
 MBIST and overflow flags and the resets cross through two-flip-flop
 synchronizers or are held stable under a synchronized qualifier. Each is
-bounded by set_max_delay of at most 10 ns.
+bounded by set_max_delay of one core period (10 ns). The one exception is
+``spi_cs_n`` into the core synchronizer that clears the SPI hold. Its input
+delay is 16 ns after the ``spi_sclk`` edge, so it is bounded at 20 ns from
+that edge, which leaves 4 ns for the pad and the wire to the synchronizer.
+The synchronizer is placed at the ``spi_cs_n`` pad, and hold is not checked
+on this path, since the synchronizer takes any phase.
 
 Power grid and IR drop
 ----------------------

@@ -13,6 +13,7 @@ file mkdir $out
 
 set_thread_count $threads
 read_db $::env(DB)
+set database_hash [lindex [exec sha256sum $::env(DB)] 0]
 read_liberty $cell_lib_slow
 foreach lib $macro_libs_slow {
   read_liberty $lib
@@ -27,6 +28,7 @@ set block [ord::get_db_block]
 # only in this session, and they are made before the activity is read
 # because a change to the netlist clears the annotated activity.
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set dbu [$block getDbUnitsPerMicron]
 set supply_pads {VDD {sg13g2_IOPadVdd vdd} VSS {sg13g2_IOPadVss vss}}
 dict for {rail entry} $supply_pads {
   lassign $entry master pin_name
@@ -50,7 +52,9 @@ dict for {rail entry} $supply_pads {
       }
     }
     $pin setPlacementStatus FIRM
-    lappend pads [$inst getName]
+    set box [$pin getBBox]
+    lappend pads [format "%s (%.2f, %.2f)" [$inst getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
   dict set sources $rail $pads
   if {[llength $pads] != 5} {
@@ -94,12 +98,14 @@ set cell_power [expr {$total_power - $pad_power}]
 set input_failures $failures
 foreach rail {VDD VSS} {
   set_pdnsim_net_voltage -net $rail -voltage [expr {$rail eq "VDD" ? $supply_voltage : 0.0}]
-  file delete $out/${rail}_connectivity.rpt
+  file delete $out/${rail}_connectivity.rpt $out/$rail.voltage.csv
   set ir_report {}
+  set location none
   set passed 0
   if {[dict get $sources $rail] eq {}} {
     set result "no supply pad, grid not solved"
-  } elseif {[catch {tee -variable ir_report [list analyze_power_grid -net $rail -error_file $out/${rail}_connectivity.rpt]} message]} {
+  } elseif {[catch {tee -variable ir_report [list analyze_power_grid -net $rail -error_file $out/${rail}_connectivity.rpt \
+      -voltage_file $out/$rail.voltage.csv]} message]} {
     set ir_report {}
     set open_shapes 0
     if {[file exists $out/${rail}_connectivity.rpt]} {
@@ -115,6 +121,21 @@ foreach rail {VDD VSS} {
       [expr {1000.0 * $power}] [expr {1000.0 * $cell_power}] [expr {1000.0 * $total_power}]]
   } else {
     set drop_pct [expr {100.0 * $drop / $supply_voltage}]
+
+    # worst pin in the voltage map
+    set worst {}
+    set voltages [open $out/$rail.voltage.csv]
+    gets $voltages
+    while {[gets $voltages line] >= 0} {
+      lassign [split $line ,] name terminal layer x y voltage
+      set pin_drop [expr {$rail eq "VDD" ? $supply_voltage - $voltage : $voltage}]
+      if {$worst eq {} || $pin_drop > [lindex $worst 0]} {
+        set worst [list $pin_drop [string map {\\ {}} $name] $x $y]
+      }
+    }
+    close $voltages
+    lassign $worst worst_drop worst_name worst_x worst_y
+    set location [format "%s (%.2f, %.2f), %.2f mV" $worst_name $worst_x $worst_y [expr {1000.0 * $worst_drop}]]
     set result [format "%.2f mW on the rail (cells %.2f mW), worst drop %.2f mV (%.3f%%), at %.2fx %.2f mV (%.3f%%), limit %.1f%%" \
       [expr {1000.0 * $power}] [expr {1000.0 * $cell_power}] [expr {1000.0 * $drop}] $drop_pct \
       $margin [expr {1000.0 * $margin * $drop}] [expr {$margin * $drop_pct}] $limit_pct]
@@ -132,15 +153,17 @@ foreach rail {VDD VSS} {
   puts $report "Static IR drop in scan shift with random fill, net $rail"
   puts $report ""
   puts $report "database        $::env(DB)"
+  puts $report "database sha256 $database_hash"
   puts $report "activity        $::env(VCD)"
   puts $report "annotated pins  $annotated of $pins"
   puts $report "corner          slow, $supply_voltage V, 125 C"
   puts $report [format "shift power     %.2f mW (cells %.2f mW, pad cells %.2f mW)" \
     [expr {1000.0 * $total_power}] [expr {1000.0 * $cell_power}] [expr {1000.0 * $pad_power}]]
-  puts $report "sources         [dict get $sources $rail]"
+  puts $report "sources         [join [dict get $sources $rail] {, }]"
   puts $report ""
   puts $report [string trim $ir_report]
   puts $report ""
+  puts $report "worst pin       $location"
   puts $report "$rail: $result"
   puts $report "verdict         [expr {$passed && $input_failures eq {} ? "PASS" : "FAIL"}]"
   close $report

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # the whole sign-off: every stage from the RTL to the GDS and the hand-off
-# views, the signoff command with every check, then the project's own checks
+# views, the signoff command with every check, the project's own checks,
+# then the packaging set of the run named by RUN
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +45,10 @@ step reset_x_final scripts/reset_x.sh build/lanternfish/final.v
 step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'
 step check_gds_keepout make check_gds_keepout
 step check_gds_keepout_bad make check_gds_keepout_bad
+
+# packaging set, after the reports that it collects
+step handoff make handoff RUN="${RUN:-}"
+step handoff_bad make handoff_bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -64,10 +64,12 @@ Figures come from run r12 unless another run is named.
 | antenna rules | one clock leaf at 237.2 against 200 on Metal2 | r12 | open (listed) |
 | electrical limits | two SRAM enable pins at 0.673 and 0.599 ns against the macro's 0.595 ns at slow; no load miss | r12 | open (listed) |
 
-The hand-off views (`make views`) were written in runs r09, r11 and r12;
-the packaging set (GDS, pad order and bonding list in doc/integration.rst and
-doc/bonding_list.rst, IR reports from `signoff run` and `make ir_shift`)
-comes from the same build.
+The hand-off views (`make views`) were written in runs r09, r11 and r12.
+The packaging set (`make handoff`: GDS, pad order, bonding list, the IR
+reports of both modes with a drop map of each rail, and a manifest) was
+collected from run r12's build, with the shift reports written again by the
+current `make ir_shift` on r12's database. Its files are listed in
+doc/integration.rst.
 
 ## Building and testing
 
@@ -85,10 +87,12 @@ failing case.
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in every mode, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, GDS with seal ring, bond pads and fill |
 | `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
-| `make signoff` | every stage to the GDS, `signoff run` with every check (figures into runs/signoff.csv), the views and the own checks |
+| `make signoff RUN=<run>` | every stage to the GDS, `signoff run` with every check (figures into runs/signoff.csv), the views, the own checks and the hand-off |
 | `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
 | `make check_routed` | utilization and hold-buffer share of the final database |
 | `make ir_shift` | static IR drop per rail in shift with random fill, fed at the supply pads |
+| `make handoff RUN=<run>`, `make handoff_bad` | the packaging set with its manifest in build/handoff/, and its failing case |
+| `make pad_tables RUN=<run>` | pad order and bonding list of doc/ from the final database |
 | `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
 | `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
 | `make ci` | all of the above that CI runs |
