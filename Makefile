@@ -99,6 +99,12 @@ signoff:
 bench:
 	signoff run signoff/lanternfish.toml --only lock,design,bench --out build/signoff/bench
 
+# testbench runs on reference changes and on a lane that rejoins a search, outside CI
+.PHONY: bench_review
+bench_review:
+	THREADS=$(THREADS) scripts/run_bench.sh review_fallback review_unaligned_reference review_reference_frame \
+	  review_search_rejoin review_ref_rewrite
+
 reset_x: $(BUILD)/synth.v
 	scripts/reset_x.sh $(BUILD)/synth.v
 

@@ -6,7 +6,11 @@ by readers who had no part in it. Each finding below is a failing case worked
 through the plan, with its severity, the fix taken into the specification (or
 the reason for none), and the test or run that covers it. Rows R1 to R11 come
 from the first review of the plan; rows S1 to S6 from a second reading of the
-plan and the requirements.
+plan and the requirements. Rows C1 to C9 come from a review of the changes
+made after the plan (chain groups balanced by flip-flop count, the reference
+lane's hand-back after its own reset, the SPI hold, lane qualification after
+D + 32 written symbols, and the outline), worked by reasoning through the
+specification and the RTL by a reader who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +176,80 @@ plan and the requirements.
        aligned it, and a lane keeps its rotation when it becomes the
        reference (Combiner, interface manual).
      - bench run ``test=resets``: reference lane reset, rejoin and search
+   * - C1
+     - REF_LANE is 0, lane 1 is out of service (WEIGHT 0, its clock
+       stopped), lanes 2 and 3 are qualified, and lane 0 is reset. The
+       fallback reference is lane 1, the lowest-numbered lane out of reset,
+       which writes no symbols, so the output stops. Lane 0 reloads lane 1's
+       frozen index at release, is never aligned, and never takes the role
+       back.
+     - high
+     - Open. The fallback should take the lowest-numbered qualified (and,
+       where there is one, aligned) lane and keep the current reference when
+       none is qualified. The RTL is frozen for the sign-off run, so the fix
+       waits for the next RTL revision.
+     - ``make bench_review``, test=review_fallback (fails: no output in the
+       41 symbol periods of the reset and the 124 after it)
+   * - C2
+     - Lane 1 is reset and released a symbol off, and within D + 32 symbols
+       lane 0, the reference, is reset. Lane 1 becomes the reference while
+       unqualified and unaligned, and the searches then pull the aligned
+       lanes to its index.
+     - medium
+     - Open, fixed with C1 (the fallback skips an unqualified lane).
+     - ``make bench_review``, test=review_unaligned_reference (fails: 302 of
+       1,245 symbols lost, lanes 2 and 3 moved to TRIM -1)
+   * - C3
+     - A change of reference keeps the output whole only while the lanes'
+       write indices lie within a symbol of each other. After a lane's delay
+       drifts by two symbols, a reset of the reference skips or repeats
+       symbols.
+     - medium
+     - Open. After a change the combiner should continue from the last
+       combined index plus one.
+     - ``make bench_review``, test=review_reference_frame (fails: 3 symbols
+       skipped with the new reference ahead, 3 missing with it behind)
+   * - C4
+     - A lane reset during a search stays in the search set, so when it
+       requalifies it returns into the other lanes' correlation reference
+       with another index or byte pairing, and lags 0 and -1 tie.
+     - medium
+     - Open. A lane should leave the search set when it is reset or its
+       DELAY or WEIGHT is written during the search.
+     - ``make bench_review``, test=review_search_rejoin (fails: lane 2 TRIM
+       -1)
+   * - C5
+     - The interface manual says the configured lane takes the reference role
+       back when REF_LANE is written, but the RTL acts only on a change of
+       value, so writing the same value after the reference lane's reset
+       does nothing.
+     - low
+     - Open, decided with C1 (the write strobe or the manual).
+     - ``make bench_review``, test=review_ref_rewrite (fails: STATUS 0x9EF0)
+   * - C6
+     - The interface manual's row for a reset of the reference lane named
+       MBIST as a lane reset, while MBIST resets no lane and its own row says
+       the output stops.
+     - low
+     - The row names SOFT_RESET only (interface manual, Conflicts).
+     - reading of the interface manual
+   * - C7
+     - The specification bounded every crossing at 10 ns, while the
+       constraints bound ``spi_cs_n`` into its synchronizer at 20 ns.
+     - low
+     - The Crossings section gives the 20 ns bound and its reason.
+     - signoff constrained check in func and mbist
+   * - C8
+     - The chain group table balances the chains at LAGS = 2 only. At
+       LAGS = 4 the two further lag units of at least 368 flip-flops each
+       leave the chains at least 15% apart.
+     - low
+     - The specification says that the table holds for LAGS = 2 and that
+       another LAGS needs a new group assignment (Scan).
+     - floorplan and scan check in CI (chain balance)
+   * - C9
+     - The specification gave a utilization target of 52% without the band
+       that the own check applies (one point).
+     - low
+     - The band and its reason are in the specification (Core size).
+     - own utilization check on the final database

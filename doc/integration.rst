@@ -178,3 +178,56 @@ solved, as well as dynamic drop, current density and the drop inside the
 SRAMs. It holds no abstract views (LEF, Liberty, netlists, SPEF and SDC come
 from ``make views``) and no package data, since pin numbers, wire lengths and
 the package's own drop belong to the package design.
+
+Hand-off views
+--------------
+
+``make views`` writes the abstract views from the final database of a run
+into build/lanternfish/views/, each in an OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is made
+     - Corner
+   * - lanternfish.gds
+     - The finish stage's GDS, copied
+     - none
+   * - lanternfish.lef
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - none
+   * - lanternfish_slow_1p08V_125C.lib, lanternfish_typ_1p20V_25C.lib,
+       lanternfish_fast_1p32V_m40C.lib
+     - ``write_timing_model`` with the functional constraints, the corner's
+       own Liberty and the extracted parasitics, one corner per session
+     - slow, typical, fast
+   * - lanternfish.v, lanternfish_pg.v
+     - The final netlist, without and with supply connections
+     - none
+   * - lanternfish_slow.spef, lanternfish_typ.spef, lanternfish_fast.spef
+     - ``extract_parasitics`` with the platform's extraction rules
+     - nominal (see below)
+   * - lanternfish_func.sdc, lanternfish_mbist.sdc, lanternfish_capture.sdc,
+       lanternfish_shift.sdc
+     - The constraints of each mode, written back by OpenSTA with the clock
+       tree built
+     - none
+
+Each Liberty view is written in a session with one corner loaded, because
+with several corners the timing model takes the slow clock-to-output at
+every corner and hides hold misses at fast.
+
+Limits of the views and the die
+-------------------------------
+
+The platform's extraction rules hold one process corner, so the three SPEF
+views carry the same nominal parasitics, and the Liberty views differ only
+in their cell libraries. The signoff command extracts its own slow and fast
+parasitics, and its timing figures do not rest on these views.
+
+The fill of the finish stage passes the kit's density rules with thin
+margins, measured on run r08: Activ 36.5% against a minimum of 35%,
+GatPoly 16.1% against 15%, and Metal5 55.2% against a maximum of 60%. A
+change to the core outline or the fill tiles must be checked against these
+rules again.

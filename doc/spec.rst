@@ -856,6 +856,17 @@ The self-checking testbench drives the pins only. Its runs:
    * - loop latency
      - the RTL's assertions of the 6-cycle timing loop and 10-cycle carrier
        loop are live in every run
+   * - reference changes and rejoins (``make bench_review``)
+     - the reference lane's reset with the next lane out of service, with
+       another lane released a symbol off, and with the write indices more
+       than a symbol apart after delay steps and ramps (no symbol lost,
+       repeated or late); a lane reset and requalified during a search with
+       256-symbol dwells (no other trim moves); REF_LANE rewritten with its
+       own value after the reference lane's reset
+
+The runs of ``make bench_review`` fail on the current RTL. They stay out of
+the sign-off command's bench, and each stands as an open item, until the
+design passes them.
 
 The search run passes at its default noise seed; over seeds 0 to 6 it fails
 at one (seed 3, a lane found at lag -30 with 256-symbol dwells at -5 dB per

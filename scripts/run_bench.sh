@@ -11,7 +11,7 @@ if [ $# -gt 0 ]; then
 fi
 
 build=build/tb
-threads=6
+threads=${THREADS:-6}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 rtl=(rtl/lf_pkg.sv)

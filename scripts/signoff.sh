@@ -41,6 +41,7 @@ step ir_shift make ir_shift
 step ir_shift_bad make ir_shift_bad
 step chain_flush_final make chain_flush_final
 step chain_flush_bad make chain_flush_bad
+step bench_review make bench_review THREADS="$threads"
 step reset_x_final scripts/reset_x.sh build/lanternfish/final.v
 step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'
 step check_gds_keepout make check_gds_keepout

@@ -651,6 +651,7 @@ module lanternfish_tb;
   endtask
 
   `include "lanternfish_tb_tests.svh"
+  `include "lanternfish_tb_review.svh"
 
   string test_name = "sustained";
 
@@ -680,6 +681,11 @@ module lanternfish_tb;
       "lane_input": test_lane_input();
       "noiseless": test_noiseless();
       "test_mode": test_test_mode();
+      "review_fallback": test_review_fallback();
+      "review_unaligned_reference": test_review_unaligned_reference();
+      "review_reference_frame": test_review_reference_frame();
+      "review_search_rejoin": test_review_search_rejoin();
+      "review_ref_rewrite": test_review_ref_rewrite();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (u_spi.miso_errors != 0) fail($sformatf("spi_miso not low outside read data %0d times", u_spi.miso_errors));
