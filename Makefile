@@ -87,7 +87,7 @@ clean:
 	rm -rf $(BUILD)
 
 # verification
-.PHONY: ci signoff bench reset_x model chain_flush chain_flush_final chain_flush_bad
+.PHONY: ci signoff bench reset_x model chain_flush chain_flush_final chain_flush_bad sram_gate sram_gate_final sram_gate_bad
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
@@ -131,6 +131,20 @@ chain_flush_bad: $(BUILD)/place.v
 	  echo "chain flush passed a wrong chain report"; exit 1; \
 	fi
 	@grep "^CHAIN_FLUSH FAIL" $(BUILD)/chain_flush_bad.log
+# SRAM enables held low in test mode, at RTL and on the final netlist
+sram_gate:
+	scripts/sram_gate.sh rtl
+
+sram_gate_final: $(BUILD)/final.gds
+	scripts/sram_gate.sh $(BUILD)/final.v
+
+# the check must reject a wrapper without the test mode gate
+sram_gate_bad:
+	@mkdir -p build/sram_gate
+	@if scripts/sram_gate.sh rtl tests/cases/sram_gate_ungated_wrapper.sv > build/sram_gate/sram_gate_bad.log 2>&1; then \
+	  echo "SRAM gate check passed a wrapper without the gate"; exit 1; \
+	fi
+	@grep -m 3 "^SRAM_GATE FAIL at" build/sram_gate/sram_gate_bad.log
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/ir_shift.mk

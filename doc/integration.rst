@@ -69,7 +69,9 @@ tester running ``clk`` at 100 MHz shifts each group at 25 MHz, the groups
 ``out_data[2g+c]``. ``rst_n`` reaches every flip-flop directly in test mode
 and must stay high while ``scan_en`` is high, since a reset would clear the
 chains. Its timing in test mode is signed off in capture only, as an input
-2 ns after the clock. The SRAMs are disabled while ``test_mode`` is high.
+2 ns after the clock. The SRAMs are disabled while ``test_mode`` is high. In test mode only
+``rst_n`` resets the SPI bit counter, so ``spi_cs_n`` must be high after
+``test_mode`` falls and before the next frame starts.
 
 .. list-table::
    :header-rows: 1

@@ -125,8 +125,11 @@ so that the pairing moves by one byte. Each pair goes into an eight-entry FIFO
 that the core empties at one pair per two ``clk`` cycles. Because the lane
 clock and ``clk`` are locked to the same station reference, the FIFO neither
 fills nor empties in steady state. If the FIFO is full when a pair arrives,
-the pair is dropped and ALERT.FIFO_OVF(g) is set. While the lane is in reset,
-bytes are ignored.
+the pair is dropped and ALERT.FIFO_OVF(g) is set. The write side sees the
+core's reads two lane clock edges late, so a lane clock that stops on a full
+FIFO and later resumes, or is handed to ``clk`` in test mode, can drop the
+pair completed on its first edge even though the FIFO has drained meanwhile.
+While the lane is in reset, bytes are ignored.
 
 Soft symbol output
 ------------------

@@ -812,7 +812,10 @@ the function alone. ``rst_n`` stays high while the chains shift.
 Verification
 ------------
 
-The self-checking testbench drives the pins only. Its runs:
+The self-checking testbench drives the pins only. Its lane clocks run 1.0,
+3.5, 6.0 and 8.5 ns after the rising edge of ``clk``, and lanes 2 and 3 start
+before the first edge of ``clk``, so that neighbouring lane FIFOs deliver their
+samples in different core cycles. Its runs:
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +849,9 @@ The self-checking testbench drives the pins only. Its runs:
    * - noiseless
      - zero input, a DC input with the subcarrier NCO stopped, and a clean
        lane under a carrier offset: output level, LOCK against LOCK_THRESH
-       and the frequency term's step
+       and the frequency term's step. Then bytes of 32 in symbols of 1,365
+       samples, which saturate Z and Q to 32,767 at the first dump, must give
+       every lane SUB_ADJ 2,047 (KI = 4)
    * - test mode
      - buffers filled with data that repeat every 2,048 symbols, then 60
        symbols of capture with random lane bytes: every stored symbol read
@@ -856,6 +861,11 @@ The self-checking testbench drives the pins only. Its runs:
    * - loop latency
      - the RTL's assertions of the 6-cycle timing loop and 10-cycle carrier
        loop are live in every run
+   * - stagger (RTL only)
+     - 2,000 edges of shift with every lane byte 1 only before the edge of
+       its port's group: every demodulator counts 9 or 10 symbols in SUB_ADJ,
+       two steps each. A group that takes another group's edge, or more than
+       one edge in four, changes a count.
    * - reference changes and rejoins (``make bench_review``)
      - the reference lane's reset with the next lane out of service, with
        another lane released a symbol off, and with the write indices more
@@ -867,6 +877,19 @@ The self-checking testbench drives the pins only. Its runs:
 The runs of ``make bench_review`` fail on the current RTL. They stay out of
 the sign-off command's bench, and each stands as an open item, until the
 design passes them.
+
+The stagger run is an extra bench of the sign-off configuration and not one of
+the design's runs, because on a netlist the shift moves the chains and not the
+function, and gatesim repeats the design's runs on the netlists.
+
+The SRAM enables are checked outside the testbench, which sees the pins only.
+A testbench of its own (``make sram_gate`` at RTL, ``make sram_gate_final`` on
+the final netlist) holds A_MEN, A_BIST_MEN and A_BIST_EN of all eight macros
+low through capture and shift, first with the lanes writing their buffers and
+then after a March run while MBIST still owns the SRAMs, and fails if the
+enables were never seen high outside test mode. ``make sram_gate_bad`` runs it on a wrapper without the
+test-mode gate and expects it to fail. The shift IR drop simulation also fails
+if one of these pins rises, so that its activity shows the SRAMs idle.
 
 The search run passes at its default noise seed; over seeds 0 to 6 it fails
 at one (seed 3, a lane found at lag -30 with 256-symbol dwells at -5 dB per

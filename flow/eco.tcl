@@ -183,7 +183,18 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$violations == 0} {
     break
   }
+  # the pad clock net keeps dont_touch outside the repair, as in routing
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   detailed_placement
   check_placement
   detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -droute_end_iter 40 -verbose 1

@@ -75,8 +75,23 @@ foreach corner {slow fast} {
 
 # antennas
 # A margin of 30% leaves room for the detailed router's detours; with 10% the
-# first routed run kept ten nets over the ratio.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# first routed run kept ten nets over the ratio. The tree stage holds the pad
+# clock net with dont_touch, and a diode on it stopped the repair (run r13),
+# so the flag is lifted while diodes go in.
+proc repair_antenna_nets {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+repair_antenna_nets
 check_antennas
 
 # detailed route
@@ -91,7 +106,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$violations == 0} {
     break
   }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  repair_antenna_nets
   detailed_placement
   check_placement
   detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 40 -verbose 1

@@ -49,6 +49,10 @@ step check_routed_bad make check_routed_bad
 # every chain flushed on the placed netlist with the staggered group clocks
 step chain_flush make chain_flush
 
+# SRAM enables low in test mode at RTL, and the check's bad case
+step sram_gate make sram_gate
+step sram_gate_bad make sram_gate_bad
+
 # four-state reset on the synthesized netlist, and its bad case
 step reset_x scripts/reset_x.sh build/lanternfish/synth.v
 step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'

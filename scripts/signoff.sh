@@ -42,6 +42,8 @@ step ir_shift_bad make ir_shift_bad
 step chain_flush_final make chain_flush_final
 step chain_flush_bad make chain_flush_bad
 step bench_review make bench_review THREADS="$threads"
+step sram_gate_final make sram_gate_final
+step sram_gate_bad make sram_gate_bad
 step reset_x_final scripts/reset_x.sh build/lanternfish/final.v
 step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'
 step check_gds_keepout make check_gds_keepout

@@ -55,6 +55,16 @@ hold = { test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, their shift enable, chain stitching and lock-up latches are added by the flow after synthesis"
 
+# shift at RTL
+# In shift the netlists move their chains, not the function, so the run that
+# counts demodulator symbols on the staggered group clocks is kept out of the
+# design's bench, which gatesim repeats on the netlists.
+[[extra_bench]]
+top = "lanternfish_tb"
+files = ["tb/lanternfish_tb_pkg.sv", "tb/lane_source.sv", "tb/spi_master.sv", "tb/lanternfish_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=stagger"]
+
 # output pads
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad",

@@ -2,7 +2,8 @@
 
 module lane_source #(
   parameter int LANE = 0,
-  parameter real FIRST_EDGE_NS = 1.0
+  parameter real FIRST_EDGE_NS = 1.0,
+  parameter real DATA_NS = 4.0
 ) (
   output logic       lane_clk,
   output logic [7:0] lane_data
@@ -108,6 +109,9 @@ module lane_source #(
     if (lane_random[LANE]) lane_data = 8'($rtoi(256.0 * uniform()));
   endtask
 
+  // a stopped lane takes bytes straight to its pins
+  always @(lane_pin_byte[LANE]) if (!lane_running[LANE]) lane_data = lane_pin_byte[LANE];
+
   initial begin
     noise_state = 64'h6A09_E667_F3BC_C908 ^ (64'(LANE + 1) * 64'hBB67_AE85_84CA_A73B);
     spare_valid = 1'b0;
@@ -128,12 +132,11 @@ module lane_source #(
       end
       lane_clk = 1'b1;
 
-      // the clock falls with the data change, 4 ns after the rise and inside the
-      // 1.0 to 4.5 ns window, so that a lane costs two time steps per period
-      #(4.0);
+      // the clock falls with the data change, inside the 1.0 to 4.5 ns window
+      #(DATA_NS);
       lane_clk = 1'b0;
-      next_byte($realtime - 4.0 + lane_period_ns[LANE]);
-      #(lane_period_ns[LANE] - 4.0);
+      next_byte($realtime - DATA_NS + lane_period_ns[LANE]);
+      #(lane_period_ns[LANE] - DATA_NS);
     end
   end
 

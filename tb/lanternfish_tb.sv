@@ -50,13 +50,14 @@ module lanternfish_tb;
     .status_alert (status_alert)
   );
 
-  // the lane clocks share one phase, 2.5 ns after clk rises; with no delays in the simulation
-  // only the order of lane and clk edges matters, so every phase inside the cycle acts alike,
-  // and a shared one keeps the simulator to four time steps per period
-  lane_source #(.LANE(0), .FIRST_EDGE_NS(2.5)) u_lane0 (.lane_clk(lane0_clk), .lane_data(lane0_data));
-  lane_source #(.LANE(1), .FIRST_EDGE_NS(2.5)) u_lane1 (.lane_clk(lane1_clk), .lane_data(lane1_data));
-  lane_source #(.LANE(2), .FIRST_EDGE_NS(2.5)) u_lane2 (.lane_clk(lane2_clk), .lane_data(lane2_data));
-  lane_source #(.LANE(3), .FIRST_EDGE_NS(2.5)) u_lane3 (.lane_clk(lane3_clk), .lane_data(lane3_data));
+  // lane clocks 1.0, 3.5, 6.0 and 8.5 ns after clk rises; lanes 2 and 3 start before the first
+  // clk edge, so their FIFOs deliver a cycle ahead of lanes 0 and 1. Each data change falls on an
+  // edge already in the period, to save simulator time steps, and never on a rising edge of clk,
+  // which takes the lane bytes in test mode.
+  lane_source #(.LANE(0), .FIRST_EDGE_NS(6.0), .DATA_NS(4.0)) u_lane0 (.lane_clk(lane0_clk), .lane_data(lane0_data));
+  lane_source #(.LANE(1), .FIRST_EDGE_NS(8.5), .DATA_NS(1.5)) u_lane1 (.lane_clk(lane1_clk), .lane_data(lane1_data));
+  lane_source #(.LANE(2), .FIRST_EDGE_NS(1.0), .DATA_NS(2.5)) u_lane2 (.lane_clk(lane2_clk), .lane_data(lane2_data));
+  lane_source #(.LANE(3), .FIRST_EDGE_NS(3.5), .DATA_NS(2.5)) u_lane3 (.lane_clk(lane3_clk), .lane_data(lane3_data));
 
   spi_master u_spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
@@ -686,6 +687,7 @@ module lanternfish_tb;
       "review_reference_frame": test_review_reference_frame();
       "review_search_rejoin": test_review_search_rejoin();
       "review_ref_rewrite": test_review_ref_rewrite();
+      "stagger": test_stagger();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (u_spi.miso_errors != 0) fail($sformatf("spi_miso not low outside read data %0d times", u_spi.miso_errors));

@@ -54,6 +54,7 @@ package lanternfish_tb_pkg;
   int lane_pause_periods[LANES];
   bit lane_fixed[LANES];
   bit lane_random[LANES];
+  logic [7:0] lane_pin_byte[LANES];
   logic [7:0] lane_fixed_i[LANES];
   logic [7:0] lane_fixed_q[LANES];
   real signal_origin_ns = 0.0;

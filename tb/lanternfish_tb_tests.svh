@@ -572,6 +572,17 @@ task automatic test_spi();
   #(4000.0);
   lane_running[0] = 1'b0;
   lane_running[2] = 1'b0;
+
+  // a lane clock that stops on a full FIFO leaves the write side seeing it full, so the two
+  // lanes run a few edges at the nominal rate to let that side see the drained FIFO
+  #(100.0);
+  lane_period_ns[0] = 10.0;
+  lane_period_ns[2] = 10.0;
+  lane_running[0] = 1'b1;
+  lane_running[2] = 1'b1;
+  #(100.0);
+  lane_running[0] = 1'b0;
+  lane_running[2] = 1'b0;
   expect_reg(REG_ALERT, 16'h0005, 16'hFFFF, "FIFO_OVF of lanes 0 and 2");
   if (status_alert !== 1'b1) fail("status_alert low with FIFO_OVF set");
   expect_reg(lane_reg(0, LANE_STATUS), 16'h0008, 16'h0008, "LANE_STATUS overflow copy");
@@ -607,6 +618,10 @@ task automatic test_spi();
   end
   #(100.0);
   test_mode = 1'b0;
+
+  // in test mode only rst_n resets the frame logic, so spi_cs_n stays high for a while after
+  // test_mode falls to clear the bit count that capture left
+  #(100.0);
   expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "ALERT after capture mode with fast lane clocks");
 
   // scan shift and capture with the lane pins toggling, then back to function through rst_n;
@@ -937,6 +952,32 @@ task automatic test_noiseless();
                      $signed(late), symbols));
     if (timing != 16'h0000) fail($sformatf("lane %0d SYM_ADJ %0d with a constant input", g, $signed(timing)));
   end
+
+  // bytes of 32 and symbols of 1,365 samples (SYM_FREQ 0x00300000) take A and B of every lane's
+  // first symbol to 43,680, past the 16-bit range, so the dump saturates Z and Q to 32,767; with
+  // the NCO stopped e = 2 x 32,767^2, and KI = 4 turns that into SUB_ADJ 2,047
+  for (int g = 0; g < LANES; g++) begin
+    lane_write(g, LANE_CTRL, 16'h0001);
+    lane_fixed_i[g] = 8'd32;
+    lane_fixed_q[g] = 8'd32;
+    lane_write(g, SUB_FREQ_LO, 16'h0000);
+    lane_write(g, SUB_FREQ_HI, 16'h0000);
+    lane_write(g, SYM_FREQ_LO, 16'h0000);
+    lane_write(g, SYM_FREQ_HI, 16'h0030);
+    lane_write(g, SUB_GAIN, 16'h0400);
+    lane_write(g, DUMP_SHIFT, 16'h0000);
+  end
+  for (int g = 0; g < LANES; g++) lane_running[g] = 1'b0;
+  #(100.0);
+  for (int g = 0; g < LANES; g++) lane_write(g, LANE_CTRL, 16'h0000);
+  for (int g = 0; g < LANES; g++) lane_running[g] = 1'b1;
+  #(1366.0 * 20.0 + 500.0);
+  for (int g = 0; g < LANES; g++) begin
+    logic [15:0] value;
+    lane_read(g, SUB_ADJ, value);
+    if ($signed(value) < 2047 || $signed(value) > 2048)
+      fail($sformatf("lane %0d SUB_ADJ %0d after a saturated first symbol, expected 2,047", g, $signed(value)));
+  end
 endtask
 
 // full March C- with the lanes running, from EN written to EN cleared
@@ -1063,4 +1104,57 @@ task automatic test_test_mode();
   wait_symbols(40);
   stream_ok("after shift and rst_n", start, $realtime, 0);
   check_level("after shift and rst_n", start, $realtime, unit, 3.5, 4.5);
+endtask
+
+// shift on the group clocks, at RTL only: each lane's demodulator counts its symbols in SUB_ADJ
+// as in the noiseless run, two steps a symbol with I and Q bytes of 1, and a lane byte is 1 only
+// before the edge of its port's group, so a group that takes another group's edge, or more than
+// one edge in four, changes the count
+task automatic test_stagger();
+  int port_group[LANES] = '{3, 1, 2, 3};
+  int shifts;
+  int expected;
+
+  sources_on(0.0, 0.0);
+  for (int g = 0; g < LANES; g++) begin
+    lane_fixed[g] = 1'b1;
+    lane_fixed_i[g] = 8'd1;
+    lane_fixed_q[g] = 8'd1;
+  end
+  first_reset();
+  for (int g = 0; g < LANES; g++) begin
+    lane_write(g, LANE_CTRL, 16'h0001);
+    lane_write(g, SUB_FREQ_LO, 16'h0000);
+    lane_write(g, SUB_FREQ_HI, 16'h0000);
+    lane_write(g, SUB_GAIN, 16'h1800);
+    lane_write(g, DUMP_SHIFT, 16'h0004);
+  end
+  for (int g = 0; g < LANES; g++) lane_running[g] = 1'b0;
+  #(100.0);
+  for (int g = 0; g < LANES; g++) lane_write(g, LANE_CTRL, 16'h0000);
+  for (int g = 0; g < LANES; g++) expect_reg(lane_reg(g, SUB_ADJ), 16'h0000, 16'hFFFF, "SUB_ADJ before shift");
+
+  // edge 1 is the first rising edge of clk after scan_en rises, and group g takes edges g + 1,
+  // g + 5 and so on; 2,000 edges give each port 250 pairs of ones, or about 10 symbols
+  shifts = 2000;
+  @(negedge clk);
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  for (int e = 1; e <= shifts; e++) begin
+    for (int g = 0; g < LANES; g++) lane_pin_byte[g] = ((e - 1) % 4 == port_group[g]) ? 8'd1 : 8'd0;
+    @(negedge clk);
+  end
+  scan_en = 1'b0;
+  test_mode = 1'b0;
+  #(100.0);
+
+  expected = 2 * (shifts / 8 / 25);
+  for (int g = 0; g < LANES; g++) begin
+    logic [15:0] value;
+    lane_read(g, SUB_ADJ, value);
+    note($sformatf("lane %0d SUB_ADJ %0d after %0d shift edges", g, $signed(value), shifts));
+    if ($signed(value) < expected - 2 || $signed(value) > expected)
+      fail($sformatf("lane %0d SUB_ADJ %0d after %0d shift edges, expected %0d to %0d", g, $signed(value), shifts,
+                     expected - 2, expected));
+  end
 endtask

@@ -29,7 +29,9 @@ module ir_shift_tb;
   integer group;
   integer edge_count;
   integer unknown;
+  integer sram_active;
   real window_start;
+  wire [7:0] sram_enable;
 
   lanternfish dut (
     .clk(clk),
@@ -55,6 +57,16 @@ module ir_shift_tb;
     .status_alert(status_alert)
   );
 
+  // the macros must stay idle in the activity, so every enable pin is watched
+  assign sram_enable[0] = dut.\u_core.u_deskew_0.u_sram_0.u_macro .A_MEN | dut.\u_core.u_deskew_0.u_sram_0.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_0.u_sram_0.u_macro .A_BIST_EN;
+  assign sram_enable[1] = dut.\u_core.u_deskew_0.u_sram_1.u_macro .A_MEN | dut.\u_core.u_deskew_0.u_sram_1.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_0.u_sram_1.u_macro .A_BIST_EN;
+  assign sram_enable[2] = dut.\u_core.u_deskew_1.u_sram_0.u_macro .A_MEN | dut.\u_core.u_deskew_1.u_sram_0.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_1.u_sram_0.u_macro .A_BIST_EN;
+  assign sram_enable[3] = dut.\u_core.u_deskew_1.u_sram_1.u_macro .A_MEN | dut.\u_core.u_deskew_1.u_sram_1.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_1.u_sram_1.u_macro .A_BIST_EN;
+  assign sram_enable[4] = dut.\u_core.u_deskew_2.u_sram_0.u_macro .A_MEN | dut.\u_core.u_deskew_2.u_sram_0.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_2.u_sram_0.u_macro .A_BIST_EN;
+  assign sram_enable[5] = dut.\u_core.u_deskew_2.u_sram_1.u_macro .A_MEN | dut.\u_core.u_deskew_2.u_sram_1.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_2.u_sram_1.u_macro .A_BIST_EN;
+  assign sram_enable[6] = dut.\u_core.u_deskew_3.u_sram_0.u_macro .A_MEN | dut.\u_core.u_deskew_3.u_sram_0.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_3.u_sram_0.u_macro .A_BIST_EN;
+  assign sram_enable[7] = dut.\u_core.u_deskew_3.u_sram_1.u_macro .A_MEN | dut.\u_core.u_deskew_3.u_sram_1.u_macro .A_BIST_MEN | dut.\u_core.u_deskew_3.u_sram_1.u_macro .A_BIST_EN;
+
   always #5 clk = ~clk;
 
   // Group g shifts on rising edge g + 1 after scan_en rises and every fourth
@@ -68,6 +80,7 @@ module ir_shift_tb;
       lane_data[group] = 8'd0;
     edge_count = 0;
     unknown = 0;
+    sram_active = 0;
     repeat (4) @(negedge clk);
     scan_en = 1'b1;
 
@@ -86,14 +99,18 @@ module ir_shift_tb;
       end
       if (edge_count > 4 * FILL_SHIFTS && ^out_data === 1'bx)
         unknown = unknown + 1;
+      if (sram_enable !== 8'h00)
+        sram_active = sram_active + 1;
     end
     $dumpflush;
 
     $display("window %0.1f ns to %0.1f ns, %0d shifts per group", window_start, $realtime, WINDOW_SHIFTS);
-    if (unknown == 0)
-      $display("IR_SHIFT_SIM PASS: every scan output known in the window");
-    else
+    if (unknown == 0 && sram_active == 0)
+      $display("IR_SHIFT_SIM PASS: every scan output known in the window, every SRAM idle");
+    else if (unknown != 0)
       $display("IR_SHIFT_SIM FAIL: scan outputs unknown on %0d edges of the window", unknown);
+    else
+      $display("IR_SHIFT_SIM FAIL: an SRAM enable high on %0d edges of the shift", sram_active);
     $finish;
   end
 
