@@ -105,6 +105,12 @@ bench_review:
 	THREADS=$(THREADS) scripts/run_bench.sh review_fallback review_unaligned_reference review_reference_frame \
 	  review_search_rejoin review_ref_rewrite
 
+# the delay search over the noise seeds that the sign-off runs leave out
+SEARCH_SEEDS_LONG := 3 4 5 6 7 8
+.PHONY: bench_long
+bench_long:
+	THREADS=$(THREADS) scripts/run_bench.sh $(foreach seed,$(SEARCH_SEEDS_LONG),"search +noise_seed=$(seed)")
+
 reset_x: $(BUILD)/synth.v
 	scripts/reset_x.sh $(BUILD)/synth.v
 

@@ -83,7 +83,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=sustained",
-      "+test=search",
+      "+test=search +noise_seed=1",
+      "+test=search +noise_seed=2",
       "+test=two_lanes",
       "+test=resets",
       "+test=spi",

@@ -29,7 +29,8 @@ specification and the RTL by a reader who had no part in them.
      - high
      - Each lane is correlated against the sum of the other lanes of the
        search set, never itself (Correlator).
-     - bench run: delay search at -5 dB per antenna, lane 5 symbols off
+     - bench run: delay search at its operating point (-3 dB per antenna),
+       lane 5 symbols off; the model's search statistics at -5 dB
    * - R2
      - A lane soft reset restarted that lane's symbol count at 0, giving it an
        effectively random delay. Resetting the reference lane stopped the

@@ -157,6 +157,10 @@ fails.
    * - ``python3 model/lanternfish_model.py gains``
      - documented register values against replacements at 6 dB
      - 7 s
+   * - ``python3 model/lanternfish_model.py search_stats``
+     - the testbench's delay search at its operating point over 500 noise
+       seeds
+     - 9 min
    * - ``python3 model/lanternfish_model.py generate --out DIR``
      - lane files and expected values for the testbench
      - 1 s
@@ -165,6 +169,9 @@ Register values can be given with ``--sub-gain``, ``--sym-gain``,
 ``--car-gain``, ``--dump-shift``, ``--out-shift``, ``--weight``,
 ``--lock-thresh``, ``--corr-ctrl`` and ``--corr-thresh``, and the conditions
 with ``--es-n0``, ``--carrier-offset``, ``--ppm``, ``--seed`` and ``--lags``.
+LAGS is 4 unless given, except in ``search_stats``, which takes the chip's 2.
+``search_stats`` runs ``--seeds`` seeds from ``--seed`` on, for each
+DWELL_LOG2 in ``--dwells`` (comma separated).
 Settle times are in symbols from the lane's reset and are the first entry of
 the running mean error (64 symbols at 6 dB, 256 at -5 dB) into 0.05 cycle of
 subcarrier and 0.1 symbol of timing (0.06 and 0.2 at -5 dB), after which it
@@ -280,6 +287,28 @@ the documented DWELL_LOG2 8 (``search --seed N --corr-ctrl 0x0080``) all
 checks pass in 3 of the 8 seeds. The first search misses 3 of its 24 lane
 searches, and the second search moves 5 of 24 aligned lanes by up to 31
 symbols, because CORR_THRESH 0 accepts any peak.
+
+Delay search statistics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``search_stats`` repeats the testbench's delay search over many noise seeds.
+Each lane acquires at the run's Es/N0 on the weak-lane gains of the search
+scenario, and at symbol 8000 lanes 1 and 3 are aligned to lane 0 from a
+1,024-symbol correlation at their true lag, which stands in for the
+testbench's quiet first search. Lane 2, five symbols late, then joins through
+one search, and a second search follows at once. Every lane search is judged
+against the generator's truth. A lane whose symbol index slips during a search
+is right at its lag from either end of the search. The command prints the
+outcomes, M at the true lag against the largest M elsewhere, the misses with
+the timing error of the lanes in the dwell of the true lag, and the outcomes
+for a set of other thresholds, taken from the same peaks. The figures of the
+operating point are given in the specification (section Correlator). The
+command exits with 1 when fewer than 99% of runs are right, as it does at
+-4 dB (``search_stats --es-n0 -4 --seeds 200``, 98.0%).
+
+The other thresholds are applied to the recorded peaks afterwards, so the
+second search still starts from the lanes that the run's own CORR_THRESH
+accepted.
 
 Two lanes
 ~~~~~~~~~

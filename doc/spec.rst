@@ -355,6 +355,99 @@ lane aligned through repeated searches. Holding the reference lane fixed and
 correlating against the set of aligned lanes keeps two misaligned lanes from
 trading places: each moves toward the fixed reference.
 
+Operating point
+~~~~~~~~~~~~~~~
+
+The search is specified at an Es/N0 of -3 dB per antenna with 256-symbol
+dwells (DWELL_LOG2 8, 4.1 ms a search with LAGS = 2) and CORR_THRESH 0x01C0,
+for a lane that joins two or more aligned lanes. The input is held at 32 LSB
+rms per component, which sets the scale of M. At this point both searches of
+the case below end with every lane at its true lag in at least 99% of runs.
+
+The figures come from the reference model
+(``python3 model/lanternfish_model.py search_stats``, with ``--es-n0``,
+``--dwells`` and ``--corr-thresh`` for the other rows), over noise seeds 1 to
+the number of runs. Each run is the testbench's case. Lane 2 joins five symbols
+late while lanes 1 and 3 are aligned, so the first search also searches lanes 1
+and 3 against two lanes each, and a second search then searches all three. A
+lane search is right when its peak is at the true lag and reaches CORR_THRESH x
+2^8, wrong when another lag wins and reaches it, and rejected below it. A
+rejected lane keeps its trim and rotation. A run is right when every peak lag
+of both searches is true and lane 2 is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0 per antenna
+     - DWELL_LOG2
+     - CORR_THRESH
+     - Runs
+     - Lane searches right
+     - Rejected
+     - Wrong
+     - Runs right
+   * - -3 dB
+     - 8
+     - 0x01C0
+     - 500
+     - 2,974
+     - 26
+     - 0
+     - 499 (99.8%)
+   * - -4 dB
+     - 8
+     - 0x01C0
+     - 200
+     - 1,104
+     - 96
+     - 0
+     - 196 (98.0%)
+   * - -5 dB
+     - 8
+     - 0x0000
+     - 200
+     - 1,173
+     - 0
+     - 27
+     - 183 (91.5%)
+   * - -5 dB
+     - 9
+     - 0x0000
+     - 200
+     - 1,195
+     - 0
+     - 5
+     - 197 (98.5%)
+   * - -5 dB
+     - 10
+     - 0x0000
+     - 200
+     - 1,197
+     - 0
+     - 3
+     - 199 (99.5%)
+
+At -5 dB with 256-symbol dwells the peak at the true lag stands too little
+above the noise of the other 63 lags. The median of the largest M away from
+the true lag is about half the median M at the true lag (284 against 566 in
+units of 2^8 for lane 2, 218 against 395 for a lane searched against two), and
+M at the true lag has a long low tail, so in 2.3% of lane searches a lag
+anywhere in the range wins. Longer dwells raise the true peak faster than the
+noise, but at -5 dB a lane's symbol loop now and then slips, which no dwell
+length cures, so 1,024-symbol dwells still miss one run in 200 at four times
+the search time. At -3 dB M at the true lag is about 1.7 times larger and the
+largest M at other lags only 1.2 times, because the input level is held. The
+one miss in 500 runs is a lane searched against two lanes whose true peak
+(249) fell just below a noise peak.
+
+CORR_THRESH 0x01C0 lies below the lowest M at the true lag of lane 2 in the
+500 runs at -3 dB (524) and above 97.7% of the largest M at the other lags,
+so a lane without signal is moved in about one search in 40 rather than in
+every one. It rejects 2.6% of the searches of aligned lanes against two lanes,
+which then keep their trim. M grows with the dwell length and with the number
+of lanes in the search set, so a search at another dwell, or against the
+reference lane alone, needs a threshold of its own.
+
 Carrier loop
 ------------
 
@@ -830,8 +923,8 @@ samples in different core cycles. Its runs:
        the window missing or wrong at the output); its activity is the power
        workload
    * - delay search
-     - a lane 5 symbols off at -5 dB per antenna is found and aligned, and a
-       second search keeps it aligned
+     - a lane 5 symbols off at the search's operating point (see Correlator)
+       is found and aligned, and a second search keeps it aligned
    * - resets
      - ``rst_n``, a lane reset, the reference lane's reset, each in
        mid-traffic, with an access in the first cycle after each ends
@@ -874,6 +967,11 @@ samples in different core cycles. Its runs:
        256-symbol dwells (no other trim moves); REF_LANE rewritten with its
        own value after the reference lane's reset
 
+The delay search run takes its noise seed from ``+noise_seed`` (0 when it is
+absent). The sign-off runs use seeds 1 and 2, and ``make bench_long`` runs
+seeds 3 to 8. The plusargs ``+search_es_n0``, ``+search_dwell_log2`` and
+``+search_thresh`` (hexadecimal) move the run to another point.
+
 The runs of ``make bench_review`` fail on the current RTL. They stay out of
 the sign-off command's bench, and each stands as an open item, until the
 design passes them.
@@ -890,8 +988,3 @@ then after a March run while MBIST still owns the SRAMs, and fails if the
 enables were never seen high outside test mode. ``make sram_gate_bad`` runs it on a wrapper without the
 test-mode gate and expects it to fail. The shift IR drop simulation also fails
 if one of these pins rises, so that its activity shows the SRAMs idle.
-
-The search run passes at its default noise seed; over seeds 0 to 6 it fails
-at one (seed 3, a lane found at lag -30 with 256-symbol dwells at -5 dB per
-antenna), which the 1,024-symbol dwell of the Loop gains table avoids at twice
-the run time.

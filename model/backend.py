@@ -72,6 +72,7 @@ class Search:
     count: int = 0
     accumulators: dict = field(default_factory=dict)
     peak: dict = field(default_factory=dict)
+    levels: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -149,6 +150,7 @@ class Backend:
             dwell_length=1 << self.registers.dwell_log2,
             accumulators={g: [[0, 0] for _ in range(self.lags)] for g in candidates},
             peak={g: (-1, 0, (0, 0)) for g in candidates},
+            levels={g: [] for g in candidates},
         )
 
     def correlate(self, index, mask, terms):
@@ -180,6 +182,7 @@ class Backend:
             for j, (c_re, c_im) in enumerate(search.accumulators[g]):
                 big, small = max(abs(c_re), abs(c_im)), min(abs(c_re), abs(c_im))
                 magnitude = big + (small >> 1)
+                search.levels[g].append(magnitude)
                 if magnitude > best[0]:
                     best = (magnitude, first + j, (c_re, c_im))
             search.peak[g] = best
@@ -196,7 +199,8 @@ class Backend:
             phase = cordic.angle(c_re, c_im)
             results[g] = dict(magnitude=magnitude, lag=lag, phase=phase, accepted=accepted,
                               delay=clamp_delay(search.start_delay[g] + lag),
-                              rot=cordic.rotation(phase))
+                              rot=cordic.rotation(phase), levels=search.levels[g],
+                              members=[m for m in search.members if m != g])
         self.pending = (self.combined + self.apply_delay, results)
         self.search = None
 

@@ -11,19 +11,19 @@ sys.dont_write_bytecode = True
 import numpy as np
 
 from analysis import (carrier_figures, lane_alignment, lane_figures, lane_phase_error,
-                      output_figures)
-from backend import Backend, GlobalRegisters
+                      output_figures, symbol_truth)
+from backend import SEARCH_LAGS, Backend, GlobalRegisters
 from cordic import angle, rotation
 from demodulator import LaneRegisters, demodulate
 from fixed import QUARTER_WAVE, cos_sin, saturate, scaled
-from lane_source import Lane, Link, lane_bytes, lane_samples, make_transmission
+from lane_source import SAMPLE_RATE, Lane, Link, lane_bytes, lane_samples, make_transmission
 
 THREADS = 4
 LANES = 4
 QUALIFY = 1024 + 32
 
 RESET = dict(sub_gain=0x040D, sym_gain=0x050E, car_gain=0x1418, dump_shift=0, out_shift=5,
-             weight=0x40, lock_thresh=0x0100, corr_ctrl=0x0080)
+             weight=0x40, lock_thresh=0x0100, corr_ctrl=0x0080, corr_thresh=0)
 
 # gains that pull in and track with the input at 32 LSB rms per component
 MODERATE_GAINS = (0x020F, 0x0111)
@@ -34,6 +34,10 @@ WEAK_TRACK = (0x000F, 0x0010)
 WEAK_SWITCH = 3000
 WEAK_WAIT = 8000
 WEAK_CORR_CTRL = 0x00A0
+
+# the delay search at its operating point, held by search_stats
+CHIP_LAGS = 2
+SEARCH_POINT = dict(es_n0=-3.0, dwell_log2=8, corr_thresh=0x1C0, seeds=500, share=0.99)
 
 # a lower carrier integrator gain keeps the loop damped on weak sums
 CAR_GAIN_REPLACEMENT = 0x1219
@@ -136,7 +140,7 @@ class Experiment:
                                         weight=setting(arguments, 'weight'))
                           for _ in range(LANES)]
         registers = GlobalRegisters(
-            corr_ctrl=corr_ctrl, corr_thresh=arguments.corr_thresh,
+            corr_ctrl=corr_ctrl, corr_thresh=setting(arguments, 'corr_thresh'),
             car_gain=setting(arguments, 'car_gain') if car_gain is None else car_gain,
             out_shift=setting(arguments, 'out_shift'),
             lock_thresh=setting(arguments, 'lock_thresh') if lock_thresh is None else lock_thresh)
@@ -325,6 +329,216 @@ def scenario_pair(arguments):
     return checks.finish("pair")
 
 
+# the search of the testbench: lane 2 five symbols late joins lanes 1 and 3, which are aligned
+STATS_DELAYS = [0, 0, 5, 0]
+STATS_ALIGNED = (1, 3)
+STATS_WINDOW = 1024
+STATS_THRESHOLDS = (0, 0x100, 0x140, 0x180, 0x1C0, 0x200, 0x280)
+
+
+def truth_offset(truths, lane, reference, index):
+    return truths[lane][index] - truths[reference][index]
+
+
+def align_from_truth(backend, traces, truths, lane, index):
+    # a long dwell at the true lag stands in for the first search of the testbench
+    reference = backend.reference
+    offset = truth_offset(truths, lane, reference, index)
+    total_re = total_im = 0
+    for k in range(index - STATS_WINDOW + 1, index + 1):
+        x_re, x_im = traces[lane].symbol_i[k - offset], traces[lane].symbol_q[k - offset]
+        r_re, r_im = traces[reference].symbol_i[k], traces[reference].symbol_q[k]
+        total_re += x_re * r_re + x_im * r_im
+        total_im += x_im * r_re - x_re * r_im
+    state = backend.lanes[lane]
+    state.trim = offset
+    state.phase = angle(total_re, total_im)
+    state.rot = rotation(state.phase)
+    state.aligned = True
+    state.fold()
+
+
+def timing_errors(trace, transmission, lane):
+    link = transmission.link
+    times = np.array(trace.dump_sample) / SAMPLE_RATE
+    elapsed = (times - transmission.lanes[lane].arrival(link)) / link.symbol_period
+    local = np.array(trace.sym_phase) / 2 ** 32
+    return np.abs(np.mod(elapsed - np.floor(elapsed) - local + 0.5, 1.0) - 0.5)
+
+
+def search_outcomes(traces, truths, timing, events, dwell_log2, corr_thresh, lags, start_after):
+    lane_registers = [LaneRegisters() for _ in range(LANES)]
+    registers = GlobalRegisters(corr_ctrl=dwell_log2 << 4, corr_thresh=corr_thresh)
+    backend = Backend(lane_registers, registers, lags=lags)
+    reference = backend.reference
+    starts = []
+    for cycle, g, z_i, z_q in events:
+        backend.write(g, (z_i, z_q))
+        if g != reference:
+            continue
+        backend.strobe(cycle)
+        if len(backend.search_log) == 2:
+            break
+        if backend.search is not None or backend.pending is not None or backend.start_requested:
+            continue
+        if len(starts) > backend.searches_done or backend.combined < start_after:
+            continue
+        if not all(backend.qualified(h) for h in range(LANES)):
+            continue
+
+        # the search takes its set at the next combined symbol, one write index later
+        index = backend.lanes[reference].write_index - backend.lanes[reference].effective_delay
+        if not starts:
+            for lane in STATS_ALIGNED:
+                align_from_truth(backend, traces, truths, lane, index - 1)
+        starts.append((index, {h: (backend.lanes[h].trim, backend.lanes[h].aligned)
+                               for h in range(LANES)}))
+        backend.start_requested = True
+
+    rows = []
+    for number, (_, results) in enumerate(backend.search_log):
+        index, state = starts[number]
+        finish = index + (SEARCH_LAGS // lags << dwell_log2)
+        for g, result in sorted(results.items()):
+            trim, aligned = state[g]
+            true_lag = truth_offset(truths, g, reference, index) - trim
+            final_lag = truth_offset(truths, g, reference, finish) - trim
+            dwell_start = index + ((true_lag + 32) // lags << dwell_log2)
+            window = slice(max(dwell_start, 0), dwell_start + (1 << dwell_log2))
+            levels = result['levels']
+            at_truth = levels[true_lag + 32] if -32 <= true_lag < 32 else 0
+            others = [m for lag, m in enumerate(levels, -32) if abs(lag - true_lag) > 1]
+            rows.append(dict(search=number + 1, lane=g, aligned=aligned, members=len(result['members']),
+                             true_lag=true_lag, final_lag=final_lag, lag=result['lag'],
+                             peak=result['magnitude'], at_truth=at_truth, noise=max(others),
+                             slipped=final_lag != true_lag,
+                             timing=max(float(np.mean(timing[h][window])) for h in range(LANES))))
+    return rows
+
+
+def search_trial(job):
+    seed, es_n0, dwells, corr_thresh, lags, carrier_offset = job
+    link = Link(es_n0_db=es_n0, carrier_offset_hz=carrier_offset, seed=seed)
+    symbol_count = WEAK_WAIT + 2 * (SEARCH_LAGS // lags << max(dwells)) + 200
+    transmission = make_transmission(link, random_lanes(seed, STATS_DELAYS), symbol_count)
+    per_symbol = link.samples_per_symbol
+    writes = [(int(WEAK_SWITCH * per_symbol),) + WEAK_TRACK]
+    registers = LaneRegisters(sub_gain=WEAK_ACQUIRE[0], sym_gain=WEAK_ACQUIRE[1])
+    traces = {g: demodulate_lane((transmission, g, int(symbol_count * per_symbol), registers, writes))
+              for g in range(LANES)}
+    truths = {g: symbol_truth(trace, transmission, g)[0] for g, trace in traces.items()}
+    timing = {g: timing_errors(trace, transmission, g) for g, trace in traces.items()}
+
+    events = []
+    for g, trace in traces.items():
+        for n, z_i, z_q in zip(trace.dump_sample, trace.symbol_i, trace.symbol_q):
+            events.append((2 * n + 1, g, z_i, z_q))
+    events.sort()
+    return seed, {dwell: search_outcomes(traces, truths, timing, events, dwell, corr_thresh, lags,
+                                         WEAK_WAIT - QUALIFY)
+                  for dwell in dwells}
+
+
+def classify(row, threshold):
+    if row['peak'] <= 0 or row['peak'] < threshold << 8:
+        return 'rejected'
+
+    # a lane that slips a symbol during the search is right at either of its lags
+    return 'right' if row['lag'] in (row['true_lag'], row['final_lag']) else 'wrong'
+
+
+def row_right(row, threshold):
+    # as the testbench sees it: the peak lag right, and a joining lane accepted
+    if row['lag'] not in (row['true_lag'], row['final_lag']):
+        return False
+    return row['aligned'] or classify(row, threshold) == 'right'
+
+
+def run_right(trial, threshold):
+    return len(trial) == 6 and all(row_right(row, threshold) for row in trial)
+
+
+def percentile(values, share):
+    return int(np.percentile(values, share)) if values else 0
+
+
+def scenario_search_stats(arguments):
+    es_n0 = SEARCH_POINT['es_n0'] if arguments.es_n0 is None else arguments.es_n0
+    dwells = [SEARCH_POINT['dwell_log2']]
+    if arguments.dwells:
+        dwells = [int(value, 0) for value in arguments.dwells.split(',')]
+    corr_thresh = SEARCH_POINT['corr_thresh'] if arguments.corr_thresh is None else arguments.corr_thresh
+    count = arguments.seeds if arguments.seeds else SEARCH_POINT['seeds']
+    seeds = range(arguments.seed, arguments.seed + count)
+    lags = arguments.lags
+    print(f"search_stats: Es/N0 {es_n0:g} dB per antenna, LAGS {lags}, CORR_THRESH 0x{corr_thresh:04X}, "
+          f"seeds {seeds.start} to {seeds.stop - 1}; lane 2 five symbols late joins lanes 1 and 3, "
+          f"then a second search keeps all three")
+
+    jobs = [(seed, es_n0, dwells, corr_thresh, lags, arguments.carrier_offset) for seed in seeds]
+    outcomes = {dwell: [] for dwell in dwells}
+    with ProcessPoolExecutor(THREADS) as pool:
+        for seed, rows in pool.map(search_trial, jobs):
+            for dwell in dwells:
+                outcomes[dwell].append((seed, rows[dwell]))
+
+    checks = Checks()
+    for dwell in dwells:
+        runs = outcomes[dwell]
+        rows = [row for _, trial in runs for row in trial]
+        joining = [row for row in rows if not row['aligned']]
+        kept = [row for row in rows if row['aligned']]
+        print(f"DWELL_LOG2 {dwell} ({1 << dwell}-symbol dwells, {SEARCH_LAGS // lags << dwell} "
+              f"symbols a search), {len(runs)} runs of two searches:")
+        for label, group in (("lane joining the sum", joining), ("aligned lanes", kept)):
+            tally = {name: 0 for name in ('right', 'wrong', 'rejected')}
+            for row in group:
+                tally[classify(row, corr_thresh)] += 1
+            print(f"  {label}: {len(group)} lane searches, {tally['right']} right, {tally['wrong']} wrong, "
+                  f"{tally['rejected']} rejected")
+
+        passed = sum(run_right(trial, corr_thresh) for _, trial in runs)
+        share = passed / len(runs)
+        print(f"  runs right in both searches: {passed} of {len(runs)} ({100 * share:.1f}%), "
+              f"lane searches with a symbol slip: {sum(row['slipped'] for row in rows)}")
+
+        misses = [(seed, row) for seed, trial in runs for row in trial if not row_right(row, corr_thresh)]
+        if misses:
+            print("  misses (M in units of 2^8, timing as the largest mean error of a lane in the "
+                  "dwell of the true lag):")
+        for seed, row in misses[:40]:
+            print(f"    seed {seed} search {row['search']} lane {row['lane']}: lag {row['lag']:+d} for "
+                  f"{row['true_lag']:+d}, M {row['peak'] >> 8} against {row['at_truth'] >> 8} at the "
+                  f"true lag, timing {row['timing']:.2f} symbol{', slip' if row['slipped'] else ''}")
+        wander = [row for row in rows if row['timing'] > 0.25]
+        print(f"  lane searches with a lane more than 0.25 symbol off in the true lag's dwell: "
+              f"{len(wander)}, of which missed {sum(not row_right(row, corr_thresh) for row in wander)}")
+
+        # levels in units of 2^8, the unit of CORR_THRESH
+        for label, group in (("joining, 3 lanes in the reference", joining),
+                             ("aligned, 2 lanes", [r for r in kept if r['members'] == 2]),
+                             ("aligned, 3 lanes", [r for r in kept if r['members'] == 3])):
+            truth = [row['at_truth'] >> 8 for row in group]
+            noise = [row['noise'] >> 8 for row in group]
+            print(f"  M at the true lag, {label}: lowest {min(truth, default=0)}, 1% {percentile(truth, 1)}, "
+                  f"median {percentile(truth, 50)}; largest other M: median {percentile(noise, 50)}, "
+                  f"99% {percentile(noise, 99)}, highest {max(noise, default=0)}")
+
+        print("  CORR_THRESH   right   wrong  rejected  noise above  runs right")
+        for threshold in sorted(set(STATS_THRESHOLDS) | {corr_thresh}):
+            tally = {name: 0 for name in ('right', 'wrong', 'rejected')}
+            for row in rows:
+                tally[classify(row, threshold)] += 1
+            above = sum(row['noise'] >= threshold << 8 for row in rows)
+            good = sum(run_right(trial, threshold) for _, trial in runs)
+            print(f"  {threshold:#11x}  {tally['right']:6d}  {tally['wrong']:6d}  {tally['rejected']:8d}  "
+                  f"{above:11d}  {good:10d}")
+
+        checks.expect(f"DWELL_LOG2 {dwell}: runs right in at least {SEARCH_POINT['share']:.0%}",
+                      share >= SEARCH_POINT['share'], f"{100 * share:.1f}%")
+    return checks.finish("search_stats")
+
+
 def judge(arguments, label, condition, gains, schedule, car_gain, lock_thresh, seeds):
     es_n0, weak = condition
     limits = WEAK_LIMITS if weak else MODERATE_LIMITS
@@ -498,7 +712,7 @@ def scenario_generate(arguments):
                                     weight=setting(arguments, 'weight'))
                       for _ in range(LANES)]
     registers = GlobalRegisters(corr_ctrl=setting(arguments, 'corr_ctrl'),
-                                corr_thresh=arguments.corr_thresh,
+                                corr_thresh=setting(arguments, 'corr_thresh'),
                                 car_gain=setting(arguments, 'car_gain'),
                                 out_shift=setting(arguments, 'out_shift'),
                                 lock_thresh=setting(arguments, 'lock_thresh'))
@@ -525,6 +739,7 @@ SCENARIOS = {
     'sustained': scenario_sustained,
     'search': scenario_search,
     'pair': scenario_pair,
+    'search_stats': scenario_search_stats,
     'gains': scenario_gains,
     'selftest': scenario_selftest,
     'generate': scenario_generate,
@@ -543,17 +758,20 @@ def main():
     parser.add_argument('--weight', type=number)
     parser.add_argument('--lock-thresh', type=number)
     parser.add_argument('--corr-ctrl', type=number)
-    parser.add_argument('--corr-thresh', type=number, default=0)
-    parser.add_argument('--lags', type=int, default=4)
+    parser.add_argument('--corr-thresh', type=number)
+    parser.add_argument('--lags', type=int)
     parser.add_argument('--es-n0', type=float, help="Es/N0 per antenna, dB")
     parser.add_argument('--carrier-offset', type=float, default=500.0, help="Hz, common to all lanes")
     parser.add_argument('--ppm', type=float, default=0.0, help="symbol rate offset")
     parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('--seeds', type=int, help="gains only, number of seeds")
+    parser.add_argument('--seeds', type=int, help="gains and search_stats, number of seeds")
+    parser.add_argument('--dwells', help="search_stats only, DWELL_LOG2 values, comma separated")
     parser.add_argument('--symbols', type=int, default=4000, help="generate only")
     parser.add_argument('--delays', default="0,3,1,6", help="generate only, symbols per lane")
     parser.add_argument('--out', default="build/m1/lanes", help="generate only")
     arguments = parser.parse_args()
+    if arguments.lags is None:
+        arguments.lags = CHIP_LAGS if arguments.scenario == 'search_stats' else 4
 
     started = time.time()
     status = SCENARIOS[arguments.scenario](arguments)

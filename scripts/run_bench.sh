@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [test ...]
+# usage: scripts/run_bench.sh [run ...], each run a test name with its plusargs ("search +noise_seed=3")
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-runs=(sustained search two_lanes resets spi mbist delay_range lane_input noiseless test_mode)
+# the sign-off runs of design.json unless runs are given
 if [ $# -gt 0 ]; then
   runs=("$@")
+else
+  mapfile -t runs < <(python3 -c 'import json
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(entry.replace("+test=", "", 1))')
 fi
 
 build=build/tb
@@ -45,10 +49,12 @@ awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "build %.1f s\n", b - a 
 # runs
 failed=0
 total=0
-for name in "${runs[@]}"; do
+for run in "${runs[@]}"; do
+  read -r -a words <<< "$run"
+  name=$(printf '%s' "$run" | tr -s ' +=' '_')
   log="$build/test_$name.log"
   start=$EPOCHREALTIME
-  "$build/obj/lanternfish_tb" +verilator+seed+1 "+test=$name" +period_ns=10 > "$log" 2>&1 || true
+  "$build/obj/lanternfish_tb" +verilator+seed+1 "+test=${words[0]}" "${words[@]:1}" +period_ns=10 > "$log" 2>&1 || true
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.1f", b - a }')
   total=$(awk -v a="$total" -v b="$seconds" 'BEGIN { print a + b }')
   last=$(grep -v '^- ' "$log" | tail -n 1)
@@ -58,7 +64,7 @@ for name in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-12s %s %6s s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-24s %s %6s s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
 done
 printf 'total %s s, %d of %d runs failed\n' "$total" "$failed" "${#runs[@]}"
 [ "$failed" -eq 0 ]

@@ -113,7 +113,11 @@ module lane_source #(
   always @(lane_pin_byte[LANE]) if (!lane_running[LANE]) lane_data = lane_pin_byte[LANE];
 
   initial begin
-    noise_state = 64'h6A09_E667_F3BC_C908 ^ (64'(LANE + 1) * 64'hBB67_AE85_84CA_A73B);
+    int unsigned noise_seed;
+    noise_seed = 0;
+    void'($value$plusargs("noise_seed=%d", noise_seed));
+    noise_state = 64'h6A09_E667_F3BC_C908 ^ (64'(LANE + 1) * 64'hBB67_AE85_84CA_A73B)
+                  ^ (64'(noise_seed) * 64'h3C6E_F372_FE94_F82B);
     spare_valid = 1'b0;
 
     // the interface manual does not give the edge of the first I after rst_n; a filler byte

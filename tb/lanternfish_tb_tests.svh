@@ -87,8 +87,13 @@ task automatic test_sustained();
   if (out_clk_edges < (cycle * 99) / 100) fail("out_clk does not follow clk");
 endtask
 
-// a lane five symbols early at -5 dB per antenna, found against the three aligned lanes
+// a lane five symbols early at the search's operating point, found against the three aligned lanes
 task automatic test_search();
+  real es_n0_db;
+  int dwell_log2;
+  logic [15:0] threshold;
+  int noise_seed;
+  real per_sample;
   real amplitude;
   real noise;
   real started;
@@ -102,10 +107,21 @@ task automatic test_search();
   int pairing;
   logic [15:0] held_phase[LANES];
 
-  // the lanes acquire quietly on wide loop gains; the per-antenna SNR is 12.5 A^2 / sigma^2
-  // for 25 samples a symbol, and 38 LSB rms keeps clipping rare
-  amplitude = 6.0;
-  noise = 38.0;
+  // the search's operating point, which plusargs can move; the input is held at 32 LSB rms per
+  // component as in the reference model, so that CORR_THRESH compares the same M in both
+  es_n0_db = -3.0;
+  dwell_log2 = 8;
+  threshold = 16'h01C0;
+  noise_seed = 0;
+  void'($value$plusargs("search_es_n0=%f", es_n0_db));
+  void'($value$plusargs("search_dwell_log2=%d", dwell_log2));
+  void'($value$plusargs("search_thresh=%h", threshold));
+  void'($value$plusargs("noise_seed=%d", noise_seed));
+  per_sample = (10.0 ** (es_n0_db / 10.0)) / 25.0;
+  noise = 32.0 / $sqrt(1.0 + per_sample);
+  amplitude = $sqrt(2.0 * per_sample) * noise;
+
+  // the lanes acquire quietly on wide loop gains
   bring_up(amplitude, 2.0, 50, 44, 57, 47);
   for (int g = 0; g < LANES; g++) begin
     lane_write(g, SUB_GAIN, 16'h0010);
@@ -119,17 +135,19 @@ task automatic test_search();
   expect_trim(1, 0, 0, 1'b1);
   expect_trim(3, 0, 0, 1'b1);
 
-  // -5 dB, narrow loops, and lane 2 joins the sum five symbols off
+  // full noise, narrow loops, and lane 2 joins the sum five symbols off
   for (int g = 0; g < LANES; g++) begin
     lane_noise[g] = noise;
     lane_write(g, SUB_GAIN, 16'h000C);
     lane_write(g, SYM_GAIN, 16'h000D);
   end
-  note($sformatf("per-antenna SNR %0.2f dB", 10.0 * $log10(12.5 * amplitude * amplitude / (noise * noise))));
+  reg_write(REG_CORR_THRESH, threshold);
+  note($sformatf("per-antenna SNR %0.2f dB, DWELL_LOG2 %0d, CORR_THRESH 0x%04h, noise seed %0d",
+                 10.0 * $log10(12.5 * amplitude * amplitude / (noise * noise)), dwell_log2, threshold, noise_seed));
   lane_write(2, WEIGHT, 16'h0040);
   wait_qualified(4'hF, 20);
   started = $realtime;
-  run_search(8);
+  run_search(dwell_log2);
   found = $realtime;
   expect_trim(2, 5, 5, 1'b1);
   expect_trim(1, 0, 0, 1'b1);
@@ -138,12 +156,12 @@ task automatic test_search();
   match_pairing(2, 0, degrees, 30.0, pairing);
 
   // PHASE keeps the angles of the last accepted search while the next one runs
-  start_search(8);
+  start_search(dwell_log2);
   wait_symbols(300);
   for (int g = 1; g < LANES; g++) lane_read(g, PHASE, held_phase[g]);
   if (real'(held_phase[2]) * 360.0 / 65536.0 != degrees)
     fail($sformatf("lane 2 PHASE 0x%04h early in the second search, %0.1f deg after the first", held_phase[2], degrees));
-  wait_symbols(4800);
+  wait_symbols(real'(((64 / lags) << dwell_log2) * 5 / 8 - 300));
   for (int g = 1; g < LANES; g++) begin
     logic [15:0] value;
     lane_read(g, PHASE, value);

@@ -95,6 +95,7 @@ failing case.
 | `make pad_tables RUN=<run>` | pad order and bonding list of doc/ from the final database |
 | `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
 | `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
+| `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
 | `make ci` | all of the above that CI runs |
 
 Tools: the `signoff` command installed on the build machine is the project's
