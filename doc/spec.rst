@@ -985,6 +985,33 @@ A testbench of its own (``make sram_gate`` at RTL, ``make sram_gate_final`` on
 the final netlist) holds A_MEN, A_BIST_MEN and A_BIST_EN of all eight macros
 low through capture and shift, first with the lanes writing their buffers and
 then after a March run while MBIST still owns the SRAMs, and fails if the
-enables were never seen high outside test mode. ``make sram_gate_bad`` runs it on a wrapper without the
-test-mode gate and expects it to fail. The shift IR drop simulation also fails
-if one of these pins rises, so that its activity shows the SRAMs idle.
+enables were never seen high outside test mode. ``make sram_gate_bad`` runs
+it on a wrapper without the test-mode gate and expects it to fail. The shift
+IR drop simulation also fails if one of these pins rises, so that its
+activity shows the SRAMs idle.
+
+Three mutants that survive the bench are taken as equivalent, because no
+input sequence can tell them from the design. The reasons below are worked
+by hand through the RTL and are not proved by a tool:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why it is equivalent
+   * - output limiter compares with 126 instead of 127
+     - The two compares differ only at a value of exactly 127, which the
+       limiter passes unchanged either way.
+   * - correlator ``level_index`` never reset
+     - It loads on the same edge and in the same block as ``level_valid``,
+       which is reset, and it is read only while ``level_valid`` is 1.
+   * - lag unit ``operand_valid`` never reset
+     - An edge inside reset loads it from the reset ``step_valid``. Without
+       one, a stale 1 gives one product cycle with every operand, the job
+       and the dwell at their reset values, so the head word is written back
+       unchanged.
+
+The correlator's read address mutant (the JOB_ADDRESS match held true)
+shows only when a read is refused between its two grants, and no bench run
+places a lane's write on that cycle yet.
