@@ -92,7 +92,8 @@
       "+test=delay_range",
       "+test=lane_input",
       "+test=noiseless",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=read_priority"
     ],
     "timescale": "1ns/1ps"
   },

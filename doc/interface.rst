@@ -462,3 +462,7 @@ Requests that meet
      - Ignored.
    * - START written while no lane but the reference is qualified
      - The search runs and moves nothing.
+   * - A lane's symbol write in the cycle of a correlator read of the same
+       SRAM
+     - The write goes first and the read waits. Every lag still gets its
+       own symbol, so the search result does not change.

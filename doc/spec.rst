@@ -937,6 +937,12 @@ samples in different core cycles. Its runs:
        assertion live, PASS reported, lanes requalify
    * - delay range
      - delays of 33 and 2014 with trims at both ends of the lag range
+   * - read priority
+     - lane 1 three symbols off its DELAY against lane 0 and 0.36 symbol
+       ahead of it, with a true delay of 41, so that each of its buffer
+       writes falls between the correlator's two reads of lane 1 and on the
+       SRAM of the second, which is lag 3 at LAGS = 2: the search must give
+       TRIM 3, peak lag 3 and the lane's phase
    * - lane input
      - I/Q slip, FIFO extremes
    * - noiseless
@@ -1013,5 +1019,5 @@ by hand through the RTL and are not proved by a tool:
        unchanged.
 
 The correlator's read address mutant (the JOB_ADDRESS match held true)
-shows only when a read is refused between its two grants, and no bench run
-places a lane's write on that cycle yet.
+shows only when a read is refused between its two grants. The read priority
+run places a lane's write on that cycle in nearly every symbol and catches it.

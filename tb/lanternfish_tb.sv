@@ -682,6 +682,7 @@ module lanternfish_tb;
       "lane_input": test_lane_input();
       "noiseless": test_noiseless();
       "test_mode": test_test_mode();
+      "read_priority": test_read_priority();
       "review_fallback": test_review_fallback();
       "review_unaligned_reference": test_review_unaligned_reference();
       "review_reference_frame": test_review_reference_frame();

@@ -1176,3 +1176,32 @@ task automatic test_stagger();
                      expected - 2, expected));
   end
 endtask
+
+// lane 1 three symbols off its DELAY against reference lane 0, with its buffer writes meeting the
+// correlator's reads
+task automatic test_read_priority();
+  real degrees;
+  int pairing;
+
+  // lane 1 runs 0.36 symbol ahead of lane 0, which puts each of its buffer writes in the cycle
+  // after the correlator's first read of lane 1 is granted, and its delay of 41 puts that write on
+  // the SRAM of the second read, so the second read waits behind the write in nearly every symbol;
+  // at 100 LSB the timing loop settles on the offset within about 100 symbols
+  sources_on(100.0, 0.0);
+  for (int g = 0; g < LANES; g++) place_lane(g, 40);
+  place_lane(1, 41);
+  lane_timing[1] = lane_timing[0] - 0.36;
+  first_reset();
+  read_lags();
+  lane_write(2, LANE_CTRL, 16'h0001);
+  lane_write(3, LANE_CTRL, 16'h0001);
+  lane_write(0, DELAY, 16'd40);
+  lane_write(1, DELAY, 16'd38);
+
+  // lag 3 is odd, so at two lags it falls to the second read of its dwell
+  wait_qualified(4'b0011, 200);
+  run_search(4);
+  expect_trim(1, 3, 3, 1'b1);
+  read_phase(1, degrees);
+  match_pairing(1, 0, degrees, 8.0, pairing);
+endtask
