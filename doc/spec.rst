@@ -942,9 +942,15 @@ samples in different core cycles. Its runs:
        ahead of it, with a true delay of 41, so that each of its buffer
        writes falls between the correlator's two reads of lane 1 and on the
        SRAM of the second, which is lag 3 at LAGS = 2: the search must give
-       TRIM 3, peak lag 3 and the lane's phase
+       TRIM 3, peak lag 3 and the lane's phase. In the same search lane 2 is
+       15 symbols early, and the dwell of its lag -15 reads buffer indices
+       of about 189 to 204 with its second read: TRIM -15, peak lag -15 and
+       the lane's phase
    * - lane input
-     - I/Q slip, FIFO extremes
+     - I/Q slip, FIFO extremes. Then lane 1 alone in the sum, with six stops
+       of its clock, each of 50 periods (one symbol) and ten edges apart,
+       which leave its FIFO empty at six different pointer values: its
+       symbols at the output must move by exactly six and stay correct
    * - noiseless
      - zero input, a DC input with the subcarrier NCO stopped, and a clean
        lane under a carrier offset: output level, LOCK against LOCK_THRESH
@@ -1021,3 +1027,15 @@ by hand through the RTL and are not proved by a tool:
 The correlator's read address mutant (the JOB_ADDRESS match held true)
 shows only when a read is refused between its two grants. The read priority
 run places a lane's write on that cycle in nearly every symbol and catches it.
+
+Two mutants show only at a point that the delay search run does not force.
+Bit 7 of the correlator's second read address stuck at 0 moves the reads of
+odd lags only while bit 7 of the buffer index is set. Over a 256-symbol dwell
+this costs half of the true lag's magnitude, which at -3 dB usually still
+clears CORR_THRESH, so lane 2's odd lag in the read priority run is placed in
+a 16-symbol dwell where the bit is set throughout. A stage of a
+FIFO write-pointer synchronizer stuck at 1 leaves the FIFO working at a
+longer latency in steady state, and shows only when the FIFO runs empty
+with the write pointer on one of the values that the stuck bit changes. The
+core then reads up to 15 old words again, and the lane's symbols slip. The
+six clock stops of the lane input run cover those values.

@@ -792,7 +792,7 @@ task automatic test_delay_range();
   stream_ok("delays at both ends", start, $realtime, 0);
 endtask
 
-// lane clock wander, a stopped lane clock, FIFO overflow and byte pairing
+// lane clock wander, stopped lane clocks, FIFO overflow and byte pairing
 task automatic test_lane_input();
   real start;
   real unit;
@@ -801,6 +801,9 @@ task automatic test_lane_input();
   int pairing_before;
   int pairing_slipped;
   int pairing_after;
+  int lost;
+  int offset_before;
+  int offset_after;
 
   bring_up(40.0, 8.0, 53, 58, 49, 55);
   reg_write(REG_OUT_SHIFT, 16'h0004);
@@ -888,6 +891,30 @@ task automatic test_lane_input();
   wait_symbols(40);
   stream_ok("after IQ_SLIP", start, $realtime, 0);
   check_level("after IQ_SLIP", start, $realtime, unit, 3.4, 4.6);
+
+  // lane 1 alone in the sum
+  for (int g = 0; g < LANES; g++) if (g != 1) lane_write(g, WEIGHT, 16'h0000);
+  wait_symbols(4);
+  start = $realtime;
+  wait_symbols(24);
+  check_stream("lane 1 alone", start, $realtime, 0, lost, offset_before);
+
+  // six stops of lane 1's clock, one symbol each and ten edges apart, must cost it exactly six
+  // symbols. Each stop leaves the FIFO empty at another pointer value, so a write pointer
+  // that reads wrong after its synchronizer shows as a replay in at least one of them.
+  for (int stop = 0; stop < 6; stop++) begin
+    lane_pause_periods[1] = 50;
+    #(600.0);
+  end
+
+  // the stops reach the output through lane 1's buffer delay of 58 symbols
+  wait_symbols(80);
+  start = $realtime;
+  wait_symbols(24);
+  check_stream("lane 1 after six stops", start, $realtime, 0, lost, offset_after);
+  if (offset_after - offset_before != 6)
+    fail($sformatf("lane 1 output index moved by %0d over six one-symbol clock stops, expected 6",
+                   offset_after - offset_before));
 endtask
 
 // lanes without noise, where the soft symbols and loop terms can be worked out exactly
@@ -1193,15 +1220,21 @@ task automatic test_read_priority();
   lane_timing[1] = lane_timing[0] - 0.36;
   first_reset();
   read_lags();
-  lane_write(2, LANE_CTRL, 16'h0001);
   lane_write(3, LANE_CTRL, 16'h0001);
   lane_write(0, DELAY, 16'd40);
   lane_write(1, DELAY, 16'd38);
+  lane_write(2, DELAY, 16'd55);
 
-  // lag 3 is odd, so at two lags it falls to the second read of its dwell
-  wait_qualified(4'b0011, 200);
+  // lag 3 is odd, so at two lags it falls to the second read of its dwell. Lane 2 is 15 symbols
+  // early, and its lag -15 is the second read of dwell 8. The search starts near symbol 100, once
+  // lane 2 has qualified, so that dwell reads buffer indices of about 189 to 204, where index
+  // bit 7 is set.
+  wait_qualified(4'b0111, 200);
   run_search(4);
   expect_trim(1, 3, 3, 1'b1);
   read_phase(1, degrees);
   match_pairing(1, 0, degrees, 8.0, pairing);
+  expect_trim(2, -15, -15, 1'b1);
+  read_phase(2, degrees);
+  match_pairing(2, 0, degrees, 8.0, pairing);
 endtask
