@@ -128,7 +128,10 @@ if {$mode ne "func"} {
   }
 }
 # A 2.1 ns slew here read 2.52 ns at sign-off on a 540 um net (run r11).
-repair_design -slew_margin 25 -cap_margin 25
+# Nets of 600 to 1,000 um on buf_1 drivers, most of them the capture reset
+# tree, took up to 11 diodes after this repair and then broke slew, load and
+# recovery at sign-off (run r13), so long nets are split here.
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 400
 foreach {port value} $held {
   set_case_analysis $value $port
 }
