@@ -53,6 +53,40 @@ foreach bterm [$block getBTerms] {
 # repair
 global_route -start_incremental
 
+# clock pins at the end of long wires
+# The tree left a flip-flop 772 um from its driver on an upper tree net, and
+# its clock pin read 154.6 ps of slew at typical against 150 ps (run r13). A
+# flip-flop more than 500 um from its clock driver gets a buffer beside it.
+if {$mode eq "func"} {
+  set far_sinks {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master getType] ne "CORE" || ![$master isSequential]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 500 * [$block getDbUnitsPerMicron]} {
+        lappend far_sinks $iterm
+      }
+    }
+  }
+  foreach iterm $far_sinks {
+    lassign [$iterm getAvgXY] found x y
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::find_pin $name]] \
+      -buffer_name clock_sink_buffer -net_name clock_sink -location [list \
+      [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    [$iterm getNet] setSigType CLOCK
+    puts "eco: clock buffer at $name"
+  }
+}
+
 # sram read data
 # Repair never buffers a macro's output, and two read-data nets of 58 fF on
 # this extraction read 73 fF at sign-off against the SRAM's 64 fF (run r11).
@@ -130,8 +164,8 @@ if {$mode ne "func"} {
 # A 2.1 ns slew here read 2.52 ns at sign-off on a 540 um net (run r11).
 # Nets of 600 to 1,000 um on buf_1 drivers, most of them the capture reset
 # tree, took up to 11 diodes after this repair and then broke slew, load and
-# recovery at sign-off (run r13), so long nets are split here.
-repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 400
+# recovery at sign-off (run r13), so nets over 600 um are split here.
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 600
 foreach {port value} $held {
   set_case_analysis $value $port
 }

@@ -110,6 +110,25 @@ foreach inst [$block getInsts] {
   }
   set net [$block findNet $rail]
   set box [$inst getBBox]
+
+  # A pad that one of pdngen's straps already reaches keeps that strap: a
+  # second one beside it put TopVia2 cuts over pdngen's and broke TV2.a and
+  # TV2.b at three VSS pads (run r13).
+  set strapped 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getWireShapeType] ne "RING"
+          && [$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin]
+          && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+        set strapped 1
+      }
+    }
+  }
+  if {$strapped} {
+    puts "supply strap at [$inst getName]: reached by the grid already"
+    incr supply_pads
+    continue
+  }
   set vertical [expr {[$box yMin] >= [$core yMax] || [$box yMax] <= [$core yMin]}]
   set ring_layer [expr {$vertical ? $top2 : $top1}]
   if {$rail eq "VDD"} {
