@@ -135,6 +135,26 @@ Runs
      - 0 (router and main deck)
      - 1,378,392 (routed)
      - r12_clean_signoff.rst
+   * - r13
+     - 3dfc52c (clean checkout)
+     - make signoff, every check
+     - +0.391 (signoff, func, mbist, capture)
+     - -3.57 (capture recovery)
+     - +0.120 at fast, every mode met
+     - 0
+     - 0 (router); 215 TopVia2 markers (main deck)
+     - 1,378,512 (routed)
+     - r13_clean_signoff.rst
+   * - r13e
+     - facf60b on r13's routed database
+     - routed repair and finish; drc, antenna, electrical, slack, clocks
+     - +0.131 (signoff, func, capture)
+     - 0
+     - +0.058 at fast (func), every mode met
+     - 0
+     - 0 (router)
+     - not measured
+     - r13e_routed_repair.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

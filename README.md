@@ -14,62 +14,79 @@ groups on staggered 25 MHz clocks.
 
 ![routed design](runs/route.png)
 
-The specification is doc/spec.rst, the port and register manual
-doc/interface.rst, the review of the plan doc/design_review.rst, the
-reference model doc/model.rst and the integration notes, with pad order and
-bonding list, doc/integration.rst.
+The documents in doc/ are the specification (with its floorplan, clocking
+and budgets), the interface manual of ports and registers, the design review
+table, the reference model and the integration notes with the pad order and
+bonding list.
 
 ## Status
 
 Not signed off. The RTL is frozen at commit b5c3e72 (rtl/ has not changed
-since). The outline stays at a core of 2,207.52 um and a die of 2,950 um,
-which give 52.26% on run r12's routed database.
+since). The outline is a core of 2,207.52 um and a die of 2,950 um (the die
+area is a goal of the limits), which give 52.27% on run r13's routed
+database.
 
-Run r12 is `make signoff` from a clean checkout of commit 0e9e3df: it
-rebuilt everything and reached SIGNOFF FAIL with 25 checks passed. Setup,
-hold and recovery are met in every mode and corner, and rtl, gatesim, equiv,
-DRC and LVS pass. Three checks fail (one synchronizer that feeds a scan
-lock-up latch, one clock net over an antenna ratio, two SRAM enable pins
-over the macro's slew limit), and the `spi_cs_n` crossing stays open on
-its 'tool:' rows. Each miss is listed in signoff/pending with its figure.
-The stitching and repair fixes that followed the run were
-tried on run r12's databases and have not been through `make signoff`.
-Figures are in runs/signoff.csv and the record runs/r12_clean_signoff.rst.
+Run r13 is `make signoff RUN=r13` from a clean checkout of commit 3dfc52c:
+it rebuilt everything and reached SIGNOFF FAIL with 25 checks passed. The
+three misses of run r12 are closed (crossings, antenna and SRAM pin slew),
+and the `spi_cs_n` crossing is now bounded and passes. Four checks fail:
 
-Figures come from run r12 unless another run is named.
+* drc: 215 TopVia2 markers at three VSS pads, where a new pad strap doubled
+  one of pdngen's
+* slack: capture recovery -0.333 ns on 35 reset endpoints at slow
+* electrical: 21 slew and 1 load miss on long buf_1 nets that took diodes
+  after the routed repair
+* clocks: 154.6 ps of clock slew at one flip-flop against 150 ps
+
+The fixes came after the run and have not been through `make signoff`: the
+grid stage leaves a pad that the grid already reaches, and the routed repair
+splits nets over 600 um and buffers a flip-flop clock pin far from its
+driver. Run r13e repeated the routed repair and the finish on r13's routed
+database with them, and there slack, electrical, clocks and antenna pass,
+at the cost of setup margin (+0.131 ns at slow, from +0.391 ns) and fast
+hold (+0.058 ns); see runs/r13e_routed_repair.rst. Each miss is listed in
+signoff/pending with its figure and cause. Five bench runs from the review
+of the changes since the plan fail on the frozen RTL (`make bench_review`)
+and are listed too. Figures are in runs/signoff.csv and the record
+runs/r13_clean_signoff.rst.
+
+Figures come from run r13 unless another run is named.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist and capture +0.416 ns; shift +0.802 ns | r12 | met |
-| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.125 ns (fast) | r12 | met |
-| recovery in capture (rst_n to every flip-flop) | +1.235 ns at slow | r12 | met |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r12 | met |
-| output port, 4.0 ns to out_clk into 10 pF | met, +0.739 ns setup at slow | r12 | met |
-| SPI, 40% of its period | met; the crossing of spi_cs_n into the core has no bound from spi_sclk | r12 | open ('tool:' row) |
-| registers on port paths within 0.5 ns of their mean; clock slew at most 150 ps | 0.443 ns; 145.2 ps | r12 | met |
-| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r12 (bench) | met |
-| symbol_cycles at most 50.1, symbols_lost 0 | 49.998 and 0 | r12 (bench) | met |
-| about 32,000 cells | 74,536 at synthesis (LAGS = 2) | r12 | open (listed) |
-| core utilization 52% | 52.26% on the routed database | r12 | met |
-| hold buffers under 8% of cell area | 1.62% (hold and delay cells, 22,357 um2) | r12 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.0 mW, the worse): 0.43% at 1x; shift: 0.50% VDD, 0.40% VSS at 1.25x | r12 | met |
-| eight chains within 10%, every chain shifts | 1,136 to 1,191 (4.8%); all eight flush on the final netlist | r12 | met |
-| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r12 | met |
-| every bench run on the final netlist; equivalence with the synthesized netlist and the RTL | every run passes; equivalent; every register matches the RTL | r12 | met |
-| clock-domain crossings | lane 2's slip synchronizer's first stage also feeds a scan lock-up latch | r12 | open (listed) |
-| mutants, 26 of 30 and 14 of 20 in control logic | passed (86.7% and 80%), eight survivors without a better test yet | r12 | met, in CI |
-| coverage, 90% of lines and branches | 98.9% and 98.7% | r12 | met, in CI |
-| GDS with seal ring, bond pads and fill; DRC | the kit's main deck and density rules without a marker (extra rules left out, as at a release) | r12 | met |
-| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r12 | met |
-| antenna rules | one clock leaf at 237.2 against 200 on Metal2 | r12 | open (listed) |
-| electrical limits | two SRAM enable pins at 0.673 and 0.599 ns against the macro's 0.595 ns at slow; no load miss | r12 | open (listed) |
+| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist and capture +0.391 ns; shift +0.895 ns | r13 | met |
+| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.120 ns (fast) | r13 | met |
+| recovery in capture (rst_n to every flip-flop) | -0.333 ns at slow, 35 endpoints | r13 | open (listed) |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r13 | met |
+| output port, 4.0 ns to out_clk into 10 pF | met, +0.406 ns setup at slow | r13 | met |
+| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r13 | met |
+| registers on port paths within 0.5 ns of their mean | 0.354 ns | r13 | met |
+| clock slew at most 150 ps | 154.6 ps at one flip-flop (typical) | r13 | open (listed) |
+| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r13 (bench) | met |
+| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r13 (bench) | met |
+| about 75,000 cells at LAGS = 2, at most 150,000 | 74,536 at synthesis | r13 | met |
+| die area at most 8,702,500 um2 | 8,702,500 um2 | r13 | met |
+| core utilization 52% | 52.27% on the routed database | r13 | met |
+| hold buffers under 8% of cell area | 1.65% (hold and delay cells, 22,724 um2) | r13 | met |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (68.5 mW, the worse), fed in the supply pads: 0.36% VDD, 0.34% VSS at 1x; shift: 0.38% VDD, 0.35% VSS at 1.25x | r13 | met |
+| eight chains within 10%, every chain shifts | 1,136 to 1,191 (4.8%); all eight flush on the final netlist | r13 | met |
+| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r13 | met |
+| every bench run on both netlists, four lane clock phases; equivalence | every run passes; equivalent; every register matches the RTL | r13 | met |
+| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r13 | met |
+| clock-domain crossings | passed | r13 | met |
+| mutants, 85% and 70% in control logic | 28 of 30 and 18 of 20 (93.3% and 90%) | r13 | met, in CI |
+| coverage, 90% of lines and branches | 98.9% and 98.7% | r13 | met, in CI |
+| GDS with seal ring, bond pads and fill; DRC | 46 TV2.a and 169 TV2.b markers at three VSS pads (extra rules left out, as at a release) | r13 | open (listed) |
+| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r13 | met |
+| antenna rules | passed | r13 | met |
+| electrical limits | 21 slew misses (worst 2.635 ns against 2.507 ns) and 1 load miss (396 fF against 300 fF) at slow | r13 | open (listed) |
+| reference lane changes and rejoins (review of the changes since the plan) | five runs of `make bench_review` fail on the frozen RTL | r13 | open (listed) |
 
-The hand-off views (`make views`) were written in runs r09, r11 and r12.
-The packaging set (`make handoff`: GDS, pad order, bonding list, the IR
-reports of both modes with a drop map of each rail, and a manifest) was
-collected from run r12's build, with the shift reports written again by the
-current `make ir_shift` on r12's database. Its files are listed in
-doc/integration.rst.
+The hand-off views (`make views`) and the packaging set (`make handoff`:
+GDS, pad order, bonding list, the IR reports of both modes with a drop map
+of each rail, and a manifest) come from run r13's build. The drop map of the
+worst rail, VDD in the functional workload, is runs/ir_func_vdd.png. No
+release has been made, since no run has reached SIGNOFF PASS.
 
 ## Building and testing
 
@@ -78,8 +95,9 @@ The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
 self-test and its failing case, the flow through placement (`make place`),
 `signoff run --early` on the placed database, the floorplan and scan check
 and its failing case, the routed-database check's failing case, the scan
-chain flush on the placed netlist and the four-state reset check with its
-failing case.
+chain flush on the placed netlist, the SRAM gate check at RTL and the
+four-state reset check, each with its failing case. On this machine it takes
+about 23 minutes at six threads.
 
 | Command | What it does |
 |---|---|
@@ -96,6 +114,8 @@ failing case.
 | `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
 | `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
 | `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
+| `make bench_review` | the five runs on reference lane changes and rejoins, outside CI while they fail |
+| `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
 | `make ci` | all of the above that CI runs |
 
 Tools: the `signoff` command installed on the build machine is the project's
