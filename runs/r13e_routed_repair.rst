@@ -57,9 +57,15 @@ result.
    * - antenna
      - passed
      - passed
-   * - DRC
+   * - port registers of ``clk`` against their mean
+     - 0.354 ns
+     - 0.361 ns
+   * - clock slew at typical
+     - 154.6 ps
+     - 87.1 ps (``u_deskew_2.c_valid_pipe_reg[0]``)
+   * - DRC (the kit's main deck and density rules)
      - 46 TV2.a and 169 TV2.b markers
-     - see below
+     - passed, 591 rules
 
 In the func round the split added 468 buffers on 369 nets, and 1,066 nets
 were routed again (405 in run r13). The first antenna round then found 70
@@ -72,5 +78,6 @@ the SPI shift register fell to +0.058 ns. Both still meet the specification.
 A longer limit, or splitting only the nets that later take diodes, should
 keep more of the margin; that was not tried.
 
-The run is not a whole ``make signoff``. LVS, the bench on the netlists, the
+The five checks passed in 36 minutes: ``SIGNOFF PARTIAL lanternfish (not
+signed off): 5 passed``. The run is not a whole ``make signoff``. LVS, the bench on the netlists, the
 own checks, IR and the views were not run on r13e's database.

@@ -42,8 +42,9 @@ The fixes came after the run and have not been through `make signoff`: the
 grid stage leaves a pad that the grid already reaches, and the routed repair
 splits nets over 600 um and buffers a flip-flop clock pin far from its
 driver. Run r13e repeated the routed repair and the finish on r13's routed
-database with them, and there slack, electrical, clocks and antenna pass,
-at the cost of setup margin (+0.131 ns at slow, from +0.391 ns) and fast
+database with them (the doubled straps removed by a script, as the fixed
+grid stage would leave them out), and there DRC, slack, electrical, clocks
+and antenna pass, at the cost of setup margin (+0.131 ns at slow, from +0.391 ns) and fast
 hold (+0.058 ns); see runs/r13e_routed_repair.rst. Each miss is listed in
 signoff/pending with its figure and cause. Five bench runs from the review
 of the changes since the plan fail on the frozen RTL (`make bench_review`)
@@ -71,7 +72,7 @@ Figures come from run r13 unless another run is named.
 | static IR drop at most 2% per rail at 1.25 times the worse workload | functional (68.5 mW, the worse), fed in the supply pads: 0.36% VDD, 0.34% VSS at 1x; shift: 0.38% VDD, 0.35% VSS at 1.25x | r13 | met |
 | eight chains within 10%, every chain shifts | 1,136 to 1,191 (4.8%); all eight flush on the final netlist | r13 | met |
 | MBIST passes on the final netlist | the bench's mbist run passes at gate level | r13 | met |
-| every bench run on both netlists, four lane clock phases; equivalence | every run passes; equivalent; every register matches the RTL | r13 | met |
+| every bench run on both netlists, four lane clock phases; equivalence | every run passes, the runs added after r13's commit too (gatesim on r13's netlists, 24 of 24); equivalent; every register matches the RTL | r13 | met |
 | SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r13 | met |
 | clock-domain crossings | passed | r13 | met |
 | mutants, 85% and 70% in control logic | 28 of 30 and 18 of 20 (93.3% and 90%) | r13 | met, in CI |
