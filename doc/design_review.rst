@@ -185,48 +185,49 @@ specification and the RTL by a reader who had no part in them.
        frozen index at release, is never aligned, and never takes the role
        back.
      - high
-     - Open. The fallback should take the lowest-numbered qualified (and,
-       where there is one, aligned) lane and keep the current reference when
-       none is qualified. The RTL is frozen for the sign-off run, so the fix
-       waits for the next RTL revision.
-     - ``make bench_review``, test=review_fallback (fails: no output in the
-       41 symbol periods of the reset and the 124 after it)
+     - The fallback takes the lowest-numbered qualified lane, aligned where
+       one is, keeps it while it stays qualified, and keeps the current
+       reference when no lane is qualified. A released lane loads its write
+       index from that reference (interface manual, Combiner and
+       qualification).
+     - ``make bench_review``, test=review_fallback
    * - C2
      - Lane 1 is reset and released a symbol off, and within D + 32 symbols
        lane 0, the reference, is reset. Lane 1 becomes the reference while
        unqualified and unaligned, and the searches then pull the aligned
        lanes to its index.
      - medium
-     - Open, fixed with C1 (the fallback skips an unqualified lane).
-     - ``make bench_review``, test=review_unaligned_reference (fails: 302 of
-       1,245 symbols lost, lanes 2 and 3 moved to TRIM -1)
+     - Fixed with C1: the fallback never takes an unqualified lane, nor an
+       unaligned one while a qualified lane is aligned.
+     - ``make bench_review``, test=review_unaligned_reference
    * - C3
      - A change of reference keeps the output whole only while the lanes'
        write indices lie within a symbol of each other. After a lane's delay
        drifts by two symbols, a reset of the reference skips or repeats
        symbols.
      - medium
-     - Open. After a change the combiner should continue from the last
-       combined index plus one.
-     - ``make bench_review``, test=review_reference_frame (fails: 3 symbols
-       skipped with the new reference ahead, 3 missing with it behind)
+     - After a change the combiner counts on from the last combined index and
+       takes only the strobe timing from the new reference, starting at the
+       strobe nearer to the old reference's next one (specification,
+       Combiner).
+     - ``make bench_review``, test=review_reference_frame
    * - C4
      - A lane reset during a search stays in the search set, so when it
        requalifies it returns into the other lanes' correlation reference
        with another index or byte pairing, and lags 0 and -1 tie.
      - medium
-     - Open. A lane should leave the search set when it is reset or its
-       DELAY or WEIGHT is written during the search.
-     - ``make bench_review``, test=review_search_rejoin (fails: lane 2 TRIM
-       -1)
+     - A lane leaves the search set when it is reset or its DELAY or WEIGHT
+       is written during the search (specification, Correlator).
+     - ``make bench_review``, test=review_search_rejoin
    * - C5
      - The interface manual says the configured lane takes the reference role
        back when REF_LANE is written, but the RTL acts only on a change of
        value, so writing the same value after the reference lane's reset
        does nothing.
      - low
-     - Open, decided with C1 (the write strobe or the manual).
-     - ``make bench_review``, test=review_ref_rewrite (fails: STATUS 0x9EF0)
+     - Every write of REF_LANE hands the role to the named lane, its own value
+       included, as the interface manual says.
+     - ``make bench_review``, test=review_ref_rewrite
    * - C6
      - The interface manual's row for a reset of the reference lane named
        MBIST as a lane reset, while MBIST resets no lane and its own row says

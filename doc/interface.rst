@@ -389,18 +389,28 @@ D(g) = min(max(DELAY, 33), 2014) until the next accepted search.
 Combiner and qualification
 --------------------------
 
-The effective reference lane is REF_LANE while that lane is out of reset, and
-otherwise the lowest-numbered lane out of reset. After its own soft reset the
-configured lane takes the role back only once a search has aligned it (or when
-no other lane is out of reset, or REF_LANE is written), because its reloaded
-write index can lie a symbol off; until then the lowest-numbered other lane
-out of reset serves. A lane takes part in the sum
-and the search only while it is qualified: out of reset, MBIST not owning the
-SRAMs, WEIGHT not 0, and at least D(g) + 32 symbols written since its last
-reset or since MBIST last released the SRAMs. When a lane leaves reset, its
-write index is loaded from the effective reference lane's, or 0 when every
-other lane is in reset, and its count of written symbols starts again from 0.
-While MBIST owns the SRAMs that count is held at 0.
+A lane takes part in the sum and the search only while it is qualified: out
+of reset, MBIST not owning the SRAMs, WEIGHT not 0, and at least D(g) + 32
+symbols written since its last reset or since MBIST last released the SRAMs.
+
+The effective reference lane times the combined symbols. The lane named by
+REF_LANE takes the role after ``rst_n`` and whenever REF_LANE is written,
+with any value, its own included, and holds it while it is out of reset.
+When the reference lane is reset, the role passes to the lowest-numbered
+qualified lane that is aligned or, if no qualified lane is aligned, to the
+lowest-numbered qualified lane. That lane keeps the role while it stays
+qualified. While no lane is qualified the role stays where it is. After its
+own soft reset the configured lane takes the role back once a search has
+aligned it, or when REF_LANE is written, because its reloaded write index can
+lie a symbol off. A change of reference neither skips nor repeats a combined
+symbol.
+
+When a lane leaves reset, its write index is loaded from the effective
+reference lane's, and its count of written symbols starts again from 0. While
+the effective reference is itself in reset, the index is taken from the
+lowest-numbered lane out of reset, and when every other lane is in reset it
+starts at 0. While MBIST owns the SRAMs the count of written symbols is held
+at 0.
 
 Correlator search
 -----------------
@@ -414,8 +424,10 @@ each such lane whose peak magnitude is above 0 and at least CORR_THRESH times
 TRIM = min(max(D + lag, 33), 2014) - DELAY and a new rotation from the phase of
 its peak, and becomes aligned. The rotation and trim of a lane change together,
 between two combined symbols. A lane that is reset, or whose DELAY or WEIGHT is
-written, loses its aligned flag. STATUS.ALIGNED of the reference lane is always
-set while it is qualified.
+written, loses its aligned flag. If this happens during a search, that search
+does not move the lane, and the lane's term is left out of the other lanes'
+reference until the search ends. STATUS.ALIGNED of the reference lane is
+always set while it is qualified.
 
 Requests that meet
 ------------------
@@ -442,8 +454,14 @@ Requests that meet
        same idle cycles.
    * - Lane reset (SOFT_RESET) of the effective reference lane
      - From the next combined symbol the reference is the lowest-numbered
-       lane out of reset; output continues without a gap from the remaining
-       qualified lanes.
+       qualified lane, aligned where one is, and output continues from the
+       remaining qualified lanes with no gap, skip or repeat. With no lane
+       qualified there is no output, and the role stays on the reset lane.
+   * - REF_LANE written with its own value after that lane's reset
+     - The lane takes the reference role back at once, aligned or not.
+   * - REF_LANE written while the named lane is in reset
+     - The lane takes the role once a search has aligned it after its
+       release, as after its own reset.
    * - Lane reset of another lane in mid-traffic
      - That lane leaves the sum at the next combined symbol. The other lanes,
        the output and the search continue.

@@ -276,16 +276,21 @@ Because D(g) is at least 33, no read asks for a symbol that is still in the
 write buffer.
 
 The write index counts symbols written. When the lane's reset ends, it is
-loaded from the effective reference lane's write index, or 0 when every other
-lane is in reset. A second counter, saturating at 4095, counts symbols written
-since the lane's reset or since MBIST released the SRAMs, and drives
-qualification.
+loaded from the effective reference lane's write index. While the reference is
+itself a lane in reset, which happens only while no lane is qualified, the
+lowest-numbered lane out of reset gives the index instead, and the index
+starts at 0 when every other lane is in reset. A second counter, saturating at
+4095, counts symbols written since the lane's reset or since MBIST released
+the SRAMs, and drives qualification.
 
 Combiner
 --------
 
-The combiner runs on the write strobe of the effective reference lane, with
-k the index of the symbol just written. For each qualified lane g it reads
+The combiner runs on the write strobe of the effective reference lane, which
+is chosen as the interface manual describes (Combiner and qualification), and
+combines one index k per strobe. When the output starts, k is the index that
+the reference has just written, and from then on k counts up by one per
+strobe. For each qualified lane g it reads
 x(g) = buffer g at (k - D(g)) mod 2048 and forms y(g) = (x(g) c(g)) >>> 14,
 saturated to 20 bits, then s = sum of y(g), saturated to 20 bits. Lanes that
 are not qualified contribute 0 and are flagged to the correlator. The
@@ -303,11 +308,28 @@ produced.
 
 The combiner's schedule has a fixed length: ``sum_valid`` follows the
 reference strobe by 29 cycles, and ``out_valid`` by 33. The fold products
-have reserved slots, used or not, so the latency never changes. When the
-reference lane changes, the new reference's last index is combined once if it
-is the next one, so the output has no gap and no repeat. One strobe may be
-queued while a symbol is being combined, and an index up to three behind the
-last combined one is skipped.
+have reserved slots, used or not, so the latency never changes. One strobe
+may be queued while a symbol is being combined.
+
+The write indices of two lanes need not agree, because a lane reloads its
+index when it leaves reset and a drift of its delay moves its symbols against
+its index; only D(g) relates them. A change of reference therefore keeps k
+counting from the last combined index n and takes only the strobe timing from
+the new reference. Its first strobe to count is the one nearer to the old
+reference's next strobe, judged by bit 31 of the new lane's symbol NCO phase
+at the old reference's last strobe:
+
+- bit 31 low: the lane's next strobe falls in the second half of the old
+  reference's symbol period and gives n + 1. If it has already passed when the
+  change takes effect, n + 1 is combined at once.
+- bit 31 high: the lane's next strobe falls in the first half, belongs with n
+  and is passed over, and the one after it gives n + 1.
+
+The output thus neither skips nor repeats a symbol, and no spacing exceeds one
+and a half symbol periods. A change and the change back leave the latency as
+it was, except when the two lanes' strobes lie half a symbol period apart to
+within a sample, where the pair can add one symbol. While no lane is qualified
+the count is dropped, and k starts again from the reference's write index.
 
 D(g) = min(max(DELAY(g) + TRIM(g), 33), 2014).
 
@@ -316,9 +338,11 @@ Correlator
 
 A search covers lags tau = -32 to +31 in 64 / LAGS dwells of 2^DWELL_LOG2
 combined symbols; dwell d gives lag unit j the lag -32 + d LAGS + j. The set
-of the search, fixed when it starts, is the reference lane and the lanes then
-aligned. For every combined symbol and every qualified lane g other than the
-reference, the correlation reference is
+of the search is the reference lane and the lanes aligned when it starts. A
+lane that is reset, or whose DELAY or WEIGHT is written, leaves the set for
+the rest of the search, so that it cannot return into the other lanes'
+reference with another index or byte pairing. For every combined symbol and
+every qualified lane g other than the reference, the correlation reference is
 
   r(g) = sum of y(m) over m in the set, m not g, and qualified,
 
@@ -984,9 +1008,9 @@ absent). The sign-off runs use seeds 1 and 2, and ``make bench_long`` runs
 seeds 3 to 8. The plusargs ``+search_es_n0``, ``+search_dwell_log2`` and
 ``+search_thresh`` (hexadecimal) move the run to another point.
 
-The runs of ``make bench_review`` fail on the current RTL. They stay out of
-the sign-off command's bench, and each stands as an open item, until the
-design passes them.
+The runs of ``make bench_review`` are kept out of the sign-off command's
+bench, which takes at most twelve runs, and ``make signoff`` runs them as an
+own step.
 
 The stagger run is an extra bench of the sign-off configuration and not one of
 the design's runs, because on a netlist the shift moves the chains and not the

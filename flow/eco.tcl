@@ -170,6 +170,22 @@ foreach {port value} $held {
   set_case_analysis $value $port
 }
 
+# Repair splits the long wires with buf_1 and buf_2, and times the new nets
+# without wires, since only the old nets carry extracted parasitics. At
+# sign-off two such buffers on one path read 0.46 to 0.62 ns each and set the
+# worst setup path at +0.131 ns (run r13e), and one on the spi_sclk pad net
+# took 0.06 ns off hold at fast. Every split buffer is raised to buf_4.
+set wire_master [[ord::get_db] findMaster sg13g2_buf_4]
+set wire_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match wire* [$inst getName]] && ![dict exists $routed_masters [$inst getName]]
+      && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    $inst swapMaster $wire_master
+    incr wire_buffers
+  }
+}
+puts "eco: $wire_buffers wire buffers raised to buf_4"
+
 # Sign-off read the combiner's worst path 0.46 ns worse than this nominal
 # extraction at slow (run r08), hence the setup margin.
 repair_timing -setup -setup_margin 0.4 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \

@@ -5,9 +5,11 @@ module lf_combiner
   input  logic              rst_n,
   input  logic [3:0]        wr_strobe,
   input  logic [3:0][10:0]  wr_index,
+  input  logic [3:0]        second_half,
   input  logic [3:0]        lane_in_reset,
   input  logic              mbist_owns,
   input  logic [1:0]        ref_lane_cfg,
+  input  logic              ref_lane_write,
   input  logic [3:0]        aligned,
   output logic [1:0]        ref_lane,
   input  logic [3:0][10:0]  delay,
@@ -51,44 +53,58 @@ module lf_combiner
   // effective reference lane
   // A configured reference that returns from its own reset reloads its write
   // index from another lane and can land a symbol off. It stays out of the
-  // reference role until a search has aligned it, so that the searches can
-  // move it; until then the lowest-numbered other lane out of reset serves.
-  logic       home_valid;
-  logic [1:0] ref_lane_cfg_q;
+  // reference role until a search has aligned it or REF_LANE is written.
+  logic home_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       home_valid <= 1'b1;
-      ref_lane_cfg_q <= '0;
-    end else begin
-      ref_lane_cfg_q <= ref_lane_cfg;
-      if (ref_lane_cfg != ref_lane_cfg_q)
-        home_valid <= 1'b1;
-      else if (lane_in_reset[ref_lane_cfg])
-        home_valid <= 1'b0;
-      else if (aligned[ref_lane_cfg])
-        home_valid <= 1'b1;
+    end else if (ref_lane_write) begin
+      home_valid <= 1'b1;
+    end else if (lane_in_reset[ref_lane_cfg]) begin
+      home_valid <= 1'b0;
+    end else if (aligned[ref_lane_cfg]) begin
+      home_valid <= 1'b1;
     end
   end
 
-  logic [1:0] first_active;
-  logic       other_active;
+  // fallback, the lowest-numbered qualified lane, aligned where one is
+  logic [1:0] first_aligned;
+  logic       aligned_found;
+  logic [1:0] first_qualified;
+  logic [1:0] fallback_lane;
 
   always_comb begin
-    first_active = ref_lane_cfg;
-    other_active = 1'b0;
+    first_aligned = '0;
+    aligned_found = 1'b0;
+    first_qualified = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (!lane_in_reset[lane] && 2'(lane) != ref_lane_cfg) begin
-        first_active = 2'(lane);
-        other_active = 1'b1;
+      if (qualified[lane] && aligned[lane]) begin
+        first_aligned = 2'(lane);
+        aligned_found = 1'b1;
+      end
+      if (qualified[lane]) begin
+        first_qualified = 2'(lane);
       end
     end
   end
 
+  assign fallback_lane = aligned_found ? first_aligned : first_qualified;
+
+  // a serving lane keeps the role while it stays qualified, and with no lane
+  // qualified the role stays where it is
   logic [1:0] ref_lane_next;
   logic       ref_changed;
 
-  assign ref_lane_next = (!lane_in_reset[ref_lane_cfg] && (home_valid || !other_active)) ? ref_lane_cfg : first_active;
+  always_comb begin
+    if (!lane_in_reset[ref_lane_cfg] && home_valid) begin
+      ref_lane_next = ref_lane_cfg;
+    end else if (qualified[ref_lane] || !(|qualified)) begin
+      ref_lane_next = ref_lane;
+    end else begin
+      ref_lane_next = fallback_lane;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,49 +147,73 @@ module lf_combiner
   // start and queue
   logic [4:0]  step;
   logic        busy;
+  logic [3:0]  lane_written;
+  logic [3:0]  lane_late;
+  logic        catch_up;
+  logic        late_change;
+  logic        skip;
   logic        strobe;
-  logic [10:0] strobe_index;
   logic        pending;
-  logic [10:0] pending_index;
   logic        start_request;
   logic [10:0] start_index;
   logic        last_valid;
   logic [10:0] last_index;
-  logic [10:0] index_lag;
-  logic        repeated;
-  logic        catch_up;
   logic        start;
 
   assign busy = step != 5'd0;
 
-  // a new reference may already have written the symbol that the old one had
-  // not reached, so its last index is taken once if it follows the last
-  // combined index (any other index of a new reference may be stale)
-  assign catch_up = ref_changed && last_valid && wr_index[ref_lane] == last_index + 11'd1;
-  assign strobe = wr_strobe[ref_lane] || catch_up;
-  assign strobe_index = wr_index[ref_lane];
-  assign start_request = !busy && (pending || strobe);
-  assign start_index = pending ? pending_index : strobe_index;
+  // The lanes' write indices can lie any number of symbols apart, so after a
+  // change the count goes on from the last combined index and the new
+  // reference gives only the timing. Its first strobe to count is the one
+  // nearer the old reference's next strobe, judged by the lane's symbol phase
+  // at the old reference's last strobe.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_written <= '0;
+    end else if (wr_strobe[ref_lane] || catch_up) begin
+      lane_written <= '0;
+    end else begin
+      lane_written <= lane_written | wr_strobe;
+    end
+  end
 
-  // a new reference can deliver an index that the old one already combined,
-  // so an index at most three behind the last combined one is skipped
-  assign index_lag = last_index - start_index;
-  assign repeated = last_valid && index_lag < 11'd4;
-  assign start = start_request && |qualified && !repeated;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_late <= '0;
+    end else if (wr_strobe[ref_lane]) begin
+      lane_late <= second_half;
+    end
+  end
+
+  assign catch_up = ref_changed && lane_written[ref_lane] && !lane_late[ref_lane];
+  assign late_change = ref_changed && !lane_written[ref_lane] && lane_late[ref_lane];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip <= 1'b0;
+    end else if (wr_strobe[ref_lane]) begin
+      skip <= 1'b0;
+    end else if (ref_changed) begin
+      skip <= late_change;
+    end
+  end
+
+  assign strobe = (wr_strobe[ref_lane] && !skip && !late_change) || catch_up;
+  assign start_request = !busy && (pending || strobe);
+  assign start_index = last_valid ? last_index + 11'd1 : wr_index[ref_lane];
+  assign start = start_request && |qualified;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_index <= '0;
     end else if (strobe && (busy || pending)) begin
       pending <= 1'b1;
-      pending_index <= strobe_index;
     end else if (!busy) begin
       pending <= 1'b0;
     end
   end
 
-  // a strobe with no lane qualified also forgets the last index
+  // with no lane qualified the count starts afresh at the next output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
@@ -181,7 +221,7 @@ module lf_combiner
     end else if (start) begin
       last_valid <= 1'b1;
       last_index <= start_index;
-    end else if (start_request && !(|qualified)) begin
+    end else if (!(|qualified)) begin
       last_valid <= 1'b0;
     end
   end

@@ -33,6 +33,7 @@ module lf_core
   logic [3:0][7:0]   sample_q;
   logic [3:0]        fifo_ovf;
   logic [3:0]        sym_valid;
+  logic [3:0]        sym_second_half;
   logic [3:0][15:0]  sym_i;
   logic [3:0][15:0]  sym_q;
   logic [3:0][15:0]  sub_adj;
@@ -104,6 +105,7 @@ module lf_core
   logic [15:0]       req_wdata;
   logic [15:0]       rsp_rdata;
   logic [1:0]        ref_lane_cfg;
+  logic              ref_lane_write;
   logic              mbist_en;
   logic              corr_start;
   logic              corr_auto;
@@ -179,6 +181,7 @@ module lf_core
     .sym_ki        (sym_ki[0]),
     .dump_shift    (dump_shift[0]),
     .sym_valid     (sym_valid[0]),
+    .sym_second_half (sym_second_half[0]),
     .sym_i         (sym_i[0]),
     .sym_q         (sym_q[0]),
     .sub_adj       (sub_adj[0]),
@@ -244,6 +247,7 @@ module lf_core
     .sym_ki        (sym_ki[1]),
     .dump_shift    (dump_shift[1]),
     .sym_valid     (sym_valid[1]),
+    .sym_second_half (sym_second_half[1]),
     .sym_i         (sym_i[1]),
     .sym_q         (sym_q[1]),
     .sub_adj       (sub_adj[1]),
@@ -309,6 +313,7 @@ module lf_core
     .sym_ki        (sym_ki[2]),
     .dump_shift    (dump_shift[2]),
     .sym_valid     (sym_valid[2]),
+    .sym_second_half (sym_second_half[2]),
     .sym_i         (sym_i[2]),
     .sym_q         (sym_q[2]),
     .sub_adj       (sub_adj[2]),
@@ -374,6 +379,7 @@ module lf_core
     .sym_ki        (sym_ki[3]),
     .dump_shift    (dump_shift[3]),
     .sym_valid     (sym_valid[3]),
+    .sym_second_half (sym_second_half[3]),
     .sym_i         (sym_i[3]),
     .sym_q         (sym_q[3]),
     .sub_adj       (sub_adj[3]),
@@ -411,14 +417,27 @@ module lf_core
 
   // write index at lane release
   // A lane leaving reset takes the next index of the effective reference
-  // lane, so that its delay stays valid. With every other lane in reset it
+  // lane, so that its delay stays valid. The reference stays on a lane in
+  // reset while no lane is qualified, and the index is then taken from the
+  // lowest-numbered lane out of reset. With every other lane in reset it
   // starts at 0.
+  logic [1:0] index_lane;
+
+  always_comb begin
+    index_lane = ref_lane;
+    for (int g = 3; g >= 0; g--) begin
+      if (lane_soft_reset[ref_lane] && !lane_soft_reset[g]) begin
+        index_lane = 2'(g);
+      end
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       if (&(lane_soft_reset | (4'b0001 << g))) begin
         load_index[g] = '0;
       end else begin
-        load_index[g] = next_index[ref_lane];
+        load_index[g] = next_index[index_lane];
       end
     end
   end
@@ -433,10 +452,12 @@ module lf_core
     .rst_n         (core_rst_n),
     .wr_strobe     (wr_strobe),
     .wr_index      (wr_index),
+    .second_half   (sym_second_half),
     .lane_in_reset (lane_soft_reset),
     .aligned       (aligned),
     .mbist_owns    (mbist_owns),
     .ref_lane_cfg  (ref_lane_cfg),
+    .ref_lane_write (ref_lane_write),
     .ref_lane      (ref_lane),
     .delay         (delay),
     .trim          (trim),
@@ -575,6 +596,7 @@ module lf_core
     .req_wdata        (req_wdata),
     .rsp_rdata        (rsp_rdata),
     .ref_lane_cfg     (ref_lane_cfg),
+    .ref_lane_write   (ref_lane_write),
     .mbist_en         (mbist_en),
     .corr_start       (corr_start),
     .corr_auto        (corr_auto),

@@ -511,7 +511,9 @@ module lf_correlator
       cordic_running <= 1'b0;
       search_count <= '0;
     end else begin
+      // a lane that is reset or rewritten also leaves the other lanes' reference
       if (search_state != SEARCH_IDLE && search_state != SEARCH_SETUP && search_state != SEARCH_APPLY) begin
+        search_set <= search_set & ~unalign;
         participate <= participate & ~unalign & (capture ? term_valid : 4'b1111);
       end
 

@@ -14,6 +14,7 @@ module lf_demod (
   input  logic [4:0]  sym_ki,
   input  logic [3:0]  dump_shift,
   output logic        sym_valid,
+  output logic        sym_second_half,
   output logic [15:0] sym_i,
   output logic [15:0] sym_q,
   output logic [15:0] sub_adj,
@@ -193,6 +194,7 @@ module lf_demod (
   end
 
   assign sym_valid = timing_stage[1];
+  assign sym_second_half = p_sy[31];
   assign sym_i = z_re;
   assign sym_q = z_im;
 

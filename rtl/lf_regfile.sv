@@ -9,6 +9,7 @@ module lf_regfile
   input  logic [15:0]       req_wdata,
   output logic [15:0]       rsp_rdata,
   output logic [1:0]        ref_lane_cfg,
+  output logic              ref_lane_write,
   output logic              mbist_en,
   output logic              corr_start,
   output logic              corr_auto,
@@ -166,12 +167,14 @@ module lf_regfile
     end
   end
 
-  // search control
+  // search control and reference hand-back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_start <= 1'b0;
+      ref_lane_write <= 1'b0;
     end else begin
       corr_start <= global_write && (offset == ADDR_CORR_CTRL) && req_wdata[0];
+      ref_lane_write <= global_write && (offset == ADDR_REF_LANE);
     end
   end
 
