@@ -6,7 +6,7 @@ by readers who had no part in it. Each finding below is a failing case worked
 through the plan, with its severity, the fix taken into the specification (or
 the reason for none), and the test or run that covers it. Rows R1 to R11 come
 from the first review of the plan; rows S1 to S6 from a second reading of the
-plan and the requirements. Rows C1 to C9 come from a review of the changes
+plan and the requirements. Rows C1 to C10 come from a review of the changes
 made after the plan (chain groups balanced by flip-flop count, the reference
 lane's hand-back after its own reset, the SPI hold, lane qualification after
 D + 32 written symbols, and the outline), worked by reasoning through the
@@ -210,7 +210,8 @@ specification and the RTL by a reader who had no part in them.
        takes only the strobe timing from the new reference, starting at the
        strobe nearer to the old reference's next one (specification,
        Combiner).
-     - ``make bench_review``, test=review_reference_frame
+     - ``make bench_review``, test=review_reference_frame and
+       test=review_reference_timing
    * - C4
      - A lane reset during a search stays in the search set, so when it
        requalifies it returns into the other lanes' correlation reference
@@ -255,3 +256,19 @@ specification and the RTL by a reader who had no part in them.
      - low
      - The band and its reason are in the specification (Core size).
      - own utilization check on the final database
+   * - C10
+     - The fix of C3 judged which half of the old reference's period the new
+       reference's next strobe falls in from the lane's symbol phase at the
+       old reference's buffer write, three cycles after its symbol wrap. A
+       lane whose strobe came one or two cycles after the reference's read as
+       already past it, and a change of reference combined a symbol early,
+       which left the latency one symbol short after the change back (found by
+       the latency check that the testbench added to the reference change
+       runs).
+     - medium
+     - The lanes' phase bits are delayed by those three cycles, so that the
+       judgment takes each lane's phase at the reference's own wrap, and a
+       lane that writes in the same cycle as the reference counts as written
+       (specification, Combiner).
+     - ``make bench_review``, test=review_reference_frame (latency over the
+       change and back) and test=review_reference_timing

@@ -317,7 +317,10 @@ its index; only D(g) relates them. A change of reference therefore keeps k
 counting from the last combined index n and takes only the strobe timing from
 the new reference. Its first strobe to count is the one nearer to the old
 reference's next strobe, judged by bit 31 of the new lane's symbol NCO phase
-at the old reference's last strobe:
+in the cycle of the old reference's last symbol wrap, which is three cycles
+ahead of that symbol's buffer write strobe. A lane that writes in the same
+cycle as the old reference has written the partner of n, and its next strobe
+gives n + 1. Otherwise:
 
 - bit 31 low: the lane's next strobe falls in the second half of the old
   reference's symbol period and gives n + 1. If it has already passed when the
@@ -326,10 +329,13 @@ at the old reference's last strobe:
   and is passed over, and the one after it gives n + 1.
 
 The output thus neither skips nor repeats a symbol, and no spacing exceeds one
-and a half symbol periods. A change and the change back leave the latency as
-it was, except when the two lanes' strobes lie half a symbol period apart to
-within a sample, where the pair can add one symbol. While no lane is qualified
-the count is dropped, and k starts again from the reference's write index.
+and a half symbol periods. No spacing is shorter than half a symbol period less
+two samples, one for the sample on which the new lane's strobe falls and one
+for a step of its timing loop (21 cycles at 2 Msym/s). A change and the change
+back leave the latency as it was, except when the two lanes' strobes lie half a
+symbol period apart to within a sample, where the pair can move it by one
+symbol. While no lane is qualified the count is dropped, and k starts again from the
+reference's write index.
 
 D(g) = min(max(DELAY(g) + TRIM(g), 33), 2014).
 
@@ -999,18 +1005,30 @@ samples in different core cycles. Its runs:
      - the reference lane's reset with the next lane out of service, with
        another lane released a symbol off, and with the write indices more
        than a symbol apart after delay steps and ramps (no symbol lost,
-       repeated or late); a lane reset and requalified during a search with
-       256-symbol dwells (no other trim moves); REF_LANE rewritten with its
-       own value after the reference lane's reset
+       repeated or late, and spacing within the Combiner's bounds); a lane
+       reset and requalified during a search with 256-symbol dwells (no other
+       trim moves); REF_LANE rewritten with its own value after the reference
+       lane's reset
+   * - reference timing (``make bench_review``)
+     - REF_LANE moved to a lane 0.3 symbol behind the reference and back, ten
+       times at points a tenth of a symbol apart, so that some moves land
+       before the new lane's strobe in the first half of the old reference's
+       period: one alignment over all moves, spacing within the Combiner's
+       bounds, a latency step of less than half a symbol with the new lane
+       and none after the return
 
 The delay search run takes its noise seed from ``+noise_seed`` (0 when it is
 absent). The sign-off runs use seeds 1 and 2, and ``make bench_long`` runs
 seeds 3 to 8. The plusargs ``+search_es_n0``, ``+search_dwell_log2`` and
-``+search_thresh`` (hexadecimal) move the run to another point.
+``+search_thresh`` (hexadecimal) move the run to another point, and
+``+reference_lag`` sets lane 1's lag behind lane 0 in the reference timing run
+(0.3 symbol by default).
 
-The runs of ``make bench_review`` are kept out of the sign-off command's
-bench, which takes at most twelve runs, and ``make signoff`` runs them as an
-own step.
+The runs of ``make bench_review`` are kept out of the design's bench, which
+takes at most twelve runs. They are an extra bench of the sign-off
+configuration, so that the mutant and coverage checks run them, and
+``make signoff`` runs them as a step of its own, because a release does not
+count an extra bench.
 
 The stagger run is an extra bench of the sign-off configuration and not one of
 the design's runs, because on a netlist the shift moves the chains and not the

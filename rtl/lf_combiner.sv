@@ -167,13 +167,32 @@ module lf_combiner
   // reference gives only the timing. Its first strobe to count is the one
   // nearer the old reference's next strobe, judged by the lane's symbol phase
   // at the old reference's last strobe.
+  // A lane that writes in the same cycle as the reference has written the
+  // partner of that symbol, so it counts as written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_written <= '0;
-    end else if (wr_strobe[ref_lane] || catch_up) begin
+    end else if (catch_up) begin
       lane_written <= '0;
+    end else if (wr_strobe[ref_lane]) begin
+      lane_written <= wr_strobe;
     end else begin
       lane_written <= lane_written | wr_strobe;
+    end
+  end
+
+  // The phase bits are delayed by the three cycles from a symbol wrap to its
+  // buffer write strobe, so that the reference's strobe takes every lane's
+  // phase at the reference's own wrap. Taken at the strobe itself, a lane
+  // that wraps one or two cycles after the reference read as already past
+  // its wrap, and a change of reference then combined a symbol early.
+  logic [2:0][3:0] second_half_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_half_delay <= '0;
+    end else begin
+      second_half_delay <= {second_half_delay[1:0], second_half};
     end
   end
 
@@ -181,7 +200,7 @@ module lf_combiner
     if (!rst_n) begin
       lane_late <= '0;
     end else if (wr_strobe[ref_lane]) begin
-      lane_late <= second_half;
+      lane_late <= second_half_delay[2];
     end
   end
 

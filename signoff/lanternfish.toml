@@ -55,15 +55,20 @@ hold = { test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, their shift enable, chain stitching and lock-up latches are added by the flow after synthesis"
 
-# shift at RTL
+# shift and reference changes at RTL
 # In shift the netlists move their chains, not the function, so the run that
 # counts demodulator symbols on the staggered group clocks is kept out of the
-# design's bench, which gatesim repeats on the netlists.
+# design's bench, which gatesim repeats on the netlists. The reference change
+# runs of make bench_review stand here because the design's bench is at its
+# twelve runs; they count for mutants and coverage, and make signoff runs them
+# again, since a release leaves an extra bench out.
 [[extra_bench]]
 top = "lanternfish_tb"
 files = ["tb/lanternfish_tb_pkg.sv", "tb/lane_source.sv", "tb/spi_master.sv", "tb/lanternfish_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=stagger"]
+plusargs = ["+test=stagger", "+test=review_fallback", "+test=review_unaligned_reference",
+  "+test=review_reference_frame", "+test=review_search_rejoin", "+test=review_ref_rewrite",
+  "+test=review_reference_timing"]
 
 # output pads
 [[timing.macro_pin]]

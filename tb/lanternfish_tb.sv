@@ -688,6 +688,7 @@ module lanternfish_tb;
       "review_reference_frame": test_review_reference_frame();
       "review_search_rejoin": test_review_search_rejoin();
       "review_ref_rewrite": test_review_ref_rewrite();
+      "review_reference_timing": test_review_reference_timing();
       "stagger": test_stagger();
       default: fail($sformatf("no test named %s", test_name));
     endcase

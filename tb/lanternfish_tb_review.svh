@@ -14,6 +14,66 @@ task automatic lane_reset_pulse(input int lane, input real held_symbols, input r
   lane_write(lane, LANE_CTRL, 16'h0000);
 endtask
 
+// a change of reference counts from the strobe nearer to the old reference's next one, so
+// the spacing lies between half a symbol period and one and a half. Two samples are allowed
+// on each side: one for the sample grid of the new lane's strobe and one for its timing loop.
+function automatic longint shortest_spacing();
+  return longint'($rtoi(SYMBOL_NS / clk_period_ns / 2.0)) - 4;
+endfunction
+
+function automatic longint longest_spacing();
+  return longint'($rtoi(1.5 * SYMBOL_NS / clk_period_ns)) + 4;
+endfunction
+
+function automatic real sample_symbols();
+  return 2.0 * clk_period_ns / SYMBOL_NS;
+endfunction
+
+task automatic check_change_spacing(input string what, input real from_ns, input real to_ns);
+  int first;
+  int last;
+  longint narrowest;
+  longint widest;
+
+  first = output_at(from_ns);
+  last = output_at(to_ns) - 1;
+  narrowest = longest_spacing();
+  widest = 0;
+  for (int j = first + 1; j <= last; j++) begin
+    longint spacing;
+    spacing = out_cycle[j] - out_cycle[j - 1];
+    if (spacing < narrowest) narrowest = spacing;
+    if (spacing > widest) widest = spacing;
+  end
+  if (narrowest < shortest_spacing() || widest > longest_spacing())
+    fail($sformatf("%s: output spacing from %0d to %0d cycles, outside %0d to %0d", what, narrowest, widest,
+                   shortest_spacing(), longest_spacing()));
+  else
+    note($sformatf("%s: output spacing from %0d to %0d cycles", what, narrowest, widest));
+endtask
+
+// mean latency in symbols from the transmitted symbol to its output, for outputs that the
+// given alignment reproduces
+function automatic real latency_of(int first, int last, int offset);
+  real total;
+  total = 0.0;
+  for (int j = first; j <= last; j++) total += (out_time[j] - signal_origin_ns) / SYMBOL_NS - real'(j + offset);
+  return total / real'(last - first + 1);
+endfunction
+
+task automatic mean_latency(input real from_ns, input real to_ns, input int reference, output real latency);
+  int first;
+  int last;
+  int offset;
+  int polarity;
+  int agreement;
+
+  first = output_at(from_ns);
+  last = output_at(to_ns) - 1;
+  align_outputs(first, 48, index_guess(first, reference, true_delay[reference]), 48, offset, polarity, agreement);
+  latency = latency_of(first, last, offset);
+endtask
+
 // the outputs on either side of a reference change, each aligned on its own, so that a
 // skipped or repeated symbol shows as a step of the offset and a missing strobe as a gap
 task automatic check_splice(input string what, input real change_ns, input int reference_before,
@@ -27,7 +87,9 @@ task automatic check_splice(input string what, input real change_ns, input int r
   int shift;
   int repeated;
   int missing;
+  longint narrowest;
   longint widest;
+  real step;
 
   first[0] = output_at(change_ns - 64.0 * SYMBOL_NS);
   last[0] = output_at(change_ns) - 1;
@@ -56,20 +118,31 @@ task automatic check_splice(input string what, input real change_ns, input int r
   end
 
   missing = 0;
+  narrowest = longest_spacing();
   widest = 0;
   for (int j = first[0] + 1; j <= last[1]; j++) begin
     longint spacing;
     spacing = out_cycle[j] - out_cycle[j - 1];
+    if (spacing < narrowest) narrowest = spacing;
     if (spacing > widest) widest = spacing;
     if (spacing > 99) missing += $rtoi(real'(spacing) / 50.0 - 0.5);
   end
   shift = offset[1] - offset[0];
   repeated = (shift < 0) ? -shift : 0;
   lost = wrong + missing + ((shift > 0) ? shift : 0);
-  note($sformatf("%s: symbols_lost %0d (%0d skipped, %0d missing, %0d wrong), %0d repeated, widest spacing %0d cycles",
-                 what, lost, (shift > 0) ? shift : 0, missing, wrong, repeated, widest));
+  note($sformatf("%s: symbols_lost %0d (%0d skipped, %0d missing, %0d wrong), %0d repeated, spacing %0d to %0d cycles",
+                 what, lost, (shift > 0) ? shift : 0, missing, wrong, repeated, narrowest, widest));
   if (lost != 0 || repeated != 0)
     fail($sformatf("%s: %0d symbols lost and %0d repeated at the reference change", what, lost, repeated));
+  if (narrowest < shortest_spacing() || widest > longest_spacing())
+    fail($sformatf("%s: output spacing from %0d to %0d cycles, outside %0d to %0d", what, narrowest, widest,
+                   shortest_spacing(), longest_spacing()));
+
+  // latency
+  step = latency_of(first[1], last[1], offset[1]) - latency_of(first[0], last[0], offset[0]);
+  note($sformatf("%s: latency step %0.3f symbol", what, step));
+  if (step < -0.5 - 2.0 * sample_symbols() || step > 0.5 + 2.0 * sample_symbols())
+    fail($sformatf("%s: latency moved by %0.3f symbol at the reference change", what, step));
 endtask
 
 // REF_LANE 0, lane 1 out of service with WEIGHT 0 and its clock stopped, and lane 0 reset;
@@ -104,7 +177,7 @@ task automatic test_review_fallback();
   expect_reg(REG_STATUS, 16'h00C1, 16'h00FF, "lane 0 in reset");
   wait_symbols(40);
   stream_ok("lane 0 in reset", reset_at + 3.0 * SYMBOL_NS, $realtime, 2);
-  check_spacing("lane 0 in reset", reset_at - 4.0 * SYMBOL_NS, $realtime, 99);
+  check_change_spacing("lane 0 in reset", reset_at - 4.0 * SYMBOL_NS, $realtime);
 
   // release and requalification
   lane_write(0, LANE_CTRL, 16'h0000);
@@ -152,12 +225,15 @@ task automatic test_review_unaligned_reference();
   note($sformatf("symbols_lost %0d", lost));
 endtask
 
-// reference lane 0 reset and rejoined, with the outputs checked across the change
+// reference lane 0 reset and rejoined, with the outputs checked across the change; once the
+// search has handed the role back, the latency must be what it was before the reset
 task automatic reference_change(input string what);
   real reset_at;
+  real latency[2];
   int lost;
   logic [15:0] status;
 
+  mean_latency($realtime - 60.0 * SYMBOL_NS, $realtime, 0, latency[0]);
   reset_at = $realtime;
   lane_write(0, LANE_CTRL, 16'h0001);
   wait_symbols(70);
@@ -168,6 +244,12 @@ task automatic reference_change(input string what);
   lane_read(0, LANE_STATUS, status);
   if (!status[2]) fail($sformatf("lane 0 LANE_STATUS 0x%04h after rejoining", status));
   wait_symbols(64);
+  mean_latency($realtime - 60.0 * SYMBOL_NS, $realtime, 0, latency[1]);
+  note($sformatf("%s: latency %0.3f symbol after lane 0 took the role back, %0.3f before", what, latency[1],
+                 latency[0]));
+  if (latency[1] - latency[0] < -2.0 * sample_symbols() || latency[1] - latency[0] > 2.0 * sample_symbols())
+    fail($sformatf("%s: latency moved by %0.3f symbol over the change and the change back", what,
+                   latency[1] - latency[0]));
 endtask
 
 // the delay is ramped so that the timing loop follows it and the lane's write index moves
@@ -265,3 +347,72 @@ task automatic test_review_ref_rewrite();
   expect_reg(REG_STATUS, 16'h0F00, 16'h0F00, "REF_LANE written with 1 and then 0 after lane 0's reset");
 endtask
 
+
+// REF_LANE moved to lane 1, 0.3 symbol behind lane 0, and back, with the moves spread over
+// the symbol a tenth apart; a move that lands just after lane 0's strobe leaves lane 1's
+// next strobe in the first half of lane 0's period, where it belongs with the old index
+task automatic test_review_reference_timing();
+  localparam int MOVES = 10;
+  real start;
+  real moved[MOVES + 1];
+  real returned[MOVES];
+  int lost;
+  int offset;
+  real lag;
+
+  // lane 1's symbol lag behind lane 0; +reference_lag moves it to the edge cases
+  if (!$value$plusargs("reference_lag=%f", lag)) lag = 0.3;
+  sources_on(40.0, 8.0);
+  lane_timing[1] = lane_timing[0] + lag;
+  place_lane(0, 53);
+  place_lane(1, 58);
+  place_lane(2, 49);
+  place_lane(3, 55);
+  first_reset();
+  read_lags();
+  for (int g = 0; g < LANES; g++) lane_write(g, DELAY, 16'(true_delay[g]));
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  for (int g = 1; g < LANES; g++) expect_trim(g, 0, 0, 1'b1);
+
+  // Lane 1's strobe is still drifting in from 0.44 symbol behind lane 0 after the search,
+  // which is too near half a symbol for the move to have one answer, so the moves wait.
+  wait_symbols(200);
+  start = $realtime;
+  wait_symbols(16);
+
+  // moves and returns
+  for (int m = 0; m < MOVES; m++) begin
+    wait_until_phase(real'(m) / real'(MOVES));
+    moved[m] = $realtime;
+    reg_write(REG_REF_LANE, 16'h0001);
+    wait_symbols(8);
+    wait_until_phase(real'(m) / real'(MOVES) + 0.05);
+    returned[m] = $realtime;
+    reg_write(REG_REF_LANE, 16'h0000);
+    wait_symbols(8);
+  end
+  moved[MOVES] = $realtime;
+
+  // one alignment over every move
+  check_stream("moves of the reference to lane 1 and back", start, $realtime, 0, lost, offset);
+  check_change_spacing("moves of the reference to lane 1 and back", start, $realtime);
+  if (lost != 0) return;
+
+  // latency over the four outputs ahead of each write
+  for (int m = 0; m < MOVES; m++) begin
+    real prior;
+    real during;
+    real later;
+    prior = latency_of(output_at(moved[m]) - 4, output_at(moved[m]) - 1, offset);
+    during = latency_of(output_at(returned[m]) - 4, output_at(returned[m]) - 1, offset);
+    later = latency_of(output_at(moved[m + 1]) - 4, output_at(moved[m + 1]) - 1, offset);
+    note($sformatf("move %0d: latency %0.3f, with lane 1 %0.3f, after the return %0.3f symbol", m, prior,
+                   during, later));
+    if (during - prior < -0.5 - 2.0 * sample_symbols() || during - prior > 0.5 + 2.0 * sample_symbols())
+      fail($sformatf("move %0d: latency moved by %0.3f symbol when lane 1 took the role", m, during - prior));
+    if (later - prior < -2.0 * sample_symbols() || later - prior > 2.0 * sample_symbols())
+      fail($sformatf("move %0d: latency moved by %0.3f symbol over the move and the return", m, later - prior));
+  end
+endtask

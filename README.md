@@ -25,7 +25,11 @@ Not signed off. The RTL was frozen at commit b5c3e72 for runs r12 and r13.
 It has since changed only to fix the five faults C1 to C5 of the review of
 the changes since the plan (reference fallback to a qualified lane, a
 combiner index that counts on across a change of reference, the search set,
-REF_LANE writes); their bench runs (`make bench_review`) pass with it. The
+REF_LANE writes), and to fix C10, a fault of the C3 fix that a latency
+check of the testbench found (a change of reference could combine a symbol
+early when the two lanes' strobes lay one or two cycles apart). The six runs
+of `make bench_review` pass with it, and the mutant and coverage checks run
+them as an extra bench. The
 outline is a core of 2,207.52 um and a die of 2,950 um (the die area is a
 goal of the limits), which give 52.27% on run r13's routed database.
 
@@ -85,7 +89,7 @@ Figures come from run r13 unless another run is named.
 | LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r13 | met |
 | antenna rules | passed | r13 | met |
 | electrical limits | 21 slew misses (worst 2.635 ns against 2.507 ns) and 1 load miss (396 fF against 300 fF) at slow | r13 | open (listed) |
-| reference lane changes and rejoins (review of the changes since the plan) | five runs of `make bench_review` fail on the frozen RTL | r13 | open (listed) |
+| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass at RTL on the fixed combiner; not yet through `make signoff` | RTL only | met at RTL |
 
 The hand-off views (`make views`) and the packaging set (`make handoff`:
 GDS, pad order, bonding list, the IR reports of both modes with a drop map
@@ -119,7 +123,7 @@ about 23 minutes at six threads.
 | `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
 | `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
 | `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
-| `make bench_review` | the five runs on reference lane changes and rejoins, outside CI while they fail |
+| `make bench_review` | the six runs on reference lane changes and rejoins, which the mutant and coverage checks also run as an extra bench |
 | `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
 | `make ci` | all of the above that CI runs |
 
