@@ -155,6 +155,16 @@ Runs
      - 0 (router)
      - not measured
      - r13e_routed_repair.rst
+   * - r13w
+     - r13e's final database, split buffers at buf_4 in a timing session
+     - timing only, at slow and fast
+     - +0.40 (core paths; +0.312 at out_data)
+     - 0
+     - +0.120 at fast (func)
+     - not run
+     - not run
+     - not measured
+     - r13w_wire_buffers.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the
