@@ -157,7 +157,7 @@ module lf_combiner
   logic        start_request;
   logic [10:0] start_index;
   logic        last_valid;
-  logic [10:0] last_index;
+  logic [10:0] symbol_index;
   logic        start;
 
   assign busy = step != 5'd0;
@@ -219,7 +219,7 @@ module lf_combiner
 
   assign strobe = (wr_strobe[ref_lane] && !skip && !late_change) || catch_up;
   assign start_request = !busy && (pending || strobe);
-  assign start_index = last_valid ? last_index + 11'd1 : wr_index[ref_lane];
+  assign start_index = last_valid ? symbol_index + 11'd1 : wr_index[ref_lane];
   assign start = start_request && |qualified;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,10 +236,8 @@ module lf_combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
-      last_index <= '0;
     end else if (start) begin
       last_valid <= 1'b1;
-      last_index <= start_index;
     end else if (!(|qualified)) begin
       last_valid <= 1'b0;
     end
@@ -258,7 +256,6 @@ module lf_combiner
   end
 
   // symbol state taken at the start
-  logic [10:0]       symbol_index;
   logic [3:0]        symbol_mask;
   logic              fold_needed;
   logic              aborted;
