@@ -35,7 +35,7 @@ reset, test and status on the north side. Each lane clock pad sits in the
 middle of its eight data pads, and ``out_clk`` in the middle of the output
 pads. The pad order is set in the floorplan script. The two tables below are
 written from the final database by ``scripts/pad_tables.py`` (``make
-pad_tables RUN=<run>``), here from run r12. Pads are numbered
+pad_tables RUN=<run>``), here from run r14. Pads are numbered
 counter-clockwise from the north end of the west side, and the position of a
 pad is the centre of its cell along its side, measured from the die's
 south-west corner.
@@ -80,37 +80,37 @@ chains. Its timing in test mode is signed off in capture only, as an input
      - Group
      - Scan in
      - Scan out
-     - Length (run r04)
+     - Length (run r14)
    * - 0
      - 0
      - ``lane0_data[0]``
      - ``out_data[0]``
-     - 1,193
+     - 1,191
    * - 1
      - 0
      - ``lane0_data[1]``
      - ``out_data[1]``
-     - 1,193
+     - 1,190
    * - 2
      - 1
      - ``lane1_data[0]``
      - ``out_data[2]``
-     - 1,161
+     - 1,160
    * - 3
      - 1
      - ``lane1_data[1]``
      - ``out_data[3]``
-     - 1,161
+     - 1,159
    * - 4
      - 2
      - ``lane2_data[0]``
      - ``out_data[4]``
-     - 1,157
+     - 1,153
    * - 5
      - 2
      - ``lane2_data[1]``
      - ``out_data[5]``
-     - 1,156
+     - 1,153
    * - 6
      - 3
      - ``lane3_data[0]``

@@ -165,6 +165,26 @@ Runs
      - not run
      - not measured
      - r13w_wire_buffers.rst
+   * - r14
+     - 89ec3d7 (clean checkout)
+     - make signoff, every check
+     - +0.183 (signoff, func, mbist, capture)
+     - 0
+     - +0.133 at fast, every mode met
+     - 0
+     - 0 (router and main deck)
+     - 1,383,892 (routed)
+     - r14_clean_signoff.rst
+   * - r14r
+     - d656bb8 on r14's database
+     - rtl check; release run
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - 0 (main deck, at the release run)
+     - as r14
+     - r14_clean_signoff.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

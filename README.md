@@ -21,81 +21,73 @@ bonding list.
 
 ## Status
 
-Not signed off. The RTL was frozen at commit b5c3e72 for runs r12 and r13.
-It has since changed only to fix the five faults C1 to C5 of the review of
-the changes since the plan (reference fallback to a qualified lane, a
+Not signed off by a whole `make signoff` of the current RTL. Run r14 is
+`make signoff RUN=r14` from a clean checkout of commit 89ec3d7: it rebuilt
+everything and reached SIGNOFF FAIL with 28 checks passed and one failed,
+rtl. Every own check passed. Timing, DRC, LVS, antenna, electrical, clocks,
+crossings, IR and the bench on both netlists all pass on its database.
+
+The rtl check failed because synthesis merged two equal registers of the
+combiner, `symbol_index` and `last_index` (the second came with the fix of
+review fault C3), and the check left 66 registers that read them unmatched.
+Commit d656bb8 removes the duplicate from the RTL. The rtl check of
+d656bb8's RTL against run r14's final netlist passes, as does the same check
+at placement on a fresh build of d656bb8, and CI passes on it.
+
+No release has been made yet. The release run (`signoff run --release` in a
+checkout of d656bb8 on run r14's build) passed 29 checks, rtl, DRC, LVS and
+mutants by the design's own bench among them, and failed only record,
+because that checkout held run r13's runs/signoff.csv (setup_slack_ns
+0.10256 against the recorded -0.33303). Run r14's figures are now
+committed, and the release run is to be repeated on them.
+
+The RTL was frozen at commit b5c3e72 and has since changed only to fix
+review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
 combiner index that counts on across a change of reference, the search set,
-REF_LANE writes), and to fix C10, a fault of the C3 fix that a latency
-check of the testbench found (a change of reference could combine a symbol
-early when the two lanes' strobes lay one or two cycles apart). The six runs
-of `make bench_review` pass with it, and the mutant and coverage checks run
-them as an extra bench. The
-outline is a core of 2,207.52 um and a die of 2,950 um (the die area is a
-goal of the limits), which give 52.27% on run r13's routed database.
+REF_LANE writes, the new reference judged at the old one's wrap) and to
+remove the duplicate register. A rebuild from d656bb8 gives an equal but
+not identical netlist (ABC maps 57 fewer cells), and no whole
+`make signoff` of d656bb8 has run yet. Setup at slow is +0.183 ns, met but
+below the flow's own aim of +0.3 ns in every mode.
 
-Run r13 is `make signoff RUN=r13` from a clean checkout of commit 3dfc52c:
-it rebuilt everything and reached SIGNOFF FAIL with 25 checks passed. Four
-checks failed:
-
-* drc: 215 TopVia2 markers at three VSS pads, where a new pad strap doubled
-  one of pdngen's
-* slack: capture recovery -0.333 ns on 35 reset endpoints at slow
-* electrical: 21 slew and 1 load miss on long buf_1 nets that took diodes
-  after the routed repair
-* clocks: 154.6 ps of clock slew at one flip-flop against 150 ps
-
-The fixes came after the run: the grid stage leaves a pad that the grid
-already reaches, and the routed repair splits nets over 600 um, raises the
-split buffers to buf_4 and buffers a flip-flop clock pin far from its
-driver. Run r13e repeated the routed repair and the finish on r13's routed
-database with the first two (the doubled straps removed by a script, as the
-fixed grid stage would leave them out), and there DRC, slack, electrical,
-clocks and antenna pass, at the cost of setup margin (+0.131 ns at slow,
-from +0.391 ns) and fast hold (+0.058 ns); see runs/r13e_routed_repair.rst.
-The split buffers of buf_1 and buf_2 cost that margin, hence the buf_4 rule.
-None of these fixes, nor the RTL change, has been through a whole
-`make signoff` yet. Their rows are taken out of signoff/pending ahead of the
-run that is to confirm them, and their figures stay in this section and in
-runs/. Figures are in runs/signoff.csv and the record
-runs/r13_clean_signoff.rst.
-
-Figures come from run r13 unless another run is named.
+Figures come from run r14 (runs/r14_clean_signoff.rst, runs/signoff.csv)
+unless another run is named.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist and capture +0.391 ns; shift +0.895 ns | r13 | met |
-| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.120 ns (fast) | r13 | met |
-| recovery in capture (rst_n to every flip-flop) | -0.333 ns at slow, 35 endpoints | r13 | open (listed) |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r13 | met |
-| output port, 4.0 ns to out_clk into 10 pF | met, +0.406 ns setup at slow | r13 | met |
-| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r13 | met |
-| registers on port paths within 0.5 ns of their mean | 0.354 ns | r13 | met |
-| clock slew at most 150 ps | 154.6 ps at one flip-flop (typical) | r13 | open (listed) |
-| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r13 (bench) | met |
-| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r13 (bench) | met |
-| about 75,000 cells at LAGS = 2, at most 150,000 | 74,536 at synthesis | r13 | met |
-| die area at most 8,702,500 um2 | 8,702,500 um2 | r13 | met |
-| core utilization 52% | 52.27% on the routed database | r13 | met |
-| hold buffers under 8% of cell area | 1.65% (hold and delay cells, 22,724 um2) | r13 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (68.5 mW, the worse), fed in the supply pads: 0.36% VDD, 0.34% VSS at 1x; shift: 0.38% VDD, 0.35% VSS at 1.25x | r13 | met |
-| eight chains within 10%, every chain shifts | 1,136 to 1,191 (4.8%); all eight flush on the final netlist | r13 | met |
-| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r13 | met |
-| every bench run on both netlists, four lane clock phases; equivalence | every run passes, the runs added after r13's commit too (gatesim on r13's netlists, 24 of 24); equivalent; every register matches the RTL | r13 | met |
-| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r13 | met |
-| clock-domain crossings | passed | r13 | met |
-| mutants, 85% and 70% in control logic | 28 of 30 and 18 of 20 (93.3% and 90%) | r13 | met, in CI |
-| coverage, 90% of lines and branches | 98.9% and 98.7% | r13 | met, in CI |
-| GDS with seal ring, bond pads and fill; DRC | 46 TV2.a and 169 TV2.b markers at three VSS pads (extra rules left out, as at a release) | r13 | open (listed) |
-| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r13 | met |
-| antenna rules | passed | r13 | met |
-| electrical limits | 21 slew misses (worst 2.635 ns against 2.507 ns) and 1 load miss (396 fF against 300 fF) at slow | r13 | open (listed) |
-| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass at RTL on the fixed combiner; not yet through `make signoff` | RTL only | met at RTL |
+| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist and capture +0.183 ns; shift +1.250 ns | r14 | met |
+| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.133 ns (fast) | r14 | met |
+| recovery in capture (rst_n to every flip-flop) | +0.103 ns at slow | r14 | met |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r14 | met |
+| output port, 4.0 ns to out_clk into 10 pF | met, +0.198 ns setup at slow | r14 | met |
+| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r14 | met |
+| registers on port paths within 0.5 ns of their mean | 0.364 ns | r14 | met |
+| clock slew at most 150 ps | 95.0 ps (typical) | r14 | met |
+| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r14 (bench) | met |
+| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r14 (bench) | met |
+| about 75,000 cells at LAGS = 2, at most 150,000 | 74,638 at synthesis | r14 | met |
+| die area at most 8,702,500 um2 | 8,702,500 um2 | r14 | met |
+| core utilization 52% | 52.38% on the routed database | r14 | met |
+| hold buffers under 8% of cell area | 1.49% (hold and delay cells, 20,595 um2) | r14 | met |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.4 mW, the worse), fed in the supply pads: 0.367% VDD, 0.365% VSS at 1x; shift: 0.385% VDD, 0.358% VSS at 1.25x | r14 | met |
+| eight chains within 10%, every chain shifts | 1,140 to 1,191 (4.5%); all eight flush on the final netlist | r14 | met |
+| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r14 | met |
+| every bench run on both netlists, four lane clock phases; equivalence | 24 of 24 runs pass on both netlists; equivalent | r14 | met |
+| final netlist matches the RTL | fails against 89ec3d7's RTL (66 registers, the merged duplicate); passes against d656bb8's RTL | r14, r14r | met for d656bb8 |
+| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r14 | met |
+| clock-domain crossings | passed | r14 | met |
+| mutants, 85% and 70% in control logic | 28 of 30 and 19 of 20 (93.3% and 95%); by the design's own bench alone 27 of 30 and 15 of 20 | r14, CI of d656bb8 | met |
+| coverage, 90% of lines and branches | 98.8% and 98.6% | r14, CI of d656bb8 | met |
+| GDS with seal ring, bond pads and fill; DRC | passed (591 rules and density; extra rules left out, as at a release) | r14 | met |
+| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r14 | met |
+| antenna rules | passed | r14 | met |
+| electrical limits | passed | r14 | met |
+| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass | r14 | met |
 
 The hand-off views (`make views`) and the packaging set (`make handoff`:
 GDS, pad order, bonding list, the IR reports of both modes with a drop map
-of each rail, and a manifest) come from run r13's build. The drop map of the
-worst rail, VDD in the functional workload, is runs/ir_func_vdd.png. No
-release has been made, since no run has reached SIGNOFF PASS.
+of each rail, and a manifest) come from run r14's build. The drop map of the
+worst rail, VDD in the functional workload, is runs/ir_func_vdd.png.
 
 ## Building and testing
 
