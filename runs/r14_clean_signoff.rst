@@ -186,7 +186,15 @@ mutants, drc, lvs, goals) and failed one::
   SIGNOFF FAIL lanternfish (not signed off): 29 passed; failed: record
 
 The checkout held run r13's runs/signoff.csv, since run r14's figures,
-written by its ``--record``, had not yet been committed. They are now.
+written by its ``--record``, had not yet been committed. Commit 4b4de93
+commits them, and the same release run in a checkout of 4b4de93 on run
+r14's build gave::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS lanternfish
+
+with every check of the first attempt passing again (LVS 4,364 s, the
+whole run 73 minutes at 9 threads, beside CI).
 
 At the release the extra bench does not count, and the design's own bench
 alone caught 27 of 30 mutants and 15 of 20 in control logic (limits 85% and

@@ -176,8 +176,8 @@ Runs
      - 1,383,892 (routed)
      - r14_clean_signoff.rst
    * - r14r
-     - d656bb8 on r14's database
-     - rtl check; release run
+     - d656bb8, then 4b4de93, on r14's database
+     - rtl check; release run, SIGNOFF PASS on 4b4de93
      - as r14
      - as r14
      - as r14

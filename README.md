@@ -34,12 +34,15 @@ Commit d656bb8 removes the duplicate from the RTL. The rtl check of
 d656bb8's RTL against run r14's final netlist passes, as does the same check
 at placement on a fresh build of d656bb8, and CI passes on it.
 
-No release has been made yet. The release run (`signoff run --release` in a
-checkout of d656bb8 on run r14's build) passed 29 checks, rtl, DRC, LVS and
-mutants by the design's own bench among them, and failed only record,
-because that checkout held run r13's runs/signoff.csv (setup_slack_ns
-0.10256 against the recorded -0.33303). Run r14's figures are now
-committed, and the release run is to be repeated on them.
+The release run r14r (`signoff run --release` in a checkout of commit
+4b4de93, whose RTL is d656bb8's, on run r14's build) gives SIGNOFF PASS
+with 30 checks passed, rtl, DRC, LVS and mutants by the design's own bench
+among them. Release 1.0 is not declared on it, because its database was
+built from 89ec3d7 and a rebuild from the current commit gives an equal but
+not identical netlist. It is declared on the release run of a clean
+`make signoff` of the current commit, which has not run yet. A first
+release run on a checkout of d656bb8 failed only record, because that
+checkout still held run r13's runs/signoff.csv.
 
 The RTL was frozen at commit b5c3e72 and has since changed only to fix
 review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
@@ -48,7 +51,12 @@ REF_LANE writes, the new reference judged at the old one's wrap) and to
 remove the duplicate register. A rebuild from d656bb8 gives an equal but
 not identical netlist (ABC maps 57 fewer cells), and no whole
 `make signoff` of d656bb8 has run yet. Setup at slow is +0.183 ns, met but
-below the flow's own aim of +0.3 ns in every mode.
+below the flow's own aim of +0.3 ns in every mode. At a release the extra
+bench does not count, and five mutants survive the design's own bench
+(group gate enable and stagger count, caught by the stagger run; the
+combiner's late change and skip, caught by the reference timing run); the
+limits are still met. The design's bench takes 41 s, over the 40 s that
+the signoff command advises for gatesim and mutants.
 
 Figures come from run r14 (runs/r14_clean_signoff.rst, runs/signoff.csv)
 unless another run is named.
