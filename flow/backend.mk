@@ -5,7 +5,8 @@ CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/setti
 ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/route.tcl
 ECO_INPUTS := $(BUILD)/route.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl \
   flow/extract.tcl flow/eco.tcl
-FINISH_INPUTS := $(BUILD)/eco.odb flow/settings.tcl flow/finish.tcl flow/finish_gds.py $(wildcard flow/fill_*.py)
+FINISH_INPUTS := $(BUILD)/eco.odb flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/split_nets.py flow/finish.tcl \
+  flow/finish_gds.py $(wildcard flow/fill_*.py)
 
 $(BUILD)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call input_hash,$(SDC))
@@ -47,8 +48,15 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	    $(OPENROAD) flow/eco.tcl || { in=; break; }; \
 	  in=$(BUILD)/eco_$$step.odb; \
 	done; [ -n "$$in" ] && cp $$in $(BUILD)/eco.odb; })
+# Nets that the extractor splits are routed again, and the final database
+# is extracted once more to see that none is left.
 $(BUILD)/final.gds: $(BUILD)/finish.sha256
-	$(call run_stage,finish,$(FLOW_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,{ DB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
+	  python3 flow/split_nets.py $(BUILD)/eco.spef > $(BUILD)/eco_split_nets.txt && \
+	  SPLIT_NETS=$(BUILD)/eco_split_nets.txt $(FLOW_ENV) $(OPENROAD) flow/finish.tcl && \
+	  DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
+	  python3 flow/split_nets.py $(BUILD)/final.spef > $(BUILD)/final_split_nets.txt && \
+	  { test ! -s $(BUILD)/final_split_nets.txt || { echo "finish: nets still split:"; cat $(BUILD)/final_split_nets.txt; false; }; }; })
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb

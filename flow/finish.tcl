@@ -1,7 +1,33 @@
 source flow/settings.tcl
 
+set_thread_count $threads
+
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
+
+# nets split in extraction
+# The extractor left three loads of a routed net without a resistor path to
+# its driver, although the wires touch (net17906 of run r15). Such nets lose
+# their wires and are routed again, and the make recipe extracts the result
+# once more and stops on any net still split.
+set split_nets [split [string trim [exec cat $::env(SPLIT_NETS)]]]
+puts "finish: [llength $split_nets] nets split in extraction: $split_nets"
+if {$split_nets ne {}} {
+  source flow/corners.tcl
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  source $platform/setRC.tcl
+  set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+  global_route -start_incremental
+  foreach name $split_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/finish_drc.rpt -droute_end_iter 40 -verbose 1
+  set violations [check_antennas -report_file $build_dir/finish_antenna.rpt]
+  if {$violations > 0} {
+    error "$violations antenna violations after routing the split nets again"
+  }
+}
 
 # names and supplies
 # A Verilog reader refuses a net and a cell of one name, which insert_buffer
