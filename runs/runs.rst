@@ -185,6 +185,16 @@ Runs
      - 0 (main deck, at the release run)
      - as r14
      - r14_clean_signoff.rst
+   * - r15
+     - 382d6a5 (clean checkout)
+     - make signoff, SIGNOFF FAIL on parasitics (one net split in extraction)
+     - +0.209 (signoff, capture)
+     - 0
+     - +0.132 at fast, every mode met
+     - 0
+     - 0 (router and main deck)
+     - 1,384,407 (routed)
+     - r15_split_net.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the
