@@ -35,7 +35,7 @@ reset, test and status on the north side. Each lane clock pad sits in the
 middle of its eight data pads, and ``out_clk`` in the middle of the output
 pads. The pad order is set in the floorplan script. The two tables below are
 written from the final database by ``scripts/pad_tables.py`` (``make
-pad_tables RUN=<run>``), here from run r14. Pads are numbered
+pad_tables RUN=<run>``), here from run r16. Pads are numbered
 counter-clockwise from the north end of the west side, and the position of a
 pad is the centre of its cell along its side, measured from the die's
 south-west corner.
@@ -80,7 +80,7 @@ chains. Its timing in test mode is signed off in capture only, as an input
      - Group
      - Scan in
      - Scan out
-     - Length (run r14)
+     - Length (run r16)
    * - 0
      - 0
      - ``lane0_data[0]``

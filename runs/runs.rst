@@ -195,6 +195,26 @@ Runs
      - 0 (router and main deck)
      - 1,384,407 (routed)
      - r15_split_net.rst
+   * - r16
+     - 6a77ebb (clean checkout, r15's stages to the ECO)
+     - make signoff, SIGNOFF PASS
+     - +0.513 (signoff, every mode; out_data +0.248, capture recovery +0.209)
+     - 0
+     - +0.132 at fast, every mode met
+     - 0
+     - 0 (router and main deck)
+     - 1,384,407 (routed)
+     - r16_signoff.rst
+   * - r16r
+     - 107484f, on r16's database
+     - release run, SIGNOFF PASS
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - r16_signoff.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

@@ -21,80 +21,86 @@ bonding list.
 
 ## Status
 
-Not signed off by a whole `make signoff` of the current RTL. Run r14 is
-`make signoff RUN=r14` from a clean checkout of commit 89ec3d7: it rebuilt
-everything and reached SIGNOFF FAIL with 28 checks passed and one failed,
-rtl. Every own check passed. Timing, DRC, LVS, antenna, electrical, clocks,
-crossings, IR and the bench on both netlists all pass on its database.
+Signed off. Release 1.0 is commit 107484f.
 
-The rtl check failed because synthesis merged two equal registers of the
-combiner, `symbol_index` and `last_index` (the second came with the fix of
-review fault C3), and the check left 66 registers that read them unmatched.
-Commit d656bb8 removes the duplicate from the RTL. The rtl check of
-d656bb8's RTL against run r14's final netlist passes, as does the same check
-at placement on a fresh build of d656bb8, and CI passes on it.
+Run r16 is `make signoff THREADS=8 RUN=r16` on a fresh clone of commit
+6a77ebb: SIGNOFF PASS with 29 checks passed, and all 19 steps of
+`make signoff` passed, every own check among them. Its build folder held
+the flow stages of run r15, a clean `make signoff` of 382d6a5 from an empty
+build folder. The stages from
+synthesis to the ECO have the same inputs in both commits, so make kept
+them, and run r16 ran the finish stage, the signoff command, the views, the
+own checks and the hand-off. Run r15 had failed only parasitics, on one net
+that the extractor split although its wires touch. The finish stage of
+6a77ebb routes such nets again (runs/r15_split_net.rst).
 
-The release run r14r (`signoff run --release` in a checkout of commit
-4b4de93, whose RTL is d656bb8's, on run r14's build) gives SIGNOFF PASS
-with 30 checks passed, rtl, DRC, LVS and mutants by the design's own bench
-among them. Release 1.0 is not declared on it, because its database was
-built from 89ec3d7 and a rebuild from the current commit gives an equal but
-not identical netlist. It is declared on the release run of a clean
-`make signoff` of the current commit, which has not run yet. A first
-release run on a checkout of d656bb8 failed only record, because that
-checkout still held run r13's runs/signoff.csv.
+The release run r16r is `signoff run --release` in a checkout of 107484f
+(commit 6a77ebb with run r16's runs/signoff.csv) on run r16's build:
+SIGNOFF PASS with 30 checks passed, record among them (runs/r16_signoff.rst). Later commits change only the README
+and the run records.
 
 The RTL was frozen at commit b5c3e72 and has since changed only to fix
 review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
 combiner index that counts on across a change of reference, the search set,
 REF_LANE writes, the new reference judged at the old one's wrap) and to
-remove the duplicate register. A rebuild from d656bb8 gives an equal but
-not identical netlist (ABC maps 57 fewer cells), and no whole
-`make signoff` of d656bb8 has run yet. Setup at slow is +0.183 ns, met but
-below the flow's own aim of +0.3 ns in every mode. At a release the extra
-bench does not count, and five mutants survive the design's own bench
-(group gate enable and stagger count, caught by the stagger run; the
-combiner's late change and skip, caught by the reference timing run); the
-limits are still met. The design's bench takes 41 s, over the 40 s that
-the signoff command advises for gatesim and mutants.
+remove a duplicate register that synthesis merged (d656bb8).
 
-Figures come from run r14 (runs/r14_clean_signoff.rst, runs/signoff.csv)
+What stays open, with the limits met:
+
+- Setup at slow keeps the flow's aim of +0.3 ns on every register path of
+  the core clock (+0.513 ns), but not on two port paths: `out_data[6]`
+  at +0.248 ns and the capture-mode recovery from `rst_n` at +0.209 ns.
+- At a release only the design's own bench counts. It catches 27 of 30
+  mutants and 15 of 20 in control logic (limits 85% and 70%). Five
+  survivors are caught only by the extra bench: the group gate enable and
+  stagger count of `lf_clock_reset` (12, 90, 98) by the stagger run, and
+  the combiner's late change and skip (95, 110) by the reference timing
+  run. Survivors 18, 29 and 108 are argued equivalent in the specification
+  by hand. The tool did not prove them.
+- The rtl check rests 302 of 29,213 compare points (the carrier loop's
+  multiplier products) on 20,000 random cycles, not on a proof.
+
+The delay search run passes its two noise seeds in the sign-off runs, and
+`make bench_long` passed seeds 3 to 8 (6 of 6 runs) on the RTL of 107484f,
+outside the sign-off runs.
+
+Figures come from run r16 (runs/r16_signoff.rst, runs/signoff.csv)
 unless another run is named.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz, setup at slow with 5% OCV, every mode | func, mbist and capture +0.183 ns; shift +1.250 ns | r14 | met |
-| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.133 ns (fast) | r14 | met |
-| recovery in capture (rst_n to every flip-flop) | +0.103 ns at slow | r14 | met |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r14 | met |
-| output port, 4.0 ns to out_clk into 10 pF | met, +0.198 ns setup at slow | r14 | met |
-| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r14 | met |
-| registers on port paths within 0.5 ns of their mean | 0.364 ns | r14 | met |
-| clock slew at most 150 ps | 95.0 ps (typical) | r14 | met |
-| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r14 (bench) | met |
-| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r14 (bench) | met |
-| about 75,000 cells at LAGS = 2, at most 150,000 | 74,638 at synthesis | r14 | met |
-| die area at most 8,702,500 um2 | 8,702,500 um2 | r14 | met |
-| core utilization 52% | 52.38% on the routed database | r14 | met |
-| hold buffers under 8% of cell area | 1.49% (hold and delay cells, 20,595 um2) | r14 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.4 mW, the worse), fed in the supply pads: 0.367% VDD, 0.365% VSS at 1x; shift: 0.385% VDD, 0.358% VSS at 1.25x | r14 | met |
-| eight chains within 10%, every chain shifts | 1,140 to 1,191 (4.5%); all eight flush on the final netlist | r14 | met |
-| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r14 | met |
-| every bench run on both netlists, four lane clock phases; equivalence | 24 of 24 runs pass on both netlists; equivalent | r14 | met |
-| final netlist matches the RTL | fails against 89ec3d7's RTL (66 registers, the merged duplicate); passes against d656bb8's RTL | r14, r14r | met for d656bb8 |
-| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r14 | met |
-| clock-domain crossings | passed | r14 | met |
-| mutants, 85% and 70% in control logic | 28 of 30 and 19 of 20 (93.3% and 95%); by the design's own bench alone 27 of 30 and 15 of 20 | r14, CI of d656bb8 | met |
-| coverage, 90% of lines and branches | 98.8% and 98.6% | r14, CI of d656bb8 | met |
-| GDS with seal ring, bond pads and fill; DRC | passed (591 rules and density; extra rules left out, as at a release) | r14 | met |
-| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r14 | met |
-| antenna rules | passed | r14 | met |
-| electrical limits | passed | r14 | met |
-| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass | r14 | met |
+| 100 MHz, setup at slow with 5% OCV, every mode | core clock paths +0.513 ns in func, mbist and capture; shift +1.238 ns | r16 | met |
+| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.132 ns (fast) | r16 | met |
+| recovery in capture (rst_n to every flip-flop) | +0.209 ns at slow | r16 | met |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r16 | met |
+| output port, 4.0 ns to out_clk into 10 pF | met, +0.248 ns setup at slow | r16 | met |
+| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r16 | met |
+| registers on port paths within 0.5 ns of their mean | 0.381 ns | r16 | met |
+| clock slew at most 150 ps | 85.4 ps | r16 | met |
+| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r16 (bench) | met |
+| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r16 (bench) | met |
+| about 75,000 cells at LAGS = 2, at most 150,000 | 74,581 at synthesis | r16 | met |
+| die area at most 8,702,500 um2 | 8,702,500 um2 | r16 | met |
+| core utilization 52% | 52.39% on the routed database | r16 | met |
+| hold buffers under 8% of cell area | 1.54% (hold and delay cells, 21,268 um2) | r16 | met |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.3 mW, the worse), fed in the supply pads: 0.363% VDD, 0.351% VSS at 1x; shift: 0.384% VDD, 0.354% VSS at 1.25x | r16 | met |
+| eight chains within 10%, every chain shifts | 1,140 to 1,191 (4.5%); all eight flush on the final netlist | r16 | met |
+| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r16 | met |
+| every bench run on both netlists, four lane clock phases; equivalence | 24 of 24 runs pass on both netlists; equivalent | r16 | met |
+| final netlist matches the RTL | passes (302 of 29,213 compare points by 20,000 random cycles) | r16 | met |
+| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r16 | met |
+| clock-domain crossings | passed | r16 | met |
+| mutants, 85% and 70% in control logic | 28 of 30 and 19 of 20 (93.3% and 95%); by the design's own bench alone 27 of 30 and 15 of 20 | r16 | met |
+| coverage, 90% of lines and branches | 98.8% and 98.6%, by the design's own bench alone | r16 | met |
+| GDS with seal ring, bond pads and fill; DRC | passed; the kit's extra rules are not run, the signoff command's default above 10,000 cells | r16 | met |
+| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r16 | met |
+| antenna rules | passed | r16 | met |
+| electrical limits | passed | r16 | met |
+| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass | r16 | met |
 
 The hand-off views (`make views`) and the packaging set (`make handoff`:
 GDS, pad order, bonding list, the IR reports of both modes with a drop map
-of each rail, and a manifest) come from run r14's build. The drop map of the
+of each rail, and a manifest) come from run r16's build. The drop map of the
 worst rail, VDD in the functional workload, is runs/ir_func_vdd.png.
 
 ## Building and testing
@@ -106,7 +112,7 @@ self-test and its failing case, the flow through placement (`make place`),
 and its failing case, the routed-database check's failing case, the scan
 chain flush on the placed netlist, the SRAM gate check at RTL and the
 four-state reset check, each with its failing case. On this machine it takes
-about 23 minutes at six threads.
+about 16 minutes at six threads (CI of 6a77ebb).
 
 | Command | What it does |
 |---|---|
