@@ -27,17 +27,19 @@ Run r16 is `make signoff THREADS=8 RUN=r16` on a fresh clone of commit
 6a77ebb: SIGNOFF PASS with 29 checks passed, and all 19 steps of
 `make signoff` passed, every own check among them. Its build folder held
 the flow stages of run r15, a clean `make signoff` of 382d6a5 from an empty
-build folder. The stages from
-synthesis to the ECO have the same inputs in both commits, so make kept
-them, and run r16 ran the finish stage, the signoff command, the views, the
-own checks and the hand-off. Run r15 had failed only parasitics, on one net
-that the extractor split although its wires touch. The finish stage of
-6a77ebb routes such nets again (runs/r15_split_net.rst).
+build folder. The stages from synthesis to the ECO have the same inputs in
+both commits, so make kept them, and run r16 ran the finish stage, the
+signoff command, the views, the own checks and the hand-off. No whole
+`make signoff` of 6a77ebb or later from an empty build folder has finished
+yet. Run r15 had failed only parasitics, on one net that the extractor
+split although its wires touch. The finish stage of 6a77ebb routes such
+nets again (runs/r15_split_net.rst).
 
 The release run r16r is `signoff run --release` in a checkout of 107484f
 (commit 6a77ebb with run r16's runs/signoff.csv) on run r16's build:
-SIGNOFF PASS with 30 checks passed, record among them (runs/r16_signoff.rst). Later commits change only the README
-and the run records.
+SIGNOFF PASS with 30 checks passed, record among them
+(runs/r16_signoff.rst). Later commits change only documents, run records
+and pictures.
 
 The RTL was frozen at commit b5c3e72 and has since changed only to fix
 review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
