@@ -10,7 +10,12 @@ plan and the requirements. Rows C1 to C10 come from a review of the changes
 made after the plan (chain groups balanced by flip-flop count, the reference
 lane's hand-back after its own reset, the SPI hold, lane qualification after
 D + 32 written symbols, and the outline), worked by reasoning through the
-specification and the RTL by a reader who had no part in them.
+specification and the RTL by a reader who had no part in them. Rows E1 to
+E8 come from a review of release 1.1's change (doc/eco_lock_lost.rst, the
+LOCK_LOST alert as an ECO on the release 1.0 database), worked through the
+requirements, the specification, the ECO plan and its scripts by a reader
+who had no part in the change, and from the writing of its documents and
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +277,75 @@ specification and the RTL by a reader who had no part in them.
        (specification, Combiner).
      - ``make bench_review``, test=review_reference_frame (latency over the
        change and back) and test=review_reference_timing
+   * - E1
+     - The 1.0 bench fails on the patched RTL: its spi run reads VERSION
+       0x0202 against 0x0102 and ALERT_MASK 0x0025 after writing 0xA5A5,
+       since bit 5 is now stored, and no run reads ALERT bit 5.
+     - high
+     - The bench patch expects revision 2 and the stored bit, and checks
+       LOCK_LOST in the two lanes and noiseless runs (interface manual,
+       Lock and alerts).
+     - ECO configuration's bench, mutants and coverage; CI step signoff_eco
+   * - E2
+     - The frozen placement check reports each start cell that the ECO
+       removes, and the configuration listed none, so the ECO could never
+       pass it.
+     - high
+     - The removed gates of the old cones are listed under ``except`` of the
+       frozen table with the reason.
+     - signoff frozen check of the ECO configuration
+   * - E3
+     - The lock detector advances only with combined symbols. Four lanes in
+       lock, then MBIST, a soft reset of every lane or stopped lane clocks:
+       no symbols are combined, LOCK stays 1 and no LOCK_LOST is set,
+       although the output has stopped and the carrier loop restarts later
+       from a stale phase and frequency.
+     - medium
+     - No change in revision 2, which records a fall of LOCK as asked. The
+       interface manual states the case; STATUS bit 15 and ``out_valid``
+       show that the combined stream has stopped. It stays an open item.
+     - bench mbist run (LOCK holds, no LOCK_LOST); the stopped clocks and
+       the soft reset of every lane were run outside the bench only
+   * - E4
+     - The ECO checked a cone input's fanout before adding its new loads, so
+       a net with 5 to 7 loads that takes 2 to 4 more ends above the limit
+       of 8.
+     - low
+     - The new loads of each input are counted first, and a buffer output
+       with room for all of them is taken.
+     - signoff electrical check of the ECO configuration
+   * - E5
+     - The ECO plan's bounds on cells added and nets rerouted were not
+       derived from what the scripts do: repair over the whole design and
+       the removed cones' nets were left out.
+     - low
+     - Every start cell is under dont_touch in the repair rounds, and the
+       bounds are derived from the lists of added cells and rerouted nets
+       that the ECO writes (doc/eco_lock_lost.rst).
+     - signoff goals check of the ECO configuration
+   * - E6
+     - A new cone net is reused when its values match an old net's over
+       4,096 random patterns; a net that differs only on a rarer condition
+       would be reused wrongly, and only the equivalence check sees it.
+     - low
+     - No change. The signoff equivalence check of the ECO configuration
+       proves the final netlist against the patched RTL's netlist; for this
+       patch the reuse also held on ten further seeds.
+     - signoff equiv check of the ECO configuration
+   * - E7
+     - A write of 1 to clear LOCK_LOST in the cycle that sets it was not
+       tested, so a clear that wins would pass.
+     - medium
+     - The noiseless run aims two clears at the fall of LOCK, one in the
+       setting cycle (the bit stays set) and one a cycle later (it clears);
+       a copy of the RTL in which the clear wins fails it.
+     - bench noiseless run
+   * - E8
+     - Five mutants of release 1.0 (the stagger logic and the combiner's late
+       change and skip) were caught only by the extra bench, which a release
+       does not count.
+     - medium
+     - The test_mode run shifts on the staggered clocks and checks at the
+       pins, and the read priority run moves REF_LANE and back at five
+       points; the design's own bench catches all five.
+     - ECO configuration's mutants check, design bench alone

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the whole sign-off: every stage from the RTL to the GDS and the hand-off
 # views, the signoff command with every check, the project's own checks,
-# then the packaging set of the run named by RUN
+# then the packaging set of the run named by RUN; the same for the release
+# 1.1 ECO on the 1.0 final database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,11 +25,39 @@ step() {
     fi
 }
 
-# the flow, to the finished GDS
-step build make finish THREADS="$threads"
+# a step in the background, whose verdict is printed when it is waited for
+background() {
+    local name=$1
+    shift
+    eval "${name}_start=$SECONDS"
+    "$@" > "build/signoff_own/$name.log" 2>&1 &
+    eval "${name}_pid=$!"
+}
 
-# the signoff command, every check, figures into runs/signoff.csv
-step signoff signoff run signoff/lanternfish.toml -j "$threads" --record --out build/signoff/lanternfish
+finish() {
+    local name=$1
+    local pid_name=${name}_pid
+    local start_name=${name}_start
+    if wait "${!pid_name}"; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - ${!start_name})) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name  ($((SECONDS - ${!start_name})) s)"
+        tail -n 25 "build/signoff_own/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# The 1.0 flow to the finished GDS. Its signoff run then shares the threads
+# with the ECO, which starts from its final database.
+half=$((threads / 2))
+step build make finish THREADS="$threads"
+background signoff signoff run signoff/lanternfish.toml -j "$half" --record --out build/signoff/lanternfish
+step eco_build make eco_lock_lost THREADS="$((threads - half))"
+background signoff_eco signoff run signoff/lanternfish_eco_lock_lost.toml -j "$((threads - half))" --record \
+    --out build/signoff/lanternfish_eco_lock_lost
+finish signoff
+finish signoff_eco
 
 # hand-off views
 step views make views THREADS="$threads"
@@ -49,9 +78,22 @@ step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v
 step check_gds_keepout make check_gds_keepout
 step check_gds_keepout_bad make check_gds_keepout_bad
 
+# the same checks on the ECO's final database and netlist
+eco=build/eco_lock_lost
+step eco_views make views THREADS="$threads" VIEWS_DB=$eco/final.odb VIEWS_GDS=$eco/final.gds VIEWS_DIR=$eco/views
+step eco_check_routed make check_routed ROUTED_DB=$eco/final.odb
+step eco_power_sources bash -c "diff <(DB=$eco/final.odb openroad -no_init -exit scripts/power_sources.tcl | grep '^sources\.') <(grep '^sources\.' signoff/lanternfish_eco_lock_lost.toml)"
+step eco_ir_shift make ir_shift IR_SHIFT_DB=$eco/final.odb IR_SHIFT_NETLIST=$eco/final.v IR_SHIFT_DIR=$eco/ir_shift
+step eco_chain_flush_final scripts/chain_flush.sh $eco/final.v $eco/chains.txt
+step eco_sram_gate_final scripts/sram_gate.sh $eco/final.v
+step eco_reset_x_final scripts/reset_x.sh $eco/final.v
+step eco_check_gds_keepout python3 scripts/check_gds_keepout.py $eco/final.gds $eco/final.def
+
 # packaging set, after the reports that it collects
 step handoff make handoff RUN="${RUN:-}"
 step handoff_bad make handoff_bad
+step eco_handoff make handoff RUN="${RUN:-}" HANDOFF_DB=$eco/final.odb HANDOFF_GDS=$eco/final.gds \
+    HANDOFF_SIGNOFF=build/signoff/lanternfish_eco_lock_lost HANDOFF_SHIFT=$eco/ir_shift HANDOFF_DIR=build/handoff_eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

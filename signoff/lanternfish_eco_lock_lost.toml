@@ -12,8 +12,11 @@ gds = "build/eco_lock_lost/final.gds"
 [frozen]
 start = "build/lanternfish/final.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = []
-reason = "the gates of the old read and alert cones that drive nothing after the copy are removed, and fillers are taken out where the new cells stand"
+except = ["_128805_", "_128806_", "_128808_", "_128809_", "_128810_", "_128811_", "_128812_",
+  "_128813_", "_128814_", "_128815_", "_128816_", "_128861_", "_128862_", "_128863_", "_128949_",
+  "_128982_", "_128983_", "_128985_", "_128986_", "_128987_", "_128988_", "_128989_", "_129438_",
+  "_129439_", "_129440_", "_129441_"]
+reason = "gates of the old read-data and alert cones that drive nothing once the new cones are copied in; the ECO removes them (eco_removed.txt of its build)"
 
 # the ECO's own targets, derived in the ECO plan
 [[goal]]
