@@ -133,25 +133,32 @@ ECO targets
 The ECO's sign-off configuration (signoff/lanternfish_eco_lock_lost.toml)
 includes the locked limits unchanged and adds a frozen table with the 1.0
 final database as its start, keeping placement, pins, pin order and
-outline. Its own goals are derived from the patch:
+outline. The 26 gates that the ECO removes are listed under ``except``.
+Diodes and fillers are physical cells and are not counted. The ECO writes
+its lists of routed nets, removed cells and new cells into its build
+folder, and the bounds follow from them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 22 12 66
 
    * - Figure
      - Bound
      - Derivation
    * - ``cells_moved``
      - 0
-     - every start cell is locked
+     - every start cell is locked in every session
    * - ``cells_added``
      - 120
-     - 37 gates and 3 registers, up to one fanout buffer for each of the 58
-       cone inputs that sits at the fanout limit, and a few hold buffers and
-       diodes
+     - 37 gates and 3 registers of the cones, and up to 80 repair buffers
+       (one on each of the 58 cone inputs and for each of the new
+       registers' data and scan inputs, should every one need one)
    * - ``nets_rerouted``
      - 300
-     - 40 new cells' outputs, 58 cone inputs, the patched data nets and the
-       swept cones' inputs, three chain links and the clock, reset and scan
-       enable leaves, about 150, with room for repair buffers
+     - every net whose shapes change: the 132 nets that gained or lost a pin
+       in the patch, the 26 nets of the removed gates, the nets that the
+       antenna round and the detailed router move beside them, and the
+       fill, with room for the repair buffers' nets
+
+In the ECO run of this release the figures were 40 cells added, 26 removed,
+0 resized, 0 moved and 239 nets rerouted (runs/r18_release_1_1.rst).

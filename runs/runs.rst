@@ -215,6 +215,16 @@ Runs
      - as r16
      - as r16
      - r16_signoff.rst
+   * - r17
+     - f02618a (clean checkout, empty build folder)
+     - make signoff, SIGNOFF PASS
+     - as r16, every recorded figure equal
+     - 0
+     - +0.132 at fast, every mode met
+     - 0
+     - 0 (router and main deck)
+     - 1,384,407 (routed)
+     - r17_clean_signoff.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

@@ -1,0 +1,85 @@
+Release 1.1: the LOCK_LOST ECO
+==============================
+
+Release 1.1 adds ALERT bit 5, LOCK_LOST, as an ECO on release 1.0's final
+database (doc/eco_lock_lost.rst). This record covers the ECO's first build
+and run r18, the ``make signoff`` that judges both configurations.
+
+ECO build
+---------
+
+``make eco_lock_lost THREADS=6`` ran in a development build folder on the
+flow stages of run r17, whose final database it starts from, with the ECO
+scripts of commit 2db6188 (unchanged in 0806ddd). It took 43 minutes to the
+repaired database and 19 more for the finish.
+
+The netlist comparison found the seven registers of the plan. The patch
+session copied 37 gates and 3 registers, removed 26 gates of the old cones,
+and routed 132 nets again::
+
+  eco: 26 cells of the old cones removed: _128989_ _128863_ ...
+  eco: chain 3 holds 1159 registers before the ECO
+  eco: u_core.u_regfile.alert_mask_reg\[5\] in chain 3 between
+    u_core.u_regfile.rsp_rdata_reg\[6\] and u_core.u_regfile.weight_reg\[7\]
+  eco: u_core.u_regfile.alert_reg\[5\] in chain 3 between
+    u_core.u_regfile.rsp_rdata_reg\[10\] and u_core.u_regfile.rsp_rdata_reg\[7\]
+  eco: u_core.u_regfile.carrier_lock_seen_reg in chain 3 between
+    u_core.u_regfile.lock_thresh_reg\[11\] and
+    u_core.u_regfile.sub_freq_staged_reg\[15\]
+  eco: chain 3 holds 1162 registers
+  eco: 0 start cells moved
+
+The new registers' clock pins went on three leaves of group 1's tree, each
+below 8 loads before. On the extracted patched database the repair round
+read the patch's own pins and found nothing to do::
+
+  func, patched, slow: worst setup 0.436 ns, worst hold 0.343 ns
+  func, patched, fast: worst setup 3.110 ns, worst hold 0.110 ns
+  eco repair: worst setup on the patch's 184 pins 1.967 ns
+  eco repair: worst hold on the patch's pins 0.150 ns
+  eco repair: 0 cells added
+  eco repair antenna round 1: 2 nets
+  eco repair antenna round 2: 0 nets
+
+The worst figures of the whole design above are the flow's nominal view;
+the signoff command's extraction reads setup worse and is what counts. Two
+diodes mended the two antenna nets. Extraction of the ECO's database split
+no net, and the final database split none.
+
+A first version of the repair round ran repair over the whole die, with
+the start cells under dont_touch, on a trial ECO from run r17's routed
+database. It stopped at a 1.0 net above the old round's wire length limit::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_127063_/A1' is dont_touch.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net net16468
+
+Repair was therefore limited to the patch's pins, and runs only when they
+need it. The same trial showed that each detailed route of the whole die
+takes about 20 minutes, so the diodes wait for the repair round and only
+the func round is run, with the chain links timed in it.
+
+A partial run of the ECO's configuration (``--only frozen,goals``, 214 s)
+on this build::
+
+  PASS  frozen       5 of 5 items passed
+        pass placement: 0 changes
+        note: placement: frozen.except allows 26 changes
+        pass cells_moved: 0 (at most 0)
+        pass cells_added: 40 (at most 120)
+        pass nets_rerouted: 239 (at most 300)
+  figures: cells_added=40 cells_removed=26 cells_resized=0 cells_moved=0
+    nets_rerouted=239
+
+The goals of the locked limits were not measured by that partial run and
+failed there for want of their figures.
+
+Run r18
+-------
+
+Run r18 is ``make signoff THREADS=12 RUN=r18`` on a fresh clone of commit
+0806ddd with an empty HOME. Its build folder held run r17's flow stages and
+the ECO build above, which make kept by their input hashes, so it ran the
+two signoff runs side by side at 6 threads each, then the views, the own
+checks and the hand-off of both databases.
+
+R18_RESULT

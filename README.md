@@ -21,100 +21,124 @@ bonding list.
 
 ## Status
 
-Signed off. Release 1.0 is commit 107484f.
+Release 1.0 is signed off, and is commit 107484f. Release 1.1, which adds
+the LOCK_LOST alert as an ECO on release 1.0's final database, is built but
+not yet signed off.
 
-Run r16 is `make signoff THREADS=8 RUN=r16` on a fresh clone of commit
-6a77ebb: SIGNOFF PASS with 29 checks passed, and all 19 steps of
-`make signoff` passed, every own check among them. Its build folder held
-the flow stages of run r15, a clean `make signoff` of 382d6a5 from an empty
-build folder. The stages from synthesis to the ECO have the same inputs in
-both commits, so make kept them, and run r16 ran the finish stage, the
-signoff command, the views, the own checks and the hand-off. No whole
-`make signoff` of 6a77ebb or later from an empty build folder has finished
-yet. Run r15 had failed only parasitics, on one net that the extractor
-split although its wires touch. The finish stage of 6a77ebb routes such
-nets again (runs/r15_split_net.rst).
+Run r17 is `make signoff THREADS=8 RUN=r17` on a fresh clone of commit
+f02618a with an empty build folder and an empty HOME, the first whole
+`make signoff` of release 1.0's flow from an empty build folder: SIGNOFF
+PASS with 29 checks passed, and every figure that runs/signoff.csv records
+equal to run r16's (runs/r17_clean_signoff.rst). Run r16 had built on run r15's stages,
+and its release run r16r made 107484f release 1.0 (runs/r16_signoff.rst).
 
-The release run r16r is `signoff run --release` in a checkout of 107484f
-(commit 6a77ebb with run r16's runs/signoff.csv) on run r16's build:
-SIGNOFF PASS with 30 checks passed, record among them
-(runs/r16_signoff.rst). Later commits change only documents, run records
-and pictures.
+Release 1.1 (doc/eco_lock_lost.rst) sets ALERT bit 5 when the carrier
+loop's lock falls, enables it onto `status_alert` by ALERT_MASK bit 5
+(reset 0), and reads VERSION 0x0202. The frozen RTL, bench and flow stay as
+they are, so that `make` rebuilds release 1.0 exactly. The RTL, bench and
+document changes are patches in eco/lock_lost, and `make eco_lock_lost`
+patches release 1.0's final database. Its sign-off configuration is
+signoff/lanternfish_eco_lock_lost.toml. On run r17's final database the ECO
+added 40 cells (37 gates and 3 scan flip-flops in chain 3), removed 26
+gates of the old cones, moved no cell and routed 239 nets again; the
+frozen check passed with those figures (`--only frozen,goals` in the
+development build, the other goals not measured by that partial run). The
+bench patch passes lock, design, bench, mutants and coverage on the patched
+RTL and its netlist (mutants 28 of 30 and 19 of 20; by the design's own
+bench alone, as a release counts them, too). Run r18, `make signoff
+THREADS=12 RUN=r18` of commit 0806ddd on run r17's stages and that ECO,
+which gives both verdicts, had not finished when this README was written,
+so release 1.1 has no SIGNOFF PASS yet, and the kit's DRC with its extra
+rules on the 1.1 GDS was still running.
 
 The RTL was frozen at commit b5c3e72 and has since changed only to fix
 review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
 combiner index that counts on across a change of reference, the search set,
 REF_LANE writes, the new reference judged at the old one's wrap) and to
-remove a duplicate register that synthesis merged (d656bb8).
+remove a duplicate register that synthesis merged (d656bb8). Release 1.1
+changes only the register file, through its patch.
 
-What stays open, with the limits met:
+What stays open:
+
+- Release 1.1 is not signed off: run r18 and the release run on the ECO's
+  configuration are still to come.
+- The lock detector advances only with combined symbols, so LOCK_LOST
+  records no loss while the combined stream stops (MBIST, every lane in
+  reset, stopped lane clocks), and LOCK holds its last value (review row
+  E3, stated in revision 2 of the interface manual).
+
+With the limits met:
 
 - Setup at slow keeps the flow's aim of +0.3 ns on every register path of
   the core clock (+0.513 ns), but not on two port paths: `out_data[6]`
   at +0.248 ns and the capture-mode recovery from `rst_n` at +0.209 ns.
-- At a release only the design's own bench counts. It catches 27 of 30
-  mutants and 15 of 20 in control logic (limits 85% and 70%). Five
+- At a release only the design's own bench counts. Release 1.0's catches
+  27 of 30 mutants and 15 of 20 in control logic (limits 85% and 70%). Five
   survivors are caught only by the extra bench: the group gate enable and
   stagger count of `lf_clock_reset` (12, 90, 98) by the stagger run, and
   the combiner's late change and skip (95, 110) by the reference timing
-  run. Survivors 18, 29 and 108 are argued equivalent in the specification
-  by hand. The tool did not prove them.
-- The rtl check rests 302 of 29,213 compare points (the carrier loop's
+  run. Release 1.1's bench catches them in its own runs. Survivors 18, 29
+  and 108 are argued equivalent in the specification by hand. The tool did
+  not prove them.
+- The rtl check rests 326 of 29,213 compare points (the carrier loop's
   multiplier products) on 20,000 random cycles, not on a proof.
 
 The delay search run passes its two noise seeds in the sign-off runs, and
 `make bench_long` passed seeds 3 to 8 (6 of 6 runs) on the RTL of 107484f,
 outside the sign-off runs.
 
-Figures come from run r16 (runs/r16_signoff.rst, runs/signoff.csv)
-unless another run is named.
+Figures are release 1.0's, from run r17 (runs/r17_clean_signoff.rst,
+runs/signoff.csv), equal to run r16's, unless another run is named.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 100 MHz, setup at slow with 5% OCV, every mode | core clock paths +0.513 ns in func, mbist and capture; shift +1.238 ns | r16 | met |
-| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.132 ns (fast) | r16 | met |
-| recovery in capture (rst_n to every flip-flop) | +0.209 ns at slow | r16 | met |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r16 | met |
-| output port, 4.0 ns to out_clk into 10 pF | met, +0.248 ns setup at slow | r16 | met |
-| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r16 | met |
-| registers on port paths within 0.5 ns of their mean | 0.381 ns | r16 | met |
-| clock slew at most 150 ps | 85.4 ps | r16 | met |
-| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r16 (bench) | met |
-| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r16 (bench) | met |
-| about 75,000 cells at LAGS = 2, at most 150,000 | 74,581 at synthesis | r16 | met |
-| die area at most 8,702,500 um2 | 8,702,500 um2 | r16 | met |
-| core utilization 52% | 52.39% on the routed database | r16 | met |
-| hold buffers under 8% of cell area | 1.54% (hold and delay cells, 21,268 um2) | r16 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.3 mW, the worse), fed in the supply pads: 0.363% VDD, 0.351% VSS at 1x; shift: 0.384% VDD, 0.354% VSS at 1.25x | r16 | met |
-| eight chains within 10%, every chain shifts | 1,140 to 1,191 (4.5%); all eight flush on the final netlist | r16 | met |
-| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r16 | met |
-| every bench run on both netlists, four lane clock phases; equivalence | 24 of 24 runs pass on both netlists; equivalent | r16 | met |
-| final netlist matches the RTL | passes (302 of 29,213 compare points by 20,000 random cycles) | r16 | met |
-| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r16 | met |
-| clock-domain crossings | passed | r16 | met |
-| mutants, 85% and 70% in control logic | 28 of 30 and 19 of 20 (93.3% and 95%); by the design's own bench alone 27 of 30 and 15 of 20 | r16 | met |
-| coverage, 90% of lines and branches | 98.8% and 98.6%, by the design's own bench alone | r16 | met |
-| GDS with seal ring, bond pads and fill; DRC | passed; the kit's extra rules are not run, the signoff command's default above 10,000 cells | r16 | met |
-| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r16 | met |
-| antenna rules | passed | r16 | met |
-| electrical limits | passed | r16 | met |
-| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass | r16 | met |
+| 100 MHz, setup at slow with 5% OCV, every mode | core clock paths +0.513 ns in func, mbist and capture; shift +1.238 ns | r17 | met |
+| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.132 ns (fast) | r17 | met |
+| recovery in capture (rst_n to every flip-flop) | +0.209 ns at slow | r17 | met |
+| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r17 | met |
+| output port, 4.0 ns to out_clk into 10 pF | met, +0.248 ns setup at slow | r17 | met |
+| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r17 | met |
+| registers on port paths within 0.5 ns of their mean | 0.381 ns | r17 | met |
+| clock slew at most 150 ps | 85.4 ps | r17 | met |
+| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r17 (bench) | met |
+| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r17 (bench) | met |
+| about 75,000 cells at LAGS = 2, at most 150,000 | 74,581 at synthesis | r17 | met |
+| die area at most 8,702,500 um2 | 8,702,500 um2 | r17 | met |
+| core utilization 52% | 52.39% on the routed database | r17 | met |
+| hold buffers under 8% of cell area | 1.54% (hold and delay cells, 21,268 um2) | r17 | met |
+| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.3 mW, the worse), fed in the supply pads: 0.363% VDD, 0.351% VSS at 1x; shift: 0.384% VDD, 0.354% VSS at 1.25x | r17 | met |
+| eight chains within 10%, every chain shifts | 1,140 to 1,191 (4.5%); all eight flush on the final netlist | r17 | met |
+| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r17 | met |
+| every bench run on both netlists, four lane clock phases; equivalence | 24 of 24 runs pass on both netlists; equivalent | r17 | met |
+| final netlist matches the RTL | passes (326 of 29,213 compare points by 20,000 random cycles) | r17 | met |
+| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r17 | met |
+| clock-domain crossings | passed | r17 | met |
+| mutants, 85% and 70% in control logic | 28 of 30 and 19 of 20 (93.3% and 95%); by the design's own bench alone 27 of 30 and 15 of 20 | r17 | met |
+| coverage, 90% of lines and branches | 98.8% and 98.6%, by the design's own bench alone | r17 | met |
+| GDS with seal ring, bond pads and fill; DRC | passed; the kit's extra rules are not run, the signoff command's default above 10,000 cells | r17 | met |
+| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r17 | met |
+| antenna rules | passed | r17 | met |
+| electrical limits | passed | r17 | met |
+| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass | r17 | met |
 
 The hand-off views (`make views`) and the packaging set (`make handoff`:
 GDS, pad order, bonding list, the IR reports of both modes with a drop map
-of each rail, and a manifest) come from run r16's build. The drop map of the
+of each rail, and a manifest) of release 1.0 come from run r16's build, and
+run r17 made them again from its own. The drop map of the
 worst rail, VDD in the functional workload, is runs/ir_func_vdd.png.
 
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
---only lock,design,bench,mutants,coverage` on the RTL, the reference model's
-self-test and its failing case, the flow through placement (`make place`),
+--only lock,design,bench,mutants,coverage` on the RTL, `--only
+lock,design,bench` of release 1.1's configuration on its patched copy, the
+reference model's self-test and its failing case, the flow through placement (`make place`),
 `signoff run --early` on the placed database, the floorplan and scan check
 and its failing case, the routed-database check's failing case, the scan
 chain flush on the placed netlist, the SRAM gate check at RTL and the
-four-state reset check, each with its failing case. On this machine it takes
-about 16 minutes at six threads (CI of 6a77ebb).
+four-state reset check, each with its failing case. On this machine it took
+about 16 minutes at six threads (CI of 6a77ebb), and 46 minutes at three
+threads beside two sign-off runs (CI of 0806ddd, 15 of 15 steps passed).
 
 | Command | What it does |
 |---|---|
@@ -122,7 +146,7 @@ about 16 minutes at six threads (CI of 6a77ebb).
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in every mode, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, GDS with seal ring, bond pads and fill |
 | `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
-| `make signoff RUN=<run>` | every stage to the GDS, `signoff run` with every check (figures into runs/signoff.csv), the views, the own checks and the hand-off |
+| `make signoff RUN=<run>` | every stage to the GDS and release 1.1's ECO, `signoff run` with every check on both configurations side by side (figures into runs/signoff.csv), the views, the own checks and the hand-off of both |
 | `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
 | `make check_routed` | utilization and hold-buffer share of the final database |
 | `make ir_shift` | static IR drop per rail in shift with random fill, fed at the supply pads |
@@ -133,6 +157,9 @@ about 16 minutes at six threads (CI of 6a77ebb).
 | `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
 | `make bench_review` | the six runs on reference lane changes and rejoins, which the mutant and coverage checks also run as an extra bench |
 | `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
+| `make eco_source`, `make eco_synth` | release 1.1's patched copy of rtl, tb, doc, model and scripts in build/eco_lock_lost/src, and its netlist |
+| `make eco_lock_lost` | release 1.1's ECO on release 1.0's final database, to its GDS with seal ring and fill in build/eco_lock_lost/ |
+| `make eco_drc_extra` | the kit's DRC with its extra rules on release 1.1's GDS, outside `make signoff` (over an hour) |
 | `make ci` | all of the above that CI runs |
 
 Tools: the `signoff` command installed on the build machine is the project's
