@@ -82,4 +82,7 @@ the ECO build above, which make kept by their input hashes, so it ran the
 two signoff runs side by side at 6 threads each, then the views, the own
 checks and the hand-off of both databases.
 
-R18_RESULT
+Run r18 had not finished when this record was written. Until its verdicts
+are recorded here, release 1.1 is not signed off. The DRC with the kit's
+extra rules on the 1.1 GDS (``make eco_drc_extra``) was also still
+running, and the release run on the ECO's configuration was not started.

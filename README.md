@@ -28,9 +28,10 @@ not yet signed off.
 Run r17 is `make signoff THREADS=8 RUN=r17` on a fresh clone of commit
 f02618a with an empty build folder and an empty HOME, the first whole
 `make signoff` of release 1.0's flow from an empty build folder: SIGNOFF
-PASS with 29 checks passed, and every figure that runs/signoff.csv records
-equal to run r16's (runs/r17_clean_signoff.rst). Run r16 had built on run r15's stages,
-and its release run r16r made 107484f release 1.0 (runs/r16_signoff.rst).
+PASS with 29 checks passed, all 19 steps passed, and every figure that
+runs/signoff.csv records equal to run r16's (runs/r17_clean_signoff.rst).
+Run r16 had built on run r15's stages, and its release run r16r made
+107484f release 1.0 (runs/r16_signoff.rst).
 
 Release 1.1 (doc/eco_lock_lost.rst) sets ALERT bit 5 when the carrier
 loop's lock falls, enables it onto `status_alert` by ALERT_MASK bit 5
