@@ -50,9 +50,9 @@ eco_synth: $(ECO_BUILD)/synth.v
 ECO_REPAIR_STEPS ?= func
 ECO_INPUTS := $(BUILD)/final.odb $(BUILD)/synth.v $(BUILD)/chains.txt $(ECO_BUILD)/synth.v \
   $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/scan.tcl flow/extract.tcl \
-  flow/eco_cones.py flow/eco_lock_lost.tcl flow/eco_lock_lost_repair.tcl
+  flow/eco_cones.py flow/eco_ports.tcl flow/eco_lock_lost.tcl flow/eco_lock_lost_repair.tcl
 ECO_FINISH_INPUTS := $(ECO_BUILD)/eco.odb flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/split_nets.py \
-  flow/eco_lock_lost_finish.tcl flow/finish_gds.py $(wildcard flow/fill_*.py)
+  flow/eco_ports.tcl flow/eco_lock_lost_finish.tcl flow/finish_gds.py $(wildcard flow/fill_*.py)
 ECO_ENV := BUILD_DIR=$(ECO_BUILD) OUT_DIR=$(ECO_BUILD) THREADS=$(THREADS) SDC=$(SDC)
 
 $(ECO_BUILD)/eco.sha256: $(ECO_INPUTS) FORCE

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/eco_ports.tcl
 
 set_thread_count $threads
 
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
 foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
+set ports [eco_ports_lift $block]
 global_route -start_incremental
 
 proc center {inst} {
@@ -456,6 +458,8 @@ dict for {name place} $start_places {
     $inst setPlacementStatus PLACED
   }
 }
+
+eco_ports_restore $ports
 
 # every cell that the start lacks, for the repair rounds
 set report [open $::env(OUT_DIR)/eco_patch_cells.txt w]

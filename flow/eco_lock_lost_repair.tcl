@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/eco_ports.tcl
 
 set_thread_count $threads
 
@@ -73,6 +74,7 @@ foreach inst [$block getInsts] {
 foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
+set ports [eco_ports_lift $block]
 
 global_route -start_incremental
 
@@ -215,6 +217,8 @@ set violations [check_antennas -report_file $::env(OUT_DIR)/eco_${mode}_antenna.
 if {$violations > 0} {
   error "eco repair: $violations nets break the antenna rules after two rounds of diodes"
 }
+
+eco_ports_restore $ports
 
 # the start's dont_touch and lock are put back as they were
 foreach inst [$block getInsts] {
