@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
-set ports [eco_ports_lift $block]
+set ports [eco_ports_hold $block]
 global_route -start_incremental
 
 proc center {inst} {
@@ -459,7 +459,7 @@ dict for {name place} $start_places {
   }
 }
 
-eco_ports_restore $ports
+eco_ports_release $ports
 
 # every cell that the start lacks, for the repair rounds
 set report [open $::env(OUT_DIR)/eco_patch_cells.txt w]

@@ -18,7 +18,7 @@ if {$split_nets ne {}} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   source $platform/setRC.tcl
   set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
-  set ports [eco_ports_lift $block]
+  set ports [eco_ports_hold $block]
   global_route -start_incremental
   foreach name $split_nets {
     odb::dbWire_destroy [[$block findNet $name] getWire]
@@ -29,7 +29,7 @@ if {$split_nets ne {}} {
   if {$violations > 0} {
     error "$violations antenna violations after routing the split nets again"
   }
-  eco_ports_restore $ports
+  eco_ports_release $ports
 }
 
 # names and supplies

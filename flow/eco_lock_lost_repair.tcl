@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
-set ports [eco_ports_lift $block]
+set ports [eco_ports_hold $block]
 
 global_route -start_incremental
 
@@ -218,7 +218,7 @@ if {$violations > 0} {
   error "eco repair: $violations nets break the antenna rules after two rounds of diodes"
 }
 
-eco_ports_restore $ports
+eco_ports_release $ports
 
 # the start's dont_touch and lock are put back as they were
 foreach inst [$block getInsts] {

@@ -1,30 +1,23 @@
-# The 1.0 finish draws each port past its pad toward the bond pad. Left in
-# place, those pins are targets for the detailed router, which then wires
-# the port nets to their pads across the pad ring (run r18: Metal5 spacing
-# and cut faults on spi_cs_n, test_mode and two lane inputs, and an M4.b
-# space fault beside them). The pins leave the session while it routes and
-# come back with the same shapes.
-proc eco_ports_lift {block} {
-  set saved {}
+# The 1.0 finish draws each port past its pad toward the bond pad, and the
+# port nets have no wires. Left as they are, the detailed router wires all
+# 38 of them to their pads across the pad ring (run r18: Metal5 spacing and
+# cut faults on four of them and an M4.b space fault at a fifth). The port
+# nets are made special while a session routes, which the routers leave
+# alone, and ordinary again afterwards.
+proc eco_ports_hold {block} {
+  set held {}
   foreach bterm [$block getBTerms] {
-    foreach pin [$bterm getBPins] {
-      set boxes [lmap box [$pin getBoxes] {
-        list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }]
-      lappend saved [list $bterm [$pin getPlacementStatus] $boxes]
-      odb::dbBPin_destroy $pin
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+      $net setSpecial
+      lappend held $net
     }
   }
-  return $saved
+  return $held
 }
 
-proc eco_ports_restore {saved} {
-  foreach entry $saved {
-    lassign $entry bterm status boxes
-    set pin [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      odb::dbBox_create $pin {*}$box
-    }
-    $pin setPlacementStatus $status
+proc eco_ports_release {held} {
+  foreach net $held {
+    $net clearSpecial
   }
 }
