@@ -82,7 +82,45 @@ the ECO build above, which make kept by their input hashes, so it ran the
 two signoff runs side by side at 6 threads each, then the views, the own
 checks and the hand-off of both databases.
 
-Run r18 had not finished when this record was written. Until its verdicts
-are recorded here, release 1.1 is not signed off. The DRC with the kit's
-extra rules on the 1.1 GDS (``make eco_drc_extra``) was also still
-running, and the release run on the ECO's configuration was not started.
+The 1.0 configuration gave SIGNOFF PASS with 29 checks passed in 113
+minutes at 6 threads, every figure equal to run r17's, so the release 1.0
+sources keep their verdict under the new ``make signoff``.
+
+The ECO's configuration failed two checks, both on the pad ring::
+
+  FAIL  drc          3 of 4 items passed, 4482 s
+        fail rule/M4.b: 2 of '5.17. M4.b: Min. Metal4 space or notch:
+          0.21 um.' at (1912.95, 137.56) in lanternfish
+  FAIL  routing      4 of 6 items passed, 5244 s
+        fail rules/Metal_Spacing/Metal5: 2 ...: spi_cs_n at 864.280
+          2813.030 um, test_mode at 1694.283 2813.030 um
+        fail rules/Minimum_Cut/Metal5: 2 ...: lane2_data[4] at 871.200
+          137.007 um, lane2_data[7] at 1182.720 137.007 um
+
+Every other check of the ECO that had reported passed, among them frozen,
+equiv and rtl (the patched database against the patched RTL), bench and
+gatesim (24 of 24, the patched bench on the ECO's netlists, the stagger
+check on the chains included), crossings, slack, electrical, parasitics,
+ir and mutants (by the design's own bench alone 95% in control logic).
+
+All four routing faults lie on port nets, at the pins that the 1.0 finish
+draws past each pad toward its bond pad, and the M4.b faults lie at the pin
+of ``lane3_data[2]``. The port nets have no wires in the 1.0 final
+database, and 38 of them have wires in the ECO's: the ECO's detailed route
+of the whole die wired every port net that still held a global routing
+guide to its pad. The 1.0 flow never routes after the finish has drawn the
+ports.
+
+Two fixes failed before the third was started. Taking the pins out of the
+routing session stopped global routing (``GRT-0042: Pin clk does not have
+geometries in a valid routing layer``). Holding the port nets as special
+nets stopped the detailed router on their old guides (``DRT-0218: Guide is
+not connected to design for net test_mode``). The ECO now removes whatever
+wires a routing session gives the port nets, after each route (90894f8).
+Its rebuild had not finished when this record was written, so the misses
+stand in signoff/pending, and release 1.1 is not signed off.
+
+The DRC with the kit's extra rules (``make eco_drc_extra``) was started on
+the GDS of this first ECO build, which has the port wires above, and had
+not finished either. The release run on the ECO's configuration was not
+started.

@@ -225,6 +225,16 @@ Runs
      - 0 (router and main deck)
      - 1,384,407 (routed)
      - r17_clean_signoff.rst
+   * - r18
+     - 0806ddd (r17's stages, ECO built in a development folder)
+     - make signoff: 1.0 SIGNOFF PASS; ECO SIGNOFF FAIL (drc, routing)
+     - 1.0 as r17
+     - 0
+     - 1.0 as r17
+     - 0
+     - ECO: 2 (M4.b) and 4 router faults, on port wires
+     - 1.0 as r17
+     - r18_release_1_1.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

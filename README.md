@@ -46,11 +46,18 @@ frozen check passed with those figures (`--only frozen,goals` in the
 development build, the other goals not measured by that partial run). The
 bench patch passes lock, design, bench, mutants and coverage on the patched
 RTL and its netlist (mutants 28 of 30 and 19 of 20; by the design's own
-bench alone, as a release counts them, too). Run r18, `make signoff
-THREADS=12 RUN=r18` of commit 0806ddd on run r17's stages and that ECO,
-which gives both verdicts, had not finished when this README was written,
-so release 1.1 has no SIGNOFF PASS yet, and the kit's DRC with its extra
-rules on the 1.1 GDS was still running.
+bench alone, as a release counts them, too). Run r18, `make signoff THREADS=12 RUN=r18` of commit 0806ddd on run r17's
+stages and that ECO, gave SIGNOFF PASS for release 1.0's configuration and
+SIGNOFF FAIL for the ECO's, on drc (M4.b, 2) and routing (Metal5 spacing 2,
+minimum cut 2), all at port pins on the pad ring: the ECO's detailed route
+had wired 38 port nets, which have no wires in release 1.0, to their pads.
+Every other check of the ECO that had reported passed, frozen, equiv, rtl,
+bench, gatesim and mutants among them (runs/r18_release_1_1.rst). The ECO
+now removes those wires after each route (90894f8); its rebuild had not
+finished when this README was written, so the misses stand in
+signoff/pending, and release 1.1 has no SIGNOFF PASS. The kit's DRC with
+its extra rules on the 1.1 GDS and the release run have not been run on a
+passing ECO.
 
 The RTL was frozen at commit b5c3e72 and has since changed only to fix
 review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
@@ -61,8 +68,9 @@ changes only the register file, through its patch.
 
 What stays open:
 
-- Release 1.1 is not signed off: run r18 and the release run on the ECO's
-  configuration are still to come.
+- Release 1.1 is not signed off: the ECO with the port wires removed needs
+  its `make signoff`, the DRC with the kit's extra rules and the release
+  run on the ECO's configuration.
 - The lock detector advances only with combined symbols, so LOCK_LOST
   records no loss while the combined stream stops (MBIST, every lane in
   reset, stopped lane clocks), and LOCK holds its last value (review row
