@@ -103,6 +103,45 @@ gatesim (24 of 24, the patched bench on the ECO's netlists, the stagger
 check on the chains included), crossings, slack, electrical, parasitics,
 ir and mutants (by the design's own bench alone 95% in control logic).
 
+The ECO's figures against release 1.0's, both from run r18 (the ECO's
+from the first build, with the port wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO, first build
+   * - cells added, removed, moved; nets rerouted
+     -
+     - 40, 26, 0; 239
+   * - setup at slow: func (out_data binds), capture, shift
+     - +0.248, +0.209, +1.238 ns
+     - +0.228, +0.204, +1.243 ns
+   * - hold at fast, every mode
+     - +0.132 ns
+     - +0.131 ns
+   * - functional IR drop at 1x (worst rail), power
+     - 0.363%, 69.28 mW
+     - 0.363%, 69.30 mW
+   * - clock slew, port registers against their mean
+     - 85.4 ps, 0.381 ns
+     - 88.3 ps, 0.379 ns
+   * - cells at synthesis, cell area
+     - 74,581, 1,384,407 um2
+     - 74,683, 1,384,688 um2
+   * - chain lengths
+     - 1,140 to 1,191
+     - 1,140 to 1,191 (chain 3 from 1,159 to 1,162)
+   * - mutants (design's own bench alone), coverage
+     - 90.0% and 75.0%; 98.8% and 98.6%
+     - 93.3% and 95.0%; 98.8% and 98.6%
+
+The func setup figure binds at ``out_data``, whose port nets are among the
+38 that the first build wired, so it is expected to move back with them.
+Shift IR and the hold-buffer share of the ECO's database come from the own
+checks of run r18, which had not reached them when this was written.
+
 All four routing faults lie on port nets, at the pins that the 1.0 finish
 draws past each pad toward its bond pad, and the M4.b faults lie at the pin
 of ``lane3_data[2]``. The port nets have no wires in the 1.0 final
