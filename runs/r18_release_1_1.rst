@@ -156,8 +156,13 @@ geometries in a valid routing layer``). Holding the port nets as special
 nets stopped the detailed router on their old guides (``DRT-0218: Guide is
 not connected to design for net test_mode``). The ECO now removes whatever
 wires a routing session gives the port nets, after each route (90894f8).
-Its rebuild had not finished when this record was written, so the misses
-stand in signoff/pending, and release 1.1 is not signed off.
+``make eco_lock_lost THREADS=8`` of 90894f8 rebuilt the ECO in the
+development folder in 39 minutes and its finish in 18. It removed the wires
+of 38 port nets after the patch's route and of 37 after the repair round's,
+and found the same patch as before (no repair cells, two antenna nets). Its
+final database has no port net with a wire, as in release 1.0, and
+extraction split no net. No sign-off of it has run yet, so the misses stand
+in signoff/pending, and release 1.1 is not signed off.
 
 The DRC with the kit's extra rules (``make eco_drc_extra``) was started on
 the GDS of this first ECO build, which has the port wires above, and had
