@@ -53,9 +53,10 @@ minimum cut 2), all at port pins on the pad ring: the ECO's detailed route
 had wired 38 port nets, which have no wires in release 1.0, to their pads.
 Every other check of the ECO that had reported passed, frozen, equiv, rtl,
 bench, gatesim and mutants among them (runs/r18_release_1_1.rst). The ECO
-now removes those wires after each route (90894f8); its rebuild had not
-finished when this README was written, so the misses stand in
-signoff/pending, and release 1.1 has no SIGNOFF PASS. The kit's DRC with
+now removes those wires after each route (90894f8). Rebuilt so, its final
+database has no port net with a wire, as in release 1.0, but no sign-off of
+it has run yet, so the misses stand in signoff/pending, and release 1.1 has
+no SIGNOFF PASS. The kit's DRC with
 its extra rules on the 1.1 GDS and the release run have not been run on a
 passing ECO.
 
