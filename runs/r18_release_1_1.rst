@@ -161,7 +161,9 @@ development folder in 39 minutes and its finish in 18. It removed the wires
 of 38 port nets after the patch's route and of 37 after the repair round's,
 and found the same patch as before (no repair cells, two antenna nets). Its
 final database has no port net with a wire, as in release 1.0, and
-extraction split no net. No sign-off of it has run yet, so the misses stand
+extraction split no net. A partial run (``--only frozen``, 210 s) passed
+frozen on it with 40 cells added, 26 removed, 0 moved and 201 nets rerouted,
+the 38 port nets fewer. No full sign-off of it has run yet, so the misses stand
 in signoff/pending, and release 1.1 is not signed off.
 
 The DRC with the kit's extra rules (``make eco_drc_extra``) was started on
