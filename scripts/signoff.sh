@@ -49,18 +49,20 @@ finish() {
 }
 
 # The 1.0 flow to the finished GDS. Its signoff run then shares the threads
-# with the ECO, which starts from its final database.
+# with the ECO, which starts from its final database. The own checks run
+# beside the two signoff runs on the cores that those leave free.
 half=$((threads / 2))
+own=${OWN_THREADS:-2}
 step build make finish THREADS="$threads"
 background signoff signoff run signoff/lanternfish.toml -j "$half" --record --out build/signoff/lanternfish
 step eco_build make eco_lock_lost THREADS="$((threads - half))"
 background signoff_eco signoff run signoff/lanternfish_eco_lock_lost.toml -j "$((threads - half))" --record \
     --out build/signoff/lanternfish_eco_lock_lost
-finish signoff
-finish signoff_eco
+
+export THREADS="$own"
 
 # hand-off views
-step views make views THREADS="$threads"
+step views make views THREADS="$own"
 
 # own checks on the final database and netlist, each with its failing case
 step check_routed make check_routed
@@ -70,7 +72,7 @@ step ir_shift make ir_shift
 step ir_shift_bad make ir_shift_bad
 step chain_flush_final make chain_flush_final
 step chain_flush_bad make chain_flush_bad
-step bench_review make bench_review THREADS="$threads"
+step bench_review make bench_review THREADS="$own"
 step sram_gate_final make sram_gate_final
 step sram_gate_bad make sram_gate_bad
 step reset_x_final scripts/reset_x.sh build/lanternfish/final.v
@@ -80,7 +82,7 @@ step check_gds_keepout_bad make check_gds_keepout_bad
 
 # the same checks on the ECO's final database and netlist
 eco=build/eco_lock_lost
-step eco_views make views THREADS="$threads" VIEWS_DB=$eco/final.odb VIEWS_GDS=$eco/final.gds VIEWS_DIR=$eco/views
+step eco_views make views THREADS="$own" VIEWS_DB=$eco/final.odb VIEWS_GDS=$eco/final.gds VIEWS_DIR=$eco/views
 step eco_check_routed make check_routed ROUTED_DB=$eco/final.odb
 step eco_power_sources bash -c "diff <(DB=$eco/final.odb openroad -no_init -exit scripts/power_sources.tcl | grep '^sources\.') <(grep '^sources\.' signoff/lanternfish_eco_lock_lost.toml)"
 step eco_ir_shift make ir_shift IR_SHIFT_DB=$eco/final.odb IR_SHIFT_NETLIST=$eco/final.v IR_SHIFT_DIR=$eco/ir_shift
@@ -88,6 +90,9 @@ step eco_chain_flush_final scripts/chain_flush.sh $eco/final.v $eco/chains.txt
 step eco_sram_gate_final scripts/sram_gate.sh $eco/final.v
 step eco_reset_x_final scripts/reset_x.sh $eco/final.v
 step eco_check_gds_keepout python3 scripts/check_gds_keepout.py $eco/final.gds $eco/final.def
+
+finish signoff
+finish signoff_eco
 
 # packaging set, after the reports that it collects
 step handoff make handoff RUN="${RUN:-}"
