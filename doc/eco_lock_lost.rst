@@ -127,6 +127,13 @@ judged by the signoff command, like every other mode. The finish reroutes
 any net that the extractor splits, redoes the fill and writes the GDS with
 the seal ring. It keeps the port shapes that the 1.0 finish drew.
 
+The port nets have no wires in the 1.0 database, because the 1.0 finish
+draws each port from its pad toward the bond pad after the last route. A
+detailed route of the whole die wires them to their pads across the pad
+ring, which broke the Metal4 and Metal5 spacing and cut rules there in the
+first build (run r18). The ECO therefore removes any wire that a routing
+session gives a port net, after every route.
+
 ECO targets
 -----------
 

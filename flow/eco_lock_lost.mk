@@ -106,3 +106,10 @@ eco_drc_extra: $(ECO_BUILD)/final.gds
 	  | grep -c '^>' | grep -qx 1 || { echo "eco_drc_extra: the variant must differ in extra_rules alone"; exit 1; }
 	signoff run $(ECO_BUILD)/lanternfish_eco_lock_lost_drc_extra.toml --only drc -j $(THREADS) \
 	  --out build/signoff/lanternfish_eco_lock_lost_drc_extra
+
+# the picture of the new cells in runs/
+.PHONY: eco_image
+eco_image: $(ECO_BUILD)/final.gds
+	BOXES=$(ECO_BUILD)/image_boxes.txt $(ECO_ENV) $(OPENROAD) flow/image_eco.tcl > $(ECO_BUILD)/image.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/image.log; exit 1; }
+	klayout -zz -rd boxes=$(ECO_BUILD)/image_boxes.txt -rd picture=runs/eco_lock_lost.png -r flow/image_eco.py
