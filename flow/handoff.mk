@@ -3,6 +3,7 @@
 HANDOFF_DB ?= $(BUILD)/final.odb
 HANDOFF_GDS ?= $(BUILD)/final.gds
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
+HANDOFF_CONFIG ?= signoff/$(DESIGN).toml
 HANDOFF_SHIFT ?= $(BUILD)/ir_shift
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN := $(HANDOFF_DIR)_run
@@ -36,7 +37,7 @@ handoff:
 	$(call run_handoff,bond_pads,klayout -zz -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds \
 	  -rd bonding_list=$(HANDOFF_DIR)/bonding_list.csv -r scripts/check_bond_pads.py)
 	$(call run_handoff,ir,$(OPENROAD) -python scripts/ir_summary.py $(HANDOFF_DB) $(HANDOFF_GDS) \
-	  signoff/$(DESIGN).toml $(HANDOFF_SIGNOFF) $(HANDOFF_SHIFT) $(HANDOFF_DIR))
+	  $(HANDOFF_CONFIG) $(HANDOFF_SIGNOFF) $(HANDOFF_SHIFT) $(HANDOFF_DIR))
 	$(call run_handoff,manifest,python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(DESIGN) $(RUN) $(HANDOFF_DB))
 	@grep -h "^pads:\|^bond pads:\|^func \|^shift " $(HANDOFF_RUN)/pads.log $(HANDOFF_RUN)/bond_pads.log $(HANDOFF_RUN)/ir.log
 	@cat $(HANDOFF_DIR)/manifest.rst

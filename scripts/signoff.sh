@@ -98,7 +98,8 @@ finish signoff_eco
 step handoff make handoff RUN="${RUN:-}"
 step handoff_bad make handoff_bad
 step eco_handoff make handoff RUN="${RUN:-}" HANDOFF_DB=$eco/final.odb HANDOFF_GDS=$eco/final.gds \
-    HANDOFF_SIGNOFF=build/signoff/lanternfish_eco_lock_lost HANDOFF_SHIFT=$eco/ir_shift HANDOFF_DIR=build/handoff_eco
+    HANDOFF_SIGNOFF=build/signoff/lanternfish_eco_lock_lost HANDOFF_CONFIG=signoff/lanternfish_eco_lock_lost.toml \
+    HANDOFF_SHIFT=$eco/ir_shift HANDOFF_DIR=build/handoff_eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
