@@ -167,5 +167,7 @@ folder, and the bounds follow from them:
        antenna round and the detailed router move beside them, and the
        fill, with room for the repair buffers' nets
 
-In the ECO run of this release the figures were 40 cells added, 26 removed,
-0 resized, 0 moved and 239 nets rerouted (runs/r18_release_1_1.rst).
+In the ECO of this release the figures were 40 cells added, 26 removed, 0
+resized, 0 moved and 201 nets rerouted (run r20,
+runs/r20_release_1_1.rst). The first build, whose router had wired the 38
+port nets, rerouted 239.

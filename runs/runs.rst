@@ -235,6 +235,46 @@ Runs
      - ECO: 2 (M4.b) and 4 router faults, on port wires
      - 1.0 as r17
      - r18_release_1_1.rst
+   * - r19
+     - 0684ad8 (r17's stages and the rebuilt ECO)
+     - make signoff, stopped: the ECO's signoff run killed for want of memory
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - r20_release_1_1.rst
+   * - r20
+     - 7ff0f9c (r17's stages and the rebuilt ECO)
+     - make signoff: 1.0 SIGNOFF PASS; ECO SIGNOFF FAIL (rtl; drc and routing on stale pending rows)
+     - 1.0 as r17; ECO +0.513 (out_data +0.245, capture recovery +0.207)
+     - 0
+     - ECO +0.131 at fast, every mode met
+     - 0
+     - 0 (router and main deck), both
+     - 1.0 as r17; ECO 1,384,688
+     - r20_release_1_1.rst
+   * - r20r
+     - eefc758, on r20's database
+     - release run of the ECO, SIGNOFF PASS
+     - as r20's ECO
+     - as r20's ECO
+     - as r20's ECO
+     - as r20's ECO
+     - as r20's ECO
+     - as r20's ECO
+     - r20_release_1_1.rst
+   * - r20b
+     - eefc758, on r20's database
+     - the ECO's rtl check alone, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20_release_1_1.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

@@ -21,9 +21,58 @@ bonding list.
 
 ## Status
 
-Release 1.0 is signed off, and is commit 107484f. Release 1.1, which adds
-the LOCK_LOST alert as an ECO on release 1.0's final database, is built but
-not yet signed off.
+Release 1.0 is signed off, and is commit 107484f. Release 1.1 is commit
+eefc758, and its release run r20r gave SIGNOFF PASS. It is not yet signed
+off as a whole, because the one `make signoff` of it (run r20) failed the
+ECO's rtl check and its hand-off step, although both pass on the same
+database since (see below). `make` still rebuilds release 1.0 exactly.
+
+Release 1.1 (doc/eco_lock_lost.rst) sets ALERT bit 5 when the carrier
+loop's lock falls, enables it onto `status_alert` by ALERT_MASK bit 5
+(reset 0), and reads VERSION 0x0202. It is a functional ECO on release
+1.0's final database. The RTL, bench and document changes are patches in
+eco/lock_lost that make applies to a copy, `make eco_lock_lost` patches the
+database, and the sign-off configuration is
+signoff/lanternfish_eco_lock_lost.toml. The ECO added 40 cells (37 gates
+and 3 scan flip-flops in chain 3), removed 26 gates of the old cones, moved
+no cell and routed 201 nets again.
+
+![ECO cells](runs/eco_lock_lost.png)
+
+The picture (`make eco_image`) shows the 40 new cells in red among the
+register file's cells, with a wide frame so that they show at this scale.
+
+Run r20, `make signoff THREADS=12 RUN=r20` of commit 7ff0f9c on run r17's
+flow stages and the ECO, gave SIGNOFF PASS for release 1.0's configuration
+with every figure equal to run r17's, and every own check passed on both
+final databases. The ECO's configuration gave SIGNOFF FAIL with 27 checks
+passed: drc and routing failed only because run r18's three pending rows
+matched nothing any more, and rtl failed on registers outside the patch
+after the check had switched to a second, optimising read of the RTL. The
+same rtl inputs passed in runs r18, r20r and r20b (the rtl check alone). The ECO's hand-off step failed
+on a wrong configuration name, fixed in 96689a4. Run r20r, `signoff run
+signoff/lanternfish_eco_lock_lost.toml --release` on commit eefc758 (run
+r20's figures, the pending rows removed) and run r20's database, gave
+SIGNOFF PASS with 31 checks passed. The packaging set of release 1.1 was
+made from the ECO's database and run r20r's reports with `make handoff`
+(96689a4), and the views by run r20 (runs/r20_release_1_1.rst).
+
+| Figure (run r20) | Release 1.0 | Release 1.1 |
+|---|---|---|
+| cells added, removed, moved; nets rerouted | | 40, 26, 0; 201 |
+| setup at slow: core clock registers, out_data[6], capture recovery, shift | +0.513, +0.248, +0.209, +1.238 ns | +0.513, +0.245, +0.207, +1.243 ns |
+| hold at fast: func; capture and shift | +0.137; +0.132 ns | +0.139; +0.131 ns |
+| functional IR drop at 1x, VDD and VSS; power | 0.363%, 0.351%; 69.28 mW | 0.363%, 0.351%; 69.30 mW |
+| shift IR drop at 1.25x, VDD and VSS | 0.384%, 0.354% | 0.389%, 0.359% |
+| hold-buffer share | 1.54% | 1.54% |
+| utilization | 52.39% | 52.40% |
+| chain lengths | 1,140 to 1,191 | 1,140 to 1,191 (chain 3 from 1,159 to 1,162), all eight flushed |
+| mutants by the design's own bench alone | 27 of 30, 15 of 20 | 28 of 30, 19 of 20 |
+
+The kit's DRC with its extra rules (`make eco_drc_extra`) on release 1.1's
+GDS has no verdict yet: five of its six parts reported no error in their
+logs, and the sixth had run for two hours without finishing when this was
+written (runs/r20_release_1_1.rst).
 
 Run r17 is `make signoff THREADS=8 RUN=r17` on a fresh clone of commit
 f02618a with an empty build folder and an empty HOME, the first whole
@@ -32,33 +81,6 @@ PASS with 29 checks passed, all 19 steps passed, and every figure that
 runs/signoff.csv records equal to run r16's (runs/r17_clean_signoff.rst).
 Run r16 had built on run r15's stages, and its release run r16r made
 107484f release 1.0 (runs/r16_signoff.rst).
-
-Release 1.1 (doc/eco_lock_lost.rst) sets ALERT bit 5 when the carrier
-loop's lock falls, enables it onto `status_alert` by ALERT_MASK bit 5
-(reset 0), and reads VERSION 0x0202. The frozen RTL, bench and flow stay as
-they are, so that `make` rebuilds release 1.0 exactly. The RTL, bench and
-document changes are patches in eco/lock_lost, and `make eco_lock_lost`
-patches release 1.0's final database. Its sign-off configuration is
-signoff/lanternfish_eco_lock_lost.toml. On run r17's final database the ECO
-added 40 cells (37 gates and 3 scan flip-flops in chain 3), removed 26
-gates of the old cones, moved no cell and routed 239 nets again; the
-frozen check passed with those figures (`--only frozen,goals` in the
-development build, the other goals not measured by that partial run). The
-bench patch passes lock, design, bench, mutants and coverage on the patched
-RTL and its netlist (mutants 28 of 30 and 19 of 20; by the design's own
-bench alone, as a release counts them, too). Run r18, `make signoff THREADS=12 RUN=r18` of commit 0806ddd on run r17's
-stages and that ECO, gave SIGNOFF PASS for release 1.0's configuration and
-SIGNOFF FAIL for the ECO's, on drc (M4.b, 2) and routing (Metal5 spacing 2,
-minimum cut 2), all at port pins on the pad ring: the ECO's detailed route
-had wired 38 port nets, which have no wires in release 1.0, to their pads.
-Every other check of the ECO that had reported passed, frozen, equiv, rtl,
-bench, gatesim and mutants among them (runs/r18_release_1_1.rst). The ECO
-now removes those wires after each route (90894f8). Rebuilt so, its final
-database has no port net with a wire, as in release 1.0, but no sign-off of
-it has run yet, so the misses stand in signoff/pending, and release 1.1 has
-no SIGNOFF PASS. The kit's DRC with
-its extra rules on the 1.1 GDS and the release run have not been run on a
-passing ECO.
 
 The RTL was frozen at commit b5c3e72 and has since changed only to fix
 review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
@@ -69,9 +91,13 @@ changes only the register file, through its patch.
 
 What stays open:
 
-- Release 1.1 is not signed off: the ECO with the port wires removed needs
-  its `make signoff`, the DRC with the kit's extra rules and the release
-  run on the ECO's configuration.
+- No single `make signoff` has yet given SIGNOFF PASS for both
+  configurations: in run r20 the ECO's rtl check failed on inputs that
+  passed it in runs r18, r20r and r20b, and why it took its second read
+  there was not found. A `make signoff` that fails in rtl alone is run again before
+  anything is changed.
+- The kit's DRC with its extra rules on release 1.1's GDS has no verdict
+  yet (one of its six parts unfinished).
 - The lock detector advances only with combined symbols, so LOCK_LOST
   records no loss while the combined stream stops (MBIST, every lane in
   reset, stopped lane clocks), and LOCK holds its last value (review row
@@ -90,8 +116,10 @@ With the limits met:
   run. Release 1.1's bench catches them in its own runs. Survivors 18, 29
   and 108 are argued equivalent in the specification by hand. The tool did
   not prove them.
-- The rtl check rests 326 of 29,213 compare points (the carrier loop's
-  multiplier products) on 20,000 random cycles, not on a proof.
+- The rtl check rests 302 to 326 of 29,213 compare points (the carrier
+  loop's multiplier products) on 64 random runs of 20,000 cycles, not on a
+  proof (326 in run r17, 302 in run r20), and release 1.1's 302 of 29,222
+  (run r20r).
 
 The delay search run passes its two noise seeds in the sign-off runs, and
 `make bench_long` passed seeds 3 to 8 (6 of 6 runs) on the RTL of 107484f,
@@ -134,8 +162,14 @@ runs/signoff.csv), equal to run r16's, unless another run is named.
 The hand-off views (`make views`) and the packaging set (`make handoff`:
 GDS, pad order, bonding list, the IR reports of both modes with a drop map
 of each rail, and a manifest) of release 1.0 come from run r16's build, and
-run r17 made them again from its own. The drop map of the
-worst rail, VDD in the functional workload, is runs/ir_func_vdd.png.
+runs r17 and r20 made them again from their own. Release 1.1's views come
+from run r20 on the ECO's database (`make views VIEWS_DB=...`), and its
+packaging set from the same database with run r20r's reports (`make
+handoff HANDOFF_DB=... HANDOFF_CONFIG=signoff/lanternfish_eco_lock_lost.toml`),
+whose worst drops at 1x are 0.36% (functional, VDD) and 0.31% (shift,
+VDD). The drop
+map of the worst rail of release 1.0, VDD in the functional workload, is
+runs/ir_func_vdd.png.
 
 ## Building and testing
 
@@ -169,6 +203,7 @@ threads beside two sign-off runs (CI of 0806ddd, 15 of 15 steps passed).
 | `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
 | `make eco_source`, `make eco_synth` | release 1.1's patched copy of rtl, tb, doc, model and scripts in build/eco_lock_lost/src, and its netlist |
 | `make eco_lock_lost` | release 1.1's ECO on release 1.0's final database, to its GDS with seal ring and fill in build/eco_lock_lost/ |
+| `make eco_image` | the picture of the ECO's new cells, runs/eco_lock_lost.png |
 | `make eco_drc_extra` | the kit's DRC with its extra rules on release 1.1's GDS, outside `make signoff` (over an hour) |
 | `make ci` | all of the above that CI runs |
 
