@@ -49,8 +49,9 @@ final databases. The ECO's configuration gave SIGNOFF FAIL with 27 checks
 passed: drc and routing failed only because run r18's three pending rows
 matched nothing any more, and rtl failed on registers outside the patch
 after the check had switched to a second, optimising read of the RTL. The
-same rtl inputs passed in runs r18, r20r and r20b (the rtl check alone). The ECO's hand-off step failed
-on a wrong configuration name, fixed in 96689a4. Run r20r, `signoff run
+same rtl inputs passed in runs r18, r20r and r20b (the rtl check alone).
+The ECO's hand-off step failed on a wrong configuration name, fixed in
+96689a4. Run r20r, `signoff run
 signoff/lanternfish_eco_lock_lost.toml --release` on commit eefc758 (run
 r20's figures, the pending rows removed) and run r20's database, gave
 SIGNOFF PASS with 31 checks passed. The packaging set of release 1.1 was
@@ -67,7 +68,7 @@ made from the ECO's database and run r20r's reports with `make handoff`
 | hold-buffer share | 1.54% | 1.54% |
 | utilization | 52.39% | 52.40% |
 | chain lengths | 1,140 to 1,191 | 1,140 to 1,191 (chain 3 from 1,159 to 1,162), all eight flushed |
-| mutants by the design's own bench alone | 27 of 30, 15 of 20 | 28 of 30, 19 of 20 |
+| mutants by the design's own bench alone (release 1.0's as counted in run r17) | 27 of 30, 15 of 20 | 28 of 30, 19 of 20 |
 
 The kit's DRC with its extra rules (`make eco_drc_extra`) on release 1.1's
 GDS has no verdict yet: five of its six parts reported no error in their
