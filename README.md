@@ -182,8 +182,10 @@ reference model's self-test and its failing case, the flow through placement (`m
 and its failing case, the routed-database check's failing case, the scan
 chain flush on the placed netlist, the SRAM gate check at RTL and the
 four-state reset check, each with its failing case. On this machine it took
-about 16 minutes at six threads (CI of 6a77ebb), and 46 minutes at three
-threads beside two sign-off runs (CI of 0806ddd, 15 of 15 steps passed).
+about 16 minutes at six threads (CI of 6a77ebb), 46 minutes at three
+threads beside two sign-off runs (CI of 0806ddd) and 32 minutes at eight
+threads beside an rtl check and a DRC run (CI of 96689a4, 15 of 15 steps
+passed).
 
 | Command | What it does |
 |---|---|
