@@ -128,14 +128,25 @@ database.
 DRC with the kit's extra rules
 ------------------------------
 
-``make eco_drc_extra THREADS=4`` started at the same time as run r20r, in
-the development folder on a GDS byte for byte the same as run r20's
-(commit 7ff0f9c). Run r19's attempt had been stopped with run r19. The
-signoff command runs the kit's extra rules in six parts. Parts 1 to 5 ended
-with ``Number of DRC errors for maximum rule set: 0`` in their logs, each in
-14 to 46 minutes. Part 0, 164 rules in flat mode on one thread, had run for
-two hours when this was written and had not finished, so the check has no
-verdict yet.
+``make eco_drc_extra THREADS=4`` ran beside run r20r, in the development
+folder, on a GDS whose SHA-256 equals run r20's. Run r19's attempt had been
+stopped with run r19. The signoff command ran the kit's deck with its extra
+rules in six parts and took 2 hours 6 minutes, most of it in one part of
+164 rules in flat mode on one thread::
+
+  FAIL  drc          3 of 4 items passed, 7556 s
+        fail pending/rule/M4.b: nothing fails under the pending row
+          lanternfish_eco_lock_lost:drc:rule/M4.b: remove the row
+
+  gds/wires  pass  0 shapes of the database are missing from the GDS
+  gds/cells  pass  0 cells differ between the GDS and the database
+  deck       pass  ran 863 KLayout rules, density
+
+Every rule of the deck passed. The one failed item is run r18's pending
+row, which the development checkout still held when the run started and
+which eefc758 removed. The check is therefore not a pass as it stands, and
+a run without the row, on its own since it needs about 12 GB, is still
+owed.
 
 Release 1.1 against release 1.0
 -------------------------------

@@ -70,10 +70,10 @@ made from the ECO's database and run r20r's reports with `make handoff`
 | chain lengths | 1,140 to 1,191 | 1,140 to 1,191 (chain 3 from 1,159 to 1,162), all eight flushed |
 | mutants by the design's own bench alone (release 1.0's as counted in run r17) | 27 of 30, 15 of 20 | 28 of 30, 19 of 20 |
 
-The kit's DRC with its extra rules (`make eco_drc_extra`) on release 1.1's
-GDS has no verdict yet: five of its six parts reported no error in their
-logs, and the sixth had run for two hours without finishing when this was
-written (runs/r20_release_1_1.rst).
+The kit's DRC with its extra rules (`make eco_drc_extra`) ran 863 rules on
+release 1.1's GDS, and every rule passed. The check itself failed on one
+item only, run r18's pending row M4.b, which the checkout still held when
+it started and which eefc758 removed (runs/r20_release_1_1.rst).
 
 Run r17 is `make signoff THREADS=8 RUN=r17` on a fresh clone of commit
 f02618a with an empty build folder and an empty HOME, the first whole
@@ -97,8 +97,9 @@ What stays open:
   passed it in runs r18, r20r and r20b, and why it took its second read
   there was not found. A `make signoff` that fails in rtl alone is run again before
   anything is changed.
-- The kit's DRC with its extra rules on release 1.1's GDS has no verdict
-  yet (one of its six parts unfinished).
+- The kit's DRC with its extra rules on release 1.1's GDS passed every
+  rule but failed on a stale pending row, so a run without the row (about
+  2 hours) is still owed.
 - The lock detector advances only with combined symbols, so LOCK_LOST
   records no loss while the combined stream stops (MBIST, every lane in
   reset, stopped lane clocks), and LOCK holds its last value (review row
