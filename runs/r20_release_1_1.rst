@@ -1,5 +1,5 @@
-Release 1.1: runs r19, r20 and r20r
-===================================
+Release 1.1: runs r19, r20, r20r and r20b
+=========================================
 
 These runs judge release 1.1's ECO as rebuilt at 90894f8, with the port
 nets' wires removed after each route (runs/r18_release_1_1.rst), together
@@ -11,7 +11,7 @@ Run r19, stopped
 
 Run r19 was ``make signoff THREADS=11 RUN=r19`` of commit 0684ad8, in which
 the own checks run beside the two signoff runs. ``make eco_drc_extra
-THREADS=2`` ran at the same time in the development folder. Forty minutes
+THREADS=2`` ran at the same time in the development folder. 37 minutes
 in, the kernel stopped the ECO's signoff run for want of memory::
 
   Out of memory: Killed process 25799 (python3) total-vm:17595256kB,
