@@ -275,6 +275,36 @@ Runs
      -
      -
      - r20_release_1_1.rst
+   * - r21
+     - dcb02af (r20's stages, ECO and views)
+     - make signoff: 1.0 SIGNOFF PASS; ECO SIGNOFF PASS; 30 of 30 steps
+     - as r20 (1.0 +0.513, ECO +0.513)
+     - 0
+     - 1.0 +0.132, ECO +0.131 at fast, every mode met
+     - 0
+     - 0 (router and main deck), both
+     - as r20
+     - r21_release_1_1.rst
+   * - r21r
+     - dcb02af, on r21's build
+     - release run of the ECO, SIGNOFF PASS
+     - as r21's ECO
+     - as r21's ECO
+     - as r21's ECO
+     - as r21's ECO
+     - 0; 0 with the kit's extra rules (863 rules, make eco_drc_extra beside it)
+     - as r21's ECO
+     - r21_release_1_1.rst
+   * - r21x
+     - dcb02af, on r21's 1.0 stages
+     - make eco_lock_lost: the ECO's database equal to r21's
+     - as r21's ECO
+     - as r21's ECO
+     - as r21's ECO
+     - as r21's ECO
+     - not run (GDS equal but for dates)
+     - as r21's ECO
+     - r21_release_1_1.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

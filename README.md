@@ -21,11 +21,13 @@ bonding list.
 
 ## Status
 
-Release 1.0 is signed off, and is commit 107484f. Release 1.1 is commit
-eefc758, and its release run r20r gave SIGNOFF PASS. It is not yet signed
-off as a whole, because the one `make signoff` of it (run r20) failed the
-ECO's rtl check and its hand-off step, although both pass on the same
-database since (see below). `make` still rebuilds release 1.0 exactly.
+Release 1.0 is signed off, and is commit 107484f. Release 1.1 is signed
+off, and is commit dcb02af. Run r21, `make signoff` of that commit, gave
+SIGNOFF PASS for both configurations with all 30 steps passing, and its
+release run r21r on the ECO's configuration gave SIGNOFF PASS
+(runs/r21_release_1_1.rst). Commit dcb02af differs from eefc758, which run
+r20r had passed, only in the ECO's hand-off step and in documents. `make`
+still rebuilds release 1.0 exactly.
 
 Release 1.1 (doc/eco_lock_lost.rst) sets ALERT bit 5 when the carrier
 loop's lock falls, enables it onto `status_alert` by ALERT_MASK bit 5
@@ -42,23 +44,22 @@ no cell and routed 201 nets again.
 The picture (`make eco_image`) shows the 40 new cells in red among the
 register file's cells, with a wide frame so that they show at this scale.
 
-Run r20, `make signoff THREADS=12 RUN=r20` of commit 7ff0f9c on run r17's
-flow stages and the ECO, gave SIGNOFF PASS for release 1.0's configuration
-with every figure equal to run r17's, and every own check passed on both
-final databases. The ECO's configuration gave SIGNOFF FAIL with 27 checks
-passed: drc and routing failed only because run r18's three pending rows
-matched nothing any more, and rtl failed on registers outside the patch
-after the check had switched to a second, optimising read of the RTL. The
-same rtl inputs passed in runs r18, r20r and r20b (the rtl check alone).
-The ECO's hand-off step failed on a wrong configuration name, fixed in
-96689a4. Run r20r, `signoff run
-signoff/lanternfish_eco_lock_lost.toml --release` on commit eefc758 (run
-r20's figures, the pending rows removed) and run r20's database, gave
-SIGNOFF PASS with 31 checks passed. The packaging set of release 1.1 was
-made from the ECO's database and run r20r's reports with `make handoff`
-(96689a4), and the views by run r20 (runs/r20_release_1_1.rst).
+Run r21 is `make signoff THREADS=12 RUN=r21` on a fresh clone of dcb02af
+with an empty HOME, on run r20's flow stages, ECO and views, which were
+kept by their input hashes. Both configurations gave SIGNOFF PASS (29 and
+30 checks), every own check passed on both final databases, and every
+figure is equal to run r20's. The ECO's hand-off step made release 1.1's
+packaging set from the ECO's database and run r21's reports. Run r21r,
+`signoff run signoff/lanternfish_eco_lock_lost.toml --release` on run r21's
+build, gave SIGNOFF PASS with 31 checks passed.
 
-| Figure (run r20) | Release 1.0 | Release 1.1 |
+The run before it, r20 on 7ff0f9c, had given release 1.0's configuration
+SIGNOFF PASS and the ECO's SIGNOFF FAIL, on run r18's stale pending rows
+(removed in eefc758), on its hand-off step (fixed in 96689a4) and in the
+rtl check, which there had switched to a second, optimising read of the
+RTL (runs/r20_release_1_1.rst).
+
+| Figure (runs r20 and r21, equal) | Release 1.0 | Release 1.1 |
 |---|---|---|
 | cells added, removed, moved; nets rerouted | | 40, 26, 0; 201 |
 | setup at slow: core clock registers, out_data[6], capture recovery, shift | +0.513, +0.248, +0.209, +1.238 ns | +0.513, +0.245, +0.207, +1.243 ns |
@@ -70,10 +71,13 @@ made from the ECO's database and run r20r's reports with `make handoff`
 | chain lengths | 1,140 to 1,191 | 1,140 to 1,191 (chain 3 from 1,159 to 1,162), all eight flushed |
 | mutants by the design's own bench alone (release 1.0's as counted in run r17) | 27 of 30, 15 of 20 | 28 of 30, 19 of 20 |
 
-The kit's DRC with its extra rules (`make eco_drc_extra`) ran 863 rules on
-release 1.1's GDS, and every rule passed. The check itself failed on one
-item only, run r18's pending row M4.b, which the checkout still held when
-it started and which eefc758 removed (runs/r20_release_1_1.rst).
+The kit's DRC with its extra rules (`make eco_drc_extra`, run beside run
+r21r on run r21's build) passed on release 1.1's GDS: 863 rules with
+density, no shape of the database missing from the GDS and no cell
+differing, in 2 hours 4 minutes. Run r21x, `make eco_lock_lost THREADS=8`
+on a fresh clone of dcb02af with release 1.0's stages, built the ECO again:
+its netlists and databases are byte for byte equal to run r21's, and its
+GDS differs only in the dates of its headers (runs/r21_release_1_1.rst).
 
 Run r17 is `make signoff THREADS=8 RUN=r17` on a fresh clone of commit
 f02618a with an empty build folder and an empty HOME, the first whole
@@ -92,14 +96,10 @@ changes only the register file, through its patch.
 
 What stays open:
 
-- No single `make signoff` has yet given SIGNOFF PASS for both
-  configurations: in run r20 the ECO's rtl check failed on inputs that
-  passed it in runs r18, r20r and r20b, and why it took its second read
-  there was not found. A `make signoff` that fails in rtl alone is run again before
-  anything is changed.
-- The kit's DRC with its extra rules on release 1.1's GDS passed every
-  rule but failed on a stale pending row, so a run without the row (about
-  2 hours) is still owed.
+- In run r20 the ECO's rtl check switched to a second, optimising read of
+  the RTL and failed, on inputs with which it passed in runs r18, r20r,
+  r20b, r21 and r21r. The cause was not found, so a `make signoff` that
+  fails in rtl alone is run again before anything is changed.
 - The lock detector advances only with combined symbols, so LOCK_LOST
   records no loss while the combined stream stops (MBIST, every lane in
   reset, stopped lane clocks), and LOCK holds its last value (review row
@@ -120,8 +120,8 @@ With the limits met:
   not prove them.
 - The rtl check rests 302 to 326 of 29,213 compare points (the carrier
   loop's multiplier products) on 64 random runs of 20,000 cycles, not on a
-  proof (326 in run r17, 302 in run r20), and release 1.1's 302 of 29,222
-  (run r20r).
+  proof (326 in run r17, 302 in runs r20 and r21), and release 1.1's 302
+  of 29,222 (runs r21 and r21r).
 
 The delay search run passes its two noise seeds in the sign-off runs, and
 `make bench_long` passed seeds 3 to 8 (6 of 6 runs) on the RTL of 107484f,
@@ -164,12 +164,13 @@ runs/signoff.csv), equal to run r16's, unless another run is named.
 The hand-off views (`make views`) and the packaging set (`make handoff`:
 GDS, pad order, bonding list, the IR reports of both modes with a drop map
 of each rail, and a manifest) of release 1.0 come from run r16's build, and
-runs r17 and r20 made them again from their own. Release 1.1's views come
-from run r20 on the ECO's database (`make views VIEWS_DB=...`), and its
-packaging set from the same database with run r20r's reports (`make
-handoff HANDOFF_DB=... HANDOFF_CONFIG=signoff/lanternfish_eco_lock_lost.toml`),
-whose worst drops at 1x are 0.36% (functional, VDD) and 0.31% (shift,
-VDD). The drop
+runs r17 and r20 made them again from their own, which run r21 kept.
+Release 1.1's views
+were made by run r20 on the ECO's database (`make views VIEWS_DB=...`) and
+kept by run r21, and its packaging set by run r21's ECO hand-off step from
+the same database and run r21's reports (`make handoff HANDOFF_DB=...
+HANDOFF_CONFIG=signoff/lanternfish_eco_lock_lost.toml`). Its worst drops at
+1x are 0.36% (functional, VDD) and 0.31% (shift, VDD). The drop
 map of the worst rail of release 1.0, VDD in the functional workload, is
 runs/ir_func_vdd.png.
 
