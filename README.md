@@ -185,9 +185,10 @@ and its failing case, the routed-database check's failing case, the scan
 chain flush on the placed netlist, the SRAM gate check at RTL and the
 four-state reset check, each with its failing case. On this machine it took
 about 16 minutes at six threads (CI of 6a77ebb), 46 minutes at three
-threads beside two sign-off runs (CI of 0806ddd) and 32 minutes at eight
+threads beside two sign-off runs (CI of 0806ddd), 32 minutes at eight
 threads beside an rtl check and a DRC run (CI of 96689a4, 15 of 15 steps
-passed).
+passed) and 27 minutes at eight threads on its own (CI of 18ed7c7, 15 of
+15 steps passed), over the 20 minutes aimed at.
 
 | Command | What it does |
 |---|---|
