@@ -155,4 +155,3 @@ sram_gate_bad:
 -include flow/views.mk
 -include flow/ir_shift.mk
 -include flow/handoff.mk
--include flow/eco_lock_lost.mk

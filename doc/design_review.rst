@@ -11,11 +11,12 @@ made after the plan (chain groups balanced by flip-flop count, the reference
 lane's hand-back after its own reset, the SPI hold, lane qualification after
 D + 32 written symbols, and the outline), worked by reasoning through the
 specification and the RTL by a reader who had no part in them. Rows E1 to
-E8 come from a review of release 1.1's change (doc/eco_lock_lost.rst, the
-LOCK_LOST alert as an ECO on the release 1.0 database), worked through the
+E8 come from a review of release 1.1's change, the LOCK_LOST alert as an ECO
+on the release 1.0 database (release 1.1 ECO record), worked through the
 requirements, the specification, the ECO plan and its scripts by a reader
 who had no part in the change, and from the writing of its documents and
-bench.
+bench. The change has since been folded into the RTL, bench and documents of
+the head.
 
 .. list-table::
    :header-rows: 1
@@ -278,14 +279,16 @@ bench.
      - ``make bench_review``, test=review_reference_frame (latency over the
        change and back) and test=review_reference_timing
    * - E1
-     - The 1.0 bench fails on the patched RTL: its spi run reads VERSION
+     - The 1.0 bench fails on the revision 2 RTL: its spi run reads VERSION
        0x0202 against 0x0102 and ALERT_MASK 0x0025 after writing 0xA5A5,
        since bit 5 is now stored, and no run reads ALERT bit 5.
      - high
-     - The bench patch expects revision 2 and the stored bit, and checks
+     - The bench expects revision 2 and the stored bit, and checks
        LOCK_LOST in the two lanes and noiseless runs (interface manual,
        Lock and alerts).
-     - ECO configuration's bench, mutants and coverage; CI step signoff_eco
+     - bench, mutants and coverage of the ECO configuration and CI step
+       signoff_eco in commit dcb02af, and of the sign-off configuration on
+       the head
    * - E2
      - The frozen placement check reports each start cell that the ECO
        removes, and the configuration listed none, so the ECO could never
@@ -293,7 +296,7 @@ bench.
      - high
      - The removed gates of the old cones are listed under ``except`` of the
        frozen table with the reason.
-     - signoff frozen check of the ECO configuration
+     - signoff frozen check of the ECO configuration (commit dcb02af)
    * - E3
      - The lock detector advances only with combined symbols. Four lanes in
        lock, then MBIST, a soft reset of every lane or stopped lane clocks:
@@ -313,7 +316,7 @@ bench.
      - low
      - The new loads of each input are counted first, and a buffer output
        with room for all of them is taken.
-     - signoff electrical check of the ECO configuration
+     - signoff electrical check of the ECO configuration (commit dcb02af)
    * - E5
      - The ECO plan's bounds on cells added and nets rerouted were not
        derived from what the scripts do: repair over the whole design and
@@ -321,17 +324,17 @@ bench.
      - low
      - Every start cell is under dont_touch in the repair rounds, and the
        bounds are derived from the lists of added cells and rerouted nets
-       that the ECO writes (doc/eco_lock_lost.rst).
-     - signoff goals check of the ECO configuration
+       that the ECO writes (release 1.1 ECO record, ECO targets).
+     - signoff goals check of the ECO configuration (commit dcb02af)
    * - E6
      - A new cone net is reused when its values match an old net's over
        4,096 random patterns; a net that differs only on a rarer condition
        would be reused wrongly, and only the equivalence check sees it.
      - low
      - No change. The signoff equivalence check of the ECO configuration
-       proves the final netlist against the patched RTL's netlist; for this
-       patch the reuse also held on ten further seeds.
-     - signoff equiv check of the ECO configuration
+       proves the final netlist against the netlist of the revision 2 RTL,
+       and for this change the reuse also held on ten further seeds.
+     - signoff equiv check of the ECO configuration (commit dcb02af)
    * - E7
      - A write of 1 to clear LOCK_LOST in the cycle that sets it was not
        tested, so a clear that wins would pass.
@@ -348,4 +351,5 @@ bench.
      - The test_mode run shifts on the staggered clocks and checks at the
        pins, and the read priority run moves REF_LANE and back at five
        points; the design's own bench catches all five.
-     - ECO configuration's mutants check, design bench alone
+     - mutants check of the ECO configuration with the design bench alone
+       (commit dcb02af)

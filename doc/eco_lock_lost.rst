@@ -1,5 +1,11 @@
-Release 1.1: the LOCK_LOST alert
-================================
+Release 1.1: the LOCK_LOST alert (ECO record)
+=============================================
+
+Since work on release 2.0 began, the LOCK_LOST alert has been part of the
+RTL, bench and documents of the head, as revision 2 of the specification and
+the interface manual. This record keeps how release 1.1 was built as an ECO,
+and the flow, patches, make targets and sign-off configuration that it names
+are found in release 1.1's commit dcb02af.
 
 Release 1.1 adds one alert to release 1.0 as a functional ECO on the 1.0
 final database. STATUS.LOCK shows the carrier loop's lock only when it is
@@ -24,11 +30,11 @@ Revision 2 of the register file keeps a loss of lock in ALERT as well.
    * - VERSION
      - Reads 0x0202 (revision 2, LAGS = 2) in place of 0x0102.
 
-The specification and the interface manual of the patched copy give the
-outcomes where requests meet. The frozen design is left as it is, so that
-``make`` still rebuilds the 1.0 database exactly: the RTL, bench and
-document changes are patches in eco/lock_lost that ``make eco_source``
-applies to a copy in build/eco_lock_lost/src, and the ECO is a script on the
+The outcomes where requests meet are given in the interface manual (Lock and
+alerts, Requests that meet). In release 1.1 the frozen design was left as it
+was, so that ``make`` still rebuilt the 1.0 database exactly. The RTL, bench
+and document changes were patches in eco/lock_lost, which ``make eco_source``
+applied to a copy in build/eco_lock_lost/src, and the ECO was a script on the
 1.0 final database.
 
 Logic change

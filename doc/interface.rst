@@ -6,8 +6,8 @@ forwarded clock, and delivers one stream of 8-bit soft symbols with a valid
 strobe on a forwarded output clock. A 25 MHz SPI slave reaches 16-bit
 registers that set frequencies, loop gains, delays and weights and report
 loop, search and memory test status. This manual gives what is seen at the
-ports and in the registers. The algorithms, pipelines and margins behind them
-are in the Lanternfish-CSC specification.
+ports and in the registers of revision 2 (VERSION 0x0202). The algorithms,
+pipelines and margins behind them are in the Lanternfish-CSC specification.
 
 Ports
 -----
@@ -204,8 +204,8 @@ Global registers
    * - 0x01
      - VERSION
      - RO
-     - 0x0102
-     - 15:8 revision (1). 3:0 LAGS, the number of parallel correlator lags.
+     - 0x0202
+     - 15:8 revision (2). 3:0 LAGS, the number of parallel correlator lags.
    * - 0x02
      - REF_LANE
      - RW
@@ -222,13 +222,14 @@ Global registers
      - ALERT
      - RW1C
      - 0x0000
-     - 3:0 FIFO_OVF, lane FIFO overflow. 4 MBIST_FAIL. Sticky; write 1 to
-       clear.
+     - 3:0 FIFO_OVF, lane FIFO overflow. 4 MBIST_FAIL. 5 LOCK_LOST,
+       STATUS.LOCK fell from 1 to 0. Sticky; write 1 to clear.
    * - 0x05
      - ALERT_MASK
      - RW
      - 0x001F
-     - 4:0 enables the matching ALERT bit onto ``status_alert``.
+     - 5:0 enables the matching ALERT bit onto ``status_alert``. LOCK_LOST
+       is masked after reset.
    * - 0x06
      - MBIST_CTRL
      - RW
@@ -429,6 +430,37 @@ does not move the lane, and the lane's term is left out of the other lanes'
 reference until the search ends. STATUS.ALIGNED of the reference lane is
 always set while it is qualified.
 
+Lock and alerts
+---------------
+
+STATUS.LOCK is judged against LOCK_THRESH at the end of each block of 64
+combined symbols, counted from the first combined symbol after ``rst_n``, and
+holds between block ends.
+
+ALERT.LOCK_LOST is set one ``clk`` cycle after LOCK falls from 1 to 0, and
+``status_alert`` follows one cycle later if ALERT_MASK bit 5 is set. Every
+fall counts, whatever its cause: a weaker or noisier sum, a lane leaving the
+sum, or LOCK_THRESH written above the mean. The sum is not rescaled when a
+lane leaves it, so the block mean drops by about that lane's share. Like the
+other ALERT bits, LOCK_LOST stays set until 1 is written to it. It shows that
+LOCK has fallen at least once since it was last cleared, not how often.
+
+While no lane is qualified, while MBIST owns the SRAMs, or while the reference
+lane delivers no symbols (its clock stopped, for example), no combined symbol
+is made and no block ends, so LOCK keeps its value and LOCK_LOST is not set.
+A symbol already being combined when this begins still completes and can end
+a block, unless MBIST takes the SRAMs before its sum is formed. The unfinished
+block is kept and completed by the first symbols after the gap. The carrier
+loop's phase and frequency stand still meanwhile, so after a long gap, such as
+an MBIST run, that block can clear LOCK and set LOCK_LOST.
+
+``rst_n`` clears ALERT, LOCK, the lock detector and the register file's copy
+of LOCK, so the fall of LOCK at ``rst_n`` is not recorded, and it returns
+ALERT_MASK to 0x001F with LOCK_LOST masked. LOCK_LOST can then be set only
+after a block has set LOCK, at least 64 combined symbols after the first lane
+qualifies. Apart from ``rst_n``, only a write of 1 clears the bit. Lane
+resets, MBIST and searches never touch it.
+
 Requests that meet
 ------------------
 
@@ -465,6 +497,19 @@ Requests that meet
    * - Lane reset of another lane in mid-traffic
      - That lane leaves the sum at the next combined symbol. The other lanes,
        the output and the search continue.
+   * - Lane reset of any lane in mid-traffic, with LOCK at 1
+     - The sum loses that lane's term. LOCK falls, and LOCK_LOST is set, only
+       if the mean of a later block drops below LOCK_THRESH. With no lane left
+       qualified, LOCK stays 1.
+   * - MBIST_CTRL.EN = 1, or every lane losing qualification, with LOCK at 1
+     - No block ends after the symbol already being combined, so LOCK stays 1.
+       LOCK and LOCK_LOST change no earlier than the first block end after
+       the lanes requalify.
+   * - Write of 1 to an ALERT bit in the cycle in which its event sets it
+     - The set wins and the bit stays 1, so no event is lost. For LOCK_LOST
+       that cycle is the one after LOCK falls.
+   * - LOCK falls while ALERT.LOCK_LOST is already set
+     - The bit stays 1. The new fall leaves no separate record.
    * - SPI frame cut by ``spi_cs_n`` before its access bit
      - No access. The next frame starts afresh.
    * - ``rst_n`` released inside an SPI frame
@@ -473,7 +518,9 @@ Requests that meet
    * - SPI access in the first frame after ``rst_n`` or after a lane reset
      - Performed normally, provided ``spi_cs_n`` has been high for at least
        60 ns after ``rst_n`` rose. Registers read their reset values until
-       written.
+       written, and ALERT.LOCK_LOST reads 0 after ``rst_n``. The end of a
+       lane reset neither sets nor clears LOCK_LOST, so an ALERT access in its
+       first cycle acts as in any other.
    * - ``spi_cs_n`` raised half an SPI period after the last bit of a write
      - The write is performed.
    * - START written while a search is busy
@@ -484,3 +531,14 @@ Requests that meet
        SRAM
      - The write goes first and the read waits. Every lag still gets its
        own symbol, so the search result does not change.
+
+Revision 1
+----------
+
+Revision 1 (VERSION 0x0102) has no LOCK_LOST. Its ALERT bit 5 and ALERT_MASK
+bit 5 are reserved: they read 0 and ignore writes, and a fall of LOCK is seen
+only on ``status_lock`` or by reading STATUS. Everything else in this manual
+holds for both revisions, and VERSION bits 15:8 tell them apart. Note that
+software written for revision 1 which sets reserved bits of ALERT_MASK (by
+writing 0xFFFF, for example) enables LOCK_LOST onto ``status_alert`` on
+revision 2.

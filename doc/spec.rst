@@ -11,7 +11,8 @@ in IHP SG13G2 with a 100 MHz core clock, about 75,000 cells and eight
 RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs, inside a ring of 74 pads. What is seen
 at the ports and registers is given in the Lanternfish-CSC interface manual;
 this document gives the units, their arithmetic, clocks, resets, floorplan and
-budgets.
+budgets. It describes revision 2, which adds the LOCK_LOST alert to
+revision 1.
 
 Data path
 ---------
@@ -508,7 +509,11 @@ The coefficient registers reset to (2^14, 0), and the table holds
 round(16384 sin((n + 0.5) pi / 512)) for n = 0 to 255, the sine at the centre
 of each step. Re u leaves as the soft symbol, and the lock detector sums
 |Re u| - |Im u| over blocks of 64 symbols and, at the end of each block, sets
-LOCK while the block mean is at least LOCK_THRESH (unsigned).
+LOCK while the block mean is at least LOCK_THRESH (unsigned). The count and
+the partial sum advance only with combined symbols, so LOCK holds, and a
+block stays open, while none arrive. The register file compares LOCK with its
+own copy from the previous cycle and sets ALERT.LOCK_LOST on a fall from 1 to
+0, so the bit is set one cycle after LOCK falls.
 
 Output port
 -----------
@@ -539,6 +544,12 @@ the 16th rising edge, at least eight SPI periods (320 ns) after the request,
 while the core needs at most 20 cycles (200 ns). MISO is launched on the rising
 edge after the master's sampling edge, because a falling-edge launch through a
 10 pF pad does not meet the 40% output budget.
+
+ALERT bits are set by one-cycle events: the FIFO overflow toggles, the rise of
+the MBIST fail flag and the fall of LOCK. A set in the same cycle as a write of
+1 to the same bit wins, so that no event is lost. ``status_alert`` is the
+registered OR of the ALERT bits that ALERT_MASK enables, one cycle behind
+both registers.
 
 MBIST
 -----
@@ -714,7 +725,10 @@ the reset. What each reset does alone:
      - Every register takes its reset value, every lane is in reset-free
        state with default settings, MBIST is idle, the SPI hold is set, and
        ``out_valid`` is low. Lanes start as soon as their clocks run; the
-       first output follows once a lane qualifies (D + 32 symbols).
+       first output follows once a lane qualifies (D + 32 symbols). ALERT,
+       LOCK, the lock detector and the register file's copy of LOCK are
+       cleared, so the reset itself sets no LOCK_LOST, and ALERT_MASK returns
+       to 0x001F with LOCK_LOST masked.
    * - LANE_CTRL.SOFT_RESET of lane g
      - Resets lane g's port and FIFO (through a synchronizer into the lane
        clock domain), its demodulator and its buffer write side. The lane
@@ -722,13 +736,17 @@ the reset. What each reset does alone:
        Its DELAY, WEIGHT and other registers keep their values, and its TRIM
        is kept. The buffer's read side, the MBIST collar, the other lanes,
        the correlator and the output run on. When the bit is cleared, the
-       write index is loaded from the effective reference lane.
+       write index is loaded from the effective reference lane. LOCK and
+       ALERT are not reset, and LOCK falls only if a later block mean drops
+       below LOCK_THRESH.
    * - ``spi_cs_n`` high
      - Resets the SPI bit counter and shift registers only. A frame cut
        before its access bit makes no access.
    * - MBIST ownership
      - Not a reset, but the lanes stop writing and lose qualification, and
-       requalify once the SRAMs are handed back.
+       requalify once the SRAMs are handed back. Once the symbol already being
+       combined has passed, no block of the lock detector ends, so LOCK holds
+       and LOCK_LOST is not set.
 
 No port accepts a transfer while the logic behind it is in reset: bytes on a
 lane in reset are ignored, SPI frames are ignored while ``rst_n`` is low and
@@ -975,7 +993,17 @@ samples in different core cycles. Its runs:
        TRIM 3, peak lag 3 and the lane's phase. In the same search lane 2 is
        15 symbols early, and the dwell of its lag -15 reads buffer indices
        of about 189 to 204 with its second read: TRIM -15, peak lag -15 and
-       the lane's phase
+       the lane's phase. Then REF_LANE is moved to lane 1 and back at five
+       points a fifth of a symbol apart: one alignment over all moves,
+       spacing within the Combiner's bounds, a latency step of less than
+       half a symbol and none after each return
+   * - two lanes and lock alert
+     - two lanes in the sum. ALERT.LOCK_LOST cleared while LOCK is 1, then
+       LOCK_THRESH raised above the block mean: LOCK falls and ALERT reads
+       0x0020, ``status_alert`` stays low with ALERT_MASK at 0x001F and rises
+       with 0x003F, the bit stays set when LOCK returns, and a write of
+       0x0020 clears it. No LOCK_LOST is set in the sustained run, through
+       MBIST, or by ``rst_n``, and every run reads VERSION 0x0202
    * - lane input
      - I/Q slip, FIFO extremes. Then lane 1 alone in the sum, with six stops
        of its clock, each of 50 periods (one symbol) and ten edges apart,
@@ -986,17 +1014,23 @@ samples in different core cycles. Its runs:
        lane under a carrier offset: output level, LOCK against LOCK_THRESH
        and the frequency term's step. Then bytes of 32 in symbols of 1,365
        samples, which saturate Z and Q to 32,767 at the first dump, must give
-       every lane SUB_ADJ 2,047 (KI = 4)
+       every lane SUB_ADJ 2,047 (KI = 4). With symbols exactly 50 cycles
+       apart, a write of 1 to clear ALERT.LOCK_LOST lands in the cycle that
+       sets it (the bit stays set) and one cycle later (the bit clears)
    * - test mode
      - buffers filled with data that repeat every 2,048 symbols, then 60
        symbols of capture with random lane bytes: every stored symbol read
        after ``test_mode`` falls is whole, and MBIST passes. Shift in bursts
        with random lane bytes, left through ``rst_n``: reset values, MBIST
-       passes, and the lanes start as after a clean reset
+       passes, and the lanes start as after a clean reset. Then 5,100
+       staggered shift edges observed at the pins: at RTL and on the
+       synthesized netlist every demodulator's SUB_ADJ counts exactly 50, and
+       on a netlist with chains every change of a chain's scan-out follows
+       an edge of its own group
    * - loop latency
      - the RTL's assertions of the 6-cycle timing loop and 10-cycle carrier
        loop are live in every run
-   * - stagger (RTL only)
+   * - stagger (RTL only, extra bench)
      - 2,000 edges of shift with every lane byte 1 only before the edge of
        its port's group: every demodulator counts 9 or 10 symbols in SUB_ADJ,
        two steps each. A group that takes another group's edge, or more than

@@ -310,3 +310,7 @@ WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the
 out_data paths, whose clock is ideal there. From r07 on, timing is read
 after extraction; r08's figures are the signoff command's.
+
+Runs r18 to r21x built and signed off release 1.1 as an ECO on release 1.0's
+final database. The ECO's make targets and sign-off configuration that they
+name are found in release 1.1's commit dcb02af.

@@ -26,11 +26,6 @@ step() {
 step signoff_rtl signoff run signoff/lanternfish.toml --only lock,design,bench,mutants,coverage -j "$threads" \
     --out build/signoff/ci_rtl
 
-# the release 1.1 ECO's patched copy: lock, design and bench
-step eco_source make eco_source
-step signoff_eco signoff run signoff/lanternfish_eco_lock_lost.toml --only lock,design,bench -j "$threads" \
-    --out build/signoff/ci_eco
-
 # reference model, and its failure with the reset gains, which suit a
 # stronger input than the scenario's
 step model python3 model/lanternfish_model.py selftest

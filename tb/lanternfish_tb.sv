@@ -101,11 +101,13 @@ module lanternfish_tb;
   logic [7:0] held_data;
   longint out_clk_edges = 0;
   longint lock_low_edges = 0;
+  longint alert_high_edges = 0;
   bit lock_watch = 1'b0;
 
   always @(posedge out_clk) begin
     out_clk_edges++;
     if (lock_watch && status_lock !== 1'b1) lock_low_edges++;
+    if (lock_watch && status_alert !== 1'b0) alert_high_edges++;
     if (monitor_armed) begin
       if (rst_n !== 1'b1) begin
         if (out_valid !== 1'b0) fail("out_valid not low during rst_n");
@@ -132,6 +134,24 @@ module lanternfish_tb;
       last_valid = (out_valid === 1'b1);
     end
   end
+
+  // cycle of the last change of each status pin, seen between clk edges
+  longint lock_change_cycle = 0;
+  longint alert_change_cycle = 0;
+  logic last_status_lock = 1'b0;
+  logic last_status_alert = 1'b0;
+
+  always @(negedge clk) begin
+    if (status_lock !== last_status_lock) lock_change_cycle = cycle;
+    if (status_alert !== last_status_alert) alert_change_cycle = cycle;
+    last_status_lock = status_lock;
+    last_status_alert = status_alert;
+  end
+
+  task automatic wait_cycle(input longint target);
+    if (cycle >= target) fail($sformatf("cycle %0d has passed", target));
+    while (cycle < target) @(negedge clk);
+  endtask
 
   // register access
   task automatic reg_write(input logic [6:0] address, input logic [15:0] data);
@@ -230,6 +250,7 @@ module lanternfish_tb;
     reg_read(REG_VERSION, version);
     lags = version[3:0];
     note($sformatf("VERSION 0x%04h, %0d correlator lags", version, lags));
+    if (version[15:8] != REVISION) fail($sformatf("VERSION 0x%04h, revision %0d expected", version, REVISION));
     if (!(lags inside {2, 4, 8})) begin
       fail($sformatf("VERSION reports %0d lags", lags));
       lags = 4;

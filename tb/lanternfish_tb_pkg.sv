@@ -21,6 +21,10 @@ package lanternfish_tb_pkg;
   localparam logic [6:0] REG_LOCK_THRESH = 7'h0D;
   localparam logic [6:0] REG_CAR_FREQ = 7'h0E;
 
+  // revision 2 and its ALERT bit
+  localparam logic [7:0] REVISION = 8'd2;
+  localparam logic [15:0] LOCK_LOST = 16'h0020;
+
   // lane register offsets
   localparam logic [6:0] LANE_CTRL = 7'h0;
   localparam logic [6:0] SUB_FREQ_LO = 7'h1;

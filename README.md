@@ -16,8 +16,25 @@ groups on staggered 25 MHz clocks.
 
 The documents in doc/ are the specification (with its floorplan, clocking
 and budgets), the interface manual of ports and registers, the design review
-table, the reference model and the integration notes with the pad order and
-bonding list.
+table, the reference model, the integration notes with the pad order and
+bonding list, and the ECO record of release 1.1.
+
+## Releases
+
+| Release | Commit | Sign-off run | Release run | How to rebuild |
+|---|---|---|---|---|
+| 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
+| 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
+| 2.0 | the head, in progress | not signed off | none | `make signoff` on the head |
+
+Run r17 built commit f02618a, which changes only documents, run records and
+pictures after 107484f, from an empty build folder. Run r16 had passed
+first, on commit 6a77ebb with run r15's stages, and its release run r16r was
+made on 107484f, which is 6a77ebb with run r16's runs/signoff.csv. Release
+1.1 was built as an ECO on release 1.0's final database, so `make signoff`
+of dcb02af builds release 1.0, then the ECO, and signs off both. Release
+1.1's change is folded into the RTL, bench and documents of the head, whose
+`make signoff` runs one configuration and no ECO.
 
 ## Status
 
@@ -29,20 +46,19 @@ release run r21r on the ECO's configuration gave SIGNOFF PASS
 r20r had passed, only in the ECO's hand-off step and in documents. `make`
 still rebuilds release 1.0 exactly.
 
-Release 1.1 (doc/eco_lock_lost.rst) sets ALERT bit 5 when the carrier
-loop's lock falls, enables it onto `status_alert` by ALERT_MASK bit 5
-(reset 0), and reads VERSION 0x0202. It is a functional ECO on release
-1.0's final database. The RTL, bench and document changes are patches in
-eco/lock_lost that make applies to a copy, `make eco_lock_lost` patches the
-database, and the sign-off configuration is
-signoff/lanternfish_eco_lock_lost.toml. The ECO added 40 cells (37 gates
-and 3 scan flip-flops in chain 3), removed 26 gates of the old cones, moved
-no cell and routed 201 nets again.
+Release 1.1 sets ALERT bit 5 when the carrier loop's lock falls, enables it
+onto `status_alert` by ALERT_MASK bit 5 (reset 0), and reads VERSION
+0x0202. It was built as a functional ECO on release 1.0's final database
+(the release 1.1 ECO record): 40 cells added (37 gates and 3 scan
+flip-flops in chain 3), 26 gates of the old cones removed, no cell moved
+and 201 nets routed again. Its RTL, bench and document changes are folded
+into the head, which no longer carries the ECO flow.
 
 ![ECO cells](runs/eco_lock_lost.png)
 
-The picture (`make eco_image`) shows the 40 new cells in red among the
-register file's cells, with a wide frame so that they show at this scale.
+The picture, made by release 1.1's `make eco_image`, shows the 40 new cells
+in red among the register file's cells, with a wide frame so that they
+show at this scale.
 
 Run r21 is `make signoff THREADS=12 RUN=r21` on a fresh clone of dcb02af
 with an empty HOME, on run r20's flow stages, ECO and views, which were
@@ -92,7 +108,7 @@ review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
 combiner index that counts on across a change of reference, the search set,
 REF_LANE writes, the new reference judged at the old one's wrap) and to
 remove a duplicate register that synthesis merged (d656bb8). Release 1.1
-changes only the register file, through its patch.
+changed only the register file.
 
 What stays open:
 
@@ -177,9 +193,8 @@ runs/ir_func_vdd.png.
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
---only lock,design,bench,mutants,coverage` on the RTL, `--only
-lock,design,bench` of release 1.1's configuration on its patched copy, the
-reference model's self-test and its failing case, the flow through placement (`make place`),
+--only lock,design,bench,mutants,coverage` on the RTL, the reference
+model's self-test and its failing case, the flow through placement (`make place`),
 `signoff run --early` on the placed database, the floorplan and scan check
 and its failing case, the routed-database check's failing case, the scan
 chain flush on the placed netlist, the SRAM gate check at RTL and the
@@ -188,7 +203,9 @@ about 16 minutes at six threads (CI of 6a77ebb), 46 minutes at three
 threads beside two sign-off runs (CI of 0806ddd), 32 minutes at eight
 threads beside an rtl check and a DRC run (CI of 96689a4, 15 of 15 steps
 passed) and 27 minutes at eight threads on its own (CI of 18ed7c7, 15 of
-15 steps passed), over the 20 minutes aimed at.
+15 steps passed), over the 20 minutes aimed at. The last three of these runs also
+included the two steps of release 1.1's patched copy, which CI no longer
+runs.
 
 | Command | What it does |
 |---|---|
@@ -196,7 +213,7 @@ passed) and 27 minutes at eight threads on its own (CI of 18ed7c7, 15 of
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in every mode, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, GDS with seal ring, bond pads and fill |
 | `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
-| `make signoff RUN=<run>` | every stage to the GDS and release 1.1's ECO, `signoff run` with every check on both configurations side by side (figures into runs/signoff.csv), the views, the own checks and the hand-off of both |
+| `make signoff RUN=<run>` | every stage to the GDS, `signoff run` with every check on the sign-off configuration (figures into runs/signoff.csv), the views, the own checks and the hand-off |
 | `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
 | `make check_routed` | utilization and hold-buffer share of the final database |
 | `make ir_shift` | static IR drop per rail in shift with random fill, fed at the supply pads |
@@ -207,10 +224,6 @@ passed) and 27 minutes at eight threads on its own (CI of 18ed7c7, 15 of
 | `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
 | `make bench_review` | the six runs on reference lane changes and rejoins, which the mutant and coverage checks also run as an extra bench |
 | `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
-| `make eco_source`, `make eco_synth` | release 1.1's patched copy of rtl, tb, doc, model and scripts in build/eco_lock_lost/src, and its netlist |
-| `make eco_lock_lost` | release 1.1's ECO on release 1.0's final database, to its GDS with seal ring and fill in build/eco_lock_lost/ |
-| `make eco_image` | the picture of the ECO's new cells, runs/eco_lock_lost.png |
-| `make eco_drc_extra` | the kit's DRC with its extra rules on release 1.1's GDS, outside `make signoff` (over an hour) |
 | `make ci` | all of the above that CI runs |
 
 Tools: the `signoff` command installed on the build machine is the project's
