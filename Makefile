@@ -38,7 +38,7 @@ SYNTH_INPUTS := $(RTL_FILES) flow/settings.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/settings.tcl flow/setup.tcl flow/floorplan.tcl
 PDN_INPUTS := $(BUILD)/floorplan.odb flow/settings.tcl flow/setup.tcl flow/pdn.tcl flow/sram_vias.tcl
 PLACE_INPUTS := $(BUILD)/pdn.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/setup.tcl \
-  flow/place.tcl flow/scan.tcl
+  flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/spares.tcl
 
 $(BUILD)/synth.sha256: $(SYNTH_INPUTS) FORCE
 	$(call input_hash,$(RTL_FILES))

@@ -707,6 +707,95 @@ the mean of the 14 port registers of ``clk`` at slow (run r10), beyond the
 window, while ``out_data`` met its budget; after the repair round on the
 routed database the window held at 0.436 ns (run r11).
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 gates the functional clock. Every register with an enable takes
+its clock from an integrated clock gate (kit cell sg13g2_slgcp_1) in place of
+a hold multiplexer, where at least eight registers of one unit share the
+enable. Synthesis inserts the gates (Yosys ``clockgate`` ahead of flip-flop
+mapping), and the scan stage joins each gate's test enable SCE to the scan
+flip-flops' enable, the AND of ``test_mode`` and ``scan_en``. So every gated
+register shifts in shift mode, the functional enables gate in capture, and
+``scan_en`` high with ``test_mode`` low changes nothing.
+
+These units keep free clocks: the lane ports (input capture at the pads and
+the core-side sample registers), the output port, the synchronizers, the
+reset and stagger logic of ``lf_clock_reset``, the SPI slave, whose clock
+runs only inside a frame, and the MBIST sequencer and collars. The enables of
+the last two follow MBIST_CTRL.EN, which the func SDC holds low, so a gate
+there would leave its registers unclocked in func. The SRAM clocks stay free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated flip-flops
+     - Free flip-flops
+   * - ``lf_demod`` (each of 4), with its multiplier
+     - 8
+     - 353
+     - 305
+   * - ``lf_correlator``, lag units and CORDIC
+     - 43
+     - 2,308
+     - 555
+   * - ``lf_combiner``
+     - 23
+     - 651
+     - 118
+   * - ``lf_carrier_loop``
+     - 10
+     - 489
+     - 10
+   * - ``lf_regfile``
+     - 36
+     - 598
+     - 66
+   * - ``lf_deskew`` with its MBIST collar (each of 4)
+     - 7
+     - 171
+     - 61
+   * - ``lf_lane_port`` with its FIFO (each of 4), FIFO words
+     - 8
+     - 128
+     - 67
+   * - Other units
+     - 0
+     - 0
+     - 164
+   * - Total
+     - 204
+     - 6,654
+     - 2,648
+
+The table counts the synthesized netlist of run r22. Gating took the cell
+count at synthesis from 74,709 to 62,980 and the cell area from 1,081,977
+to 977,866 um2: 110,400 um2 of hold multiplexers went and 204 gates of
+30.84 um2 came.
+
+Each gate is placed at the centre of its registers, so that its tree is
+short, and drives that tree through a buf_8 beside it. The clock tree stage
+treats every clock gate, a group gate or an inserted one, found by the
+cell's Liberty attribute ``clock_gating_integrated_cell``, as the root of a
+branch. The tree builder hangs an inserted gate on a leaf of its group's
+tree, so that its registers arrive later than the group's free registers by
+the gate and its own tree. At the clock tree stage of run r22 the group
+branches arrived at 2.76 to 3.13 ns at slow and the inserted branches at a
+median of 3.13 ns, quartiles 3.01 and 3.23 ns and at most 3.62 ns. Only a
+delay cell on every leaf of free registers could close the later branches,
+so the latest group branch sets the target, every earlier branch gets delay
+cells at its root (for an inserted gate, ahead of its clock pin, so that the
+gate and its registers move together and the enable keeps its timing), and
+the later inserted branches stay as they are. The clock stage reports the
+capture spread, every register's arrival against their mean: in run r22 it
+was -0.401 to +0.435 ns at placement, inside the 0.5 ns window.
+
+A gate sees the clock earlier than its registers by the tree below it, so
+its enable path is shorter than a period by that much, and it is repaired
+to the flow's +0.3 ns aim at slow like every other path.
+
 Resets
 ------
 
@@ -761,9 +850,9 @@ Floorplan
    * - Item
      - Value
    * - Die
-     - 2,950 um square
+     - 2,920 um square (2,950 um up to release 1.1)
    * - Core
-     - square, 2,207.52 um
+     - square, 2,177.28 um (2,207.52 um up to release 1.1)
    * - Process monitor keep-out
      - 300 x 300 um at the core's north-east corner: no rows, no cells or
        macros, no metal below TopMetal1
@@ -825,6 +914,35 @@ database of run r08 holds 1,358,516 um2 of cells (scan, tree, hold and
 antenna cells included, fill excluded) and the SRAMs, 51.85% of the core
 less the corner. Exactly 52% would need a core of 2,204.36 um, off the grid,
 so the outline stays at a core of 2,207.52 um and a die of 2,950 um.
+
+Release 2.0 takes the outline again from the same 52%. Release 1.1's
+routed database held 1,384,428 um2 of cells at 52.40%. Clock gating takes
+104,111 um2 net out at synthesis (see Clock gating) and the spare cells add
+6,831 um2, so about 1,287,100 um2 of cells and the SRAMs' 1,121,462 um2
+would fill 50.4% of the old core less the corner, below the band. They fill
+52% of a core of 2,173 um less the corner, and the grid of 30.24 um gives
+2,177.28 um (72 steps), at an expected 51.9%. The die is then 2,920 um. The
+pad order and so the package pinout stay. Pad positions, the bonding list
+and the supply feed points follow the new outline, and the routed database
+confirms the figure.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for later metal-only changes are placed after global placement
+and the scan stitching. A set of NAND2, NOR2, inverter, buffer and MUX2
+(``sg13g2_nand2_1``, ``nor2_1``, ``inv_1``, ``buf_1``, ``mux2_1``) with one
+tie-low cell holding their inputs stands at every point of a 160 um grid
+that falls on a row clear of the SRAMs and the monitor corner. The sets are
+dont_touch. Ten spare scan flip-flops (``sg13g2_sdfrbpq_1``) stand at the
+centres of the register file (four), the carrier loop (two) and each
+demodulator (one each), since release 1.1's change needed three flip-flops
+in the register file. Their clock, data, scan data and scan enable are tied
+low and their reset high, and they are left out of the chains. They carry no
+dont_touch, which stops the clock tree builder, and no tree or repair reaches
+them because they have no clock and no load. The flow lists every spare by
+name and place (``spares.txt`` of the build), 115 sets and 10 flip-flops,
+720 cells and 6,831 um2, about 0.5% of the cell area.
 
 Size
 ~~~~

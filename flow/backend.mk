@@ -1,6 +1,7 @@
 .PHONY: cts route eco finish timing_modes check_gds_keepout check_gds_keepout_bad
 
 CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/cts.tcl \
+  flow/clock_gates.tcl \
   flow/cts_modes.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/route.tcl
 ECO_INPUTS := $(BUILD)/route.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl \

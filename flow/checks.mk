@@ -15,3 +15,18 @@ check_routed_bad:
 	@grep "^FAIL" $(BUILD)/check_routed_bad.log
 	@grep -q "^FAIL utilization [0-9]" $(BUILD)/check_routed_bad.log
 	@grep -q "^FAIL hold buffer share [0-9]" $(BUILD)/check_routed_bad.log
+
+.PHONY: scan_trace scan_trace_bad
+
+# chain groups traced through test clock muxes and inserted clock gates
+scan_trace:
+	NETLIST=tests/cases/scan_trace.v $(OPENROAD) scripts/check_scan_trace.tcl
+
+# the check must reject a flop behind an inserted clock gate on the free core clock
+scan_trace_bad:
+	@mkdir -p $(BUILD)
+	@if NETLIST=tests/cases/scan_trace_bad.v $(OPENROAD) scripts/check_scan_trace.tcl > $(BUILD)/scan_trace_bad.log 2>&1; then \
+	  echo "scan trace check passed a flop outside the chain groups"; exit 1; \
+	fi
+	@grep "^SCAN_TRACE FAIL" $(BUILD)/scan_trace_bad.log
+	@grep -q "^SCAN_TRACE FAIL scan swap: .*clocked outside the four chain groups" $(BUILD)/scan_trace_bad.log

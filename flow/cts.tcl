@@ -3,6 +3,9 @@ source flow/settings.tcl
 set_thread_count $threads
 
 source flow/corners.tcl
+source flow/clock_gates.tcl
+
+set clock_gates [clock_gate_cells $cell_lib_slow]
 
 read_db $build_dir/place.odb
 set block [ord::get_db_block]
@@ -140,39 +143,73 @@ proc tree_root {net} {
 # gate drivers
 # The builder leaves each group gate, an slgcp_1, driving 0.2 pF of wire to
 # its tree roots, with 1.1 ns of slew and 0.9 ns of delay at slow. A buf_16
-# beside each gate takes that load.
+# beside each gate takes that load, and a buf_8 beside each inserted gate.
 set gate_nets [dict create]
+set inserted_drivers 0
 foreach inst [$block getInsts] {
-  if {![string match u_core.u_clock_reset.u_gate_*.u_cell [$inst getName]]} {
+  set out_pin [clock_gate_pin $clock_gates $inst out]
+  if {$out_pin eq {}} {
     continue
   }
+  set group_gate [string match u_core.u_clock_reset.u_gate_*.u_cell [$inst getName]]
   set loads {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  foreach iterm [[[$inst findITerm $out_pin] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads [sta_pin $iterm]
     }
   }
   lassign [$inst getLocation] x y
-  set driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name clock_gate_drive \
-    -net_name clock_gate_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set driver [insert_buffer -buffer_cell [expr {$group_gate ? "sg13g2_buf_16" : "sg13g2_buf_8"}] -load_pins $loads \
+    -buffer_name clock_gate_drive -net_name clock_gate_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
   set_dont_touch $driver
-  dict set gate_nets [$inst getName] [[[sta::sta_to_db_inst $driver] findITerm X] getNet]
+  if {$group_gate} {
+    dict set gate_nets [$inst getName] [[[sta::sta_to_db_inst $driver] findITerm X] getNet]
+  } else {
+    incr inserted_drivers
+  }
 }
+puts "inserted clock gate drivers: $inserted_drivers"
 estimate_parasitics -placement
 
-set register_pins [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set iterm [sta::sta_to_db_pin $pin]
-  dict lappend register_pins [tree_root [$iterm getNet]] $iterm
+# Every clock gate, a group gate or one that synthesis inserted, roots a
+# branch of its own, found by the gate cell's Liberty function. The builder
+# hangs an inserted gate on a leaf of its group's tree, so its registers
+# arrive later than the group's own by the gate and its tree, 0.1 to 0.6 ns
+# at slow (run r22). Only a delay on every leaf of free registers could
+# close that, so the latest group branch sets the target, every earlier
+# branch is delayed to it, and the later gated branches are reported in the
+# capture spread.
+proc register_branches {} {
+  set branches [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend branches [tree_root [$iterm getNet]] $iterm
+  }
+  return $branches
 }
-set target 0.0
+proc is_gate_root {root} {
+  global block clock_gates
+  set inst [$block findInst $root]
+  return [expr {$inst ne "NULL" && [clock_gate_pin $clock_gates $inst clock] ne {}}]
+}
+proc branch_target {branches} {
+  set target 0.0
+  dict for {root iterms} $branches {
+    if {[string match *u_gate_* $root]} {
+      set target [expr {max($target, [slow_latency [lmap iterm $iterms {sta_pin $iterm}]])}]
+    }
+  }
+  return $target
+}
+
+set register_pins [register_branches]
 dict for {root iterms} $register_pins {
   set latency [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
   puts [format "clk registers behind %s: %d at %.3f ns" $root [llength $iterms] $latency]
-  if {[string match *u_gate_* $root]} {
-    set target [expr {max($target, $latency)}]
-  }
 }
+set target [branch_target $register_pins]
+puts [format "clock branch target: %.3f ns" $target]
 
 # Delay cells go in one at a time ahead of the load pins, which stay on one
 # net, until the arrival there has grown by the amount needed.
@@ -224,6 +261,25 @@ dict for {root iterms} $register_pins {
   }
   puts [format "clock delay behind %s: %.3f ns" $root [delay_branch $loads [expr {$target - $latency}]]]
 }
+
+# Behind an inserted gate the delay goes ahead of the gate's clock pin, after
+# the group branches have moved, so that the gate and its registers move
+# together and its enable keeps its timing.
+set register_pins [register_branches]
+set gate_delays 0
+dict for {root iterms} $register_pins {
+  if {![is_gate_root $root] || [string match *u_gate_* $root]} {
+    continue
+  }
+  set latency [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
+  if {$target - $latency < 0.1} {
+    continue
+  }
+  set gate [$block findInst $root]
+  delay_branch [list [$gate findITerm [clock_gate_pin $clock_gates $gate clock]]] [expr {$target - $latency}]
+  incr gate_delays
+}
+puts [format "clock gates delayed to %.3f ns: %d" $target $gate_delays]
 
 # The ungated registers take theirs at their own clock pins.
 set ungated [dict create]
@@ -401,6 +457,16 @@ dict for {lane clock_pins} $towers {
   set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {slow_arrival $pin}]]
   puts [format "sram clock lane %s: %.3f ns, deskew registers %.3f ns" $lane $latest $register_mean]
 }
+
+# capture spread
+# In capture rst_n makes every register a port register, so every register
+# arrival must lie within 0.5 ns of their mean.
+set arrivals [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  expr {[dict get $corners slow] * 1e9}
+}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "capture spread at slow: %d registers, mean %.3f ns, %+.3f to %+.3f ns" [llength $arrivals] $mean \
+  [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
 
 set report $build_dir/cts_timing.rpt
 foreach corner {slow fast} {

@@ -1,5 +1,9 @@
 source flow/setup.tcl
+source flow/clock_gates.tcl
 source flow/scan.tcl
+source flow/spares.tcl
+
+set clock_gates [clock_gate_cells $cell_lib_slow]
 
 read_db $build_dir/pdn.odb
 set block [ord::get_db_block]
@@ -19,6 +23,33 @@ foreach name $kept {
   puts "  kept $name"
 }
 
+# clock gate test enables
+# Synthesis ties the test enable of every clock gate that it inserts low. It
+# joins the scan flops' enable, so that every gated register shifts, while the
+# functional enables still gate in capture. The four group gates keep theirs
+# tied, since they make the stagger.
+set joined 0
+foreach inst [$block getInsts] {
+  set test_pin [clock_gate_pin $clock_gates $inst test]
+  if {$test_pin eq {} || [string match *u_clock_reset.u_gate_* [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm $test_pin]
+  set tie_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $scan_enable
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  incr joined
+}
+if {$joined == 0} {
+  error "no clock gate test enable was joined to the scan enable"
+}
+puts "clock gates: $joined test enables joined to the scan enable"
+
 # constraints
 # Every object that the constraints name must exist, so a warning about a
 # missing object stops the run.
@@ -37,6 +68,29 @@ set_routing_layers -signal [join $routing_layers -]
 # Timing-driven placement runs well with the scan flops swapped in, and it
 # met the core clock where wirelength-driven placement did not.
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# clock gates among their registers
+# A gate sees the clock earlier than its registers by the tree below it, so
+# that tree is kept short. Detailed placement legalizes the gates there.
+foreach inst [$block getInsts] {
+  set out_pin [clock_gate_pin $clock_gates $inst out]
+  if {$out_pin eq {} || [string match *u_clock_reset.u_gate_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm $out_pin] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [scan_center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2}]
+}
 
 # spi_cs_n synchronizer at its pad
 # The path from spi_cs_n to this synchronizer starts 16 ns after the spi_sclk
@@ -75,6 +129,9 @@ puts "scan chains: $lengths"
 # the macro's 0.38 ns at fast (run r11).
 repair_tie_fanout -separation 2 [join $tie_high /]
 repair_tie_fanout -separation 2 [join $tie_low /]
+
+# spare cells, after the chains so that no spare flop joins one
+spare_cells $block $build_dir/spares.txt
 
 # every endpoint, scan data pins included, is timed
 # A port that is the source of a clock (out_clk) is no data endpoint: its
@@ -131,8 +188,17 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
 detailed_placement
 check_placement -verbose
 
-# supplies of every cell, scan and repair cells included
+# supplies of every cell, scan, spare and repair cells included
+# global_connect skips dont_touch cells, which the spares are, so they are
+# freed for it
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set floating {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -22,7 +22,9 @@ proc scan_driver {net} {
 
 # The group of a flop is read from its clock net, which comes from a group
 # clock gate u_gate_<g> directly or through a test clock mux (u_lane_mux_<g>,
-# u_spi_mux), whose test input is traced on to its gate. Returns
+# u_spi_mux), whose test input is traced on to its gate. A clock gate that
+# synthesis put in front of the flop is passed through its clock pin, so a
+# flop behind it keeps the domain of the mux ahead of it. Returns
 # {group domain}, or {} outside the groups.
 proc scan_clock_domain {clock_iterm} {
   global scan_domains
@@ -36,6 +38,7 @@ proc scan_clock_domain {clock_iterm} {
 }
 
 proc scan_trace_clock {net} {
+  global clock_gates
   for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
     set driver [scan_driver $net]
     if {$driver eq "NULL"} {
@@ -52,6 +55,11 @@ proc scan_trace_clock {net} {
         return {}
       }
       return [list [lindex $test_clock 0] [string map {[ _ ] {}} $mux]]
+    }
+    set gate_clock [clock_gate_pin $clock_gates $inst clock]
+    if {$gate_clock ne {}} {
+      set net [[$inst findITerm $gate_clock] getNet]
+      continue
     }
     set inputs {}
     foreach iterm [$inst getITerms] {

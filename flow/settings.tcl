@@ -15,8 +15,8 @@ set macro_libs_slow [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
 
 # synthesis
-# slgcp_1 and lgcp_1 are only instantiated by the clock gate wrapper, and the
-# scan flops only enter by the scan swap at placement
+# slgcp_1 enters only by the clock gate wrapper and by clock gate insertion,
+# and the scan flops only by the scan swap at placement
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 # Mapping for delay at 6 ns, with Booth multipliers, met the core clock at
 # placement with 74,574 cells, where the buffered area recipe needed 94,485
@@ -29,13 +29,29 @@ set abc_load 6.0
 set tie_low {sg13g2_tielo L_LO}
 set tie_high {sg13g2_tiehi L_HI}
 
+# clock gate insertion
+# The lane input capture and the output port registers stand at their pads
+# on trees of their own, synchronizers and the reset and stagger logic must
+# see every edge, and the SPI registers are clocked only inside a frame, so
+# these units keep free clocks. So do the MBIST sequencer and collars: their
+# enables follow MBIST_CTRL.EN, which the func SDC holds low, and a gate
+# there left 56 registers unclocked and unconstrained in func.
+set clock_gate_pins {sg13g2_slgcp_1 GATE:CLK:GCLK}
+set clock_gate_test_pin {SCE}
+set clock_gate_min_flops 8
+set ungated_units {lf_lane_port lf_out_port lf_sync lf_clock_reset lf_spi_slave lf_mbist lf_bist_collar}
+
 # floorplan
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
 # the core side is a whole number of sites and of rows, both 30.24 um apart
 set core_grid 30.24
-set core_target 2200
+# Release 1.1's routed core held 1,384,428 um2 of cells at 52.4%. Clock
+# gating takes 104,111 um2 net out at synthesis and the spares add 6,831 um2,
+# so 2,408,610 um2 of cells and srams fill 52% of a 2,173 um core less the
+# monitor corner, which the grid makes 2,177.28 um.
+set core_target 2177
 set core_side [expr {round($core_target / $core_grid) * $core_grid}]
 set pad_height 180
 # seal ring and bond pads lie outside the pad row
@@ -81,4 +97,20 @@ set scan_swap {
 }
 # flops that stay out of the chains
 set scan_exclude {*u_clock_reset.stagger_count_reg* *u_rst_sync_*}
+
+# spare cells
+# A set of five gates and its tie cell take about 50 um2, so a set every
+# 160 um over the 3.5 mm2 of rows outside the srams gives about 0.5% of the
+# cell area. Release 1.1's change needed three flops in the register file.
+set spare_set {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_mux2_1}
+set spare_pitch 160
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flop_sites {
+  u_core.u_regfile. 4
+  u_core.u_carrier_loop. 2
+  u_core.u_demod_0. 1
+  u_core.u_demod_1. 1
+  u_core.u_demod_2. 1
+  u_core.u_demod_3. 1
+}
 set sync_first_stage {*stage_q_reg\[0\]}

@@ -19,6 +19,15 @@ hierarchy -check -top $design
 synth -top $design -noabc -booth -nofsm -run :check
 check -assert
 
+# clock gates
+# Every register with an enable, in groups of at least eight, takes its clock
+# from an slgcp_1 whose enable replaces the hold multiplexer. Its test enable
+# is tied low here and joined to the scan shift enable by the scan stage.
+yosys setattr -mod -set lf_no_clock_gate 1 {*}[lmap unit $ungated_units {string cat $unit \$*}]
+clockgate -pos {*}$clock_gate_pins -tie_lo [lindex $clock_gate_test_pin 0] \
+  -min_net_size $clock_gate_min_flops A:lf_no_clock_gate %n
+yosys rename -enumerate -pattern clock_gate_% t:[lindex $clock_gate_pins 0]
+
 # flops are named after their register bits so that the constraints, the
 # scan stitching and the timing reports can be read against the RTL
 splitnets

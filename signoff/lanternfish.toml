@@ -6,6 +6,12 @@ patience = 4
 [vars]
 stage = "final"
 
+# release 2.0: clock gating for functional power, release 1.1's 69.3 mW on
+# the same workload
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
 [files]
 synth = "build/lanternfish/synth.v"
 odb = "build/lanternfish/$stage.odb"
