@@ -16,7 +16,10 @@ on the release 1.0 database (release 1.1 ECO record), worked through the
 requirements, the specification, the ECO plan and its scripts by a reader
 who had no part in the change, and from the writing of its documents and
 bench. The change has since been folded into the RTL, bench and documents of
-the head.
+the head. Rows P1 to P5 come from a review of the plan for release 2.0
+(clock gating and spare cells) before its work started, and rows G1 to G6
+from a review of that plan as specified and scripted, worked through the
+clock tree stage of run r22 by a reader who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +356,108 @@ the head.
        points; the design's own bench catches all five.
      - mutants check of the ECO configuration with the design bench alone
        (commit dcb02af)
+   * - P1
+     - Each gated register drops an 18.14 um2 hold multiplexer and shares a
+       30.84 um2 gate, so about 5,000 gated registers would leave the band
+       of 51 to 53% on the 2,950 um die.
+     - high
+     - The outline is derived again from 52%: trial synthesis took 104,111
+       um2 out, which with the spares leaves 50.4% on the old core, so the
+       core is 2,177.28 um and the die 2,920 um (specification, Core size).
+       The pad order stays, and the pad positions, bonding list and supply
+       feed points follow the outline.
+     - own utilization check on the routed database; die area goal
+   * - P2
+     - In capture every register is a port register, held within 0.5 ns of
+       the mean, and a gate adds 0.3 to 0.45 ns at slow, while the latency
+       balance only treated roots named ``*u_gate_*``.
+     - high
+     - Every clock gate's branch is a root, found by the cell's Liberty
+       attribute, and early branches are delayed to the target (see G2).
+       The clock stage reports the capture spread.
+     - capture spread in the clock stage's log; signoff clocks and slack in
+       capture
+   * - P3
+     - The scan stage traced a register's clock back through one-input cells
+       only, so a three-input slgcp_1 ended the trace and the swap stopped.
+     - medium
+     - The trace passes an inserted gate through its clock pin and keeps the
+       mux domain ahead of it. A case netlist checks the trace, the trace of
+       release 1.1 fails it, and its bad case (a gate on the free clock)
+       stops the swap.
+     - CI steps scan_trace and scan_trace_bad; CI place; chain flush
+   * - P4
+     - ``clockgate`` converts only registers with an enable, and much of
+       the demodulators, integrators and multiplier pipelines has none, so
+       the assumed saving may not be there.
+     - medium
+     - The saving was estimated from the trial synthesis (6,654 of 9,302
+       flip-flops gated, 1,220 demodulator flip-flops free) and release
+       1.1's breakdown, in which the gated flip-flops took 19.9 mW of 29.0
+       mW of sequential power (specification, Power). No RTL enable was
+       added before that estimate was measured.
+     - signoff power and goals on the routed database
+   * - P5
+     - Spare flip-flops under dont_touch stop the tree builder, so the
+       spares held none, while release 1.1's change needed three.
+     - medium
+     - Ten spare scan flip-flops stand at the register file, the carrier
+       loop and each demodulator, without dont_touch and out of the chains
+       (see G3 for their clock). The flow lists every spare by name and
+       place.
+     - spare report of the build; CI place
+   * - G1
+     - The latency balance and its spread report used the func SDC, where
+       the lane FIFO words run on their lane clocks. In capture they reach
+       the group clock through the lane mux, and a gate behind it put them
+       0.56 to 0.85 ns past the mean of all 9,302 registers at slow.
+     - high
+     - The lane FIFOs keep free clocks (``lf_async_fifo`` among the
+       ungated units), which returns 512 hold multiplexers and no gate
+       stands behind a clock mux.
+     - signoff clocks in capture at slow
+   * - G2
+     - The balance target was the latest group branch, chosen by name, so
+       90 of 172 inserted branches (4,464 registers) stood above it, up to
+       3.622 ns against 3.127 ns, with setup at -0.271 ns after the tree's
+       repair and the symbol port registers 0.37 to 0.44 ns before the
+       capture mean.
+     - high
+     - The target is the ninth decile of every gate's branch. A whole early
+       group is delayed at its tree's root, each early inserted gate ahead
+       of its clock pin, and each leaf of early free registers ahead of its
+       flip-flops. The latest tenth stays late, since the full maximum
+       would take out_data's margin.
+     - capture spread in the clock stage's log; signoff clocks and slack
+   * - G3
+     - The spare flip-flops had their clocks tied low, which check_setup
+       reports as 10 unclocked register pins in every mode, failing the
+       constrained check, while the placement stage checked only
+       unconstrained endpoints.
+     - high
+     - Each spare flip-flop takes the clock of a free register of its unit.
+       The placement stage stops on unclocked registers, and it stops on
+       run r22's placed database.
+     - CI place and signoff_early; signoff constrained
+   * - G4
+     - The 55 mW target was in no configuration and the plan gave no
+       estimate, so no run could miss it.
+     - medium
+     - The target is a goal of the sign-off configuration, and the
+       specification gives the estimate (Power).
+     - signoff goals
+   * - G5
+     - The supply feed points of the configuration, the integration notes
+       and the bonding list are still those of the 2,950 um die.
+     - low
+     - They are made again from the first routed database on the new
+       outline, before ``make signoff``, whose power_sources step compares
+       them.
+     - power_sources step of ``make signoff``; signoff ir
+   * - G6
+     - The scan trace steps of CI test a flow script on a case netlist.
+     - low
+     - No change. The plan asks for the trace to have a failing case in
+       CI, and the placement stage's own stop covers only the real
+       database.
+     - CI steps scan_trace and scan_trace_bad

@@ -175,11 +175,15 @@ estimate_parasitics -placement
 # Every clock gate, a group gate or one that synthesis inserted, roots a
 # branch of its own, found by the gate cell's Liberty function. The builder
 # hangs an inserted gate on a leaf of its group's tree, so its registers
-# arrive later than the group's own by the gate and its tree, 0.1 to 0.6 ns
-# at slow (run r22). Only a delay on every leaf of free registers could
-# close that, so the latest group branch sets the target, every earlier
-# branch is delayed to it, and the later gated branches are reported in the
-# capture spread.
+# arrive later than the group's free registers by the gate and its own tree,
+# 0.1 to 0.6 ns at slow (run r22). The target is the ninth decile of the
+# branches, and every earlier register gets there: a whole group that is
+# early by a delay at its tree's root, then each early inserted gate ahead
+# of its clock pin, so that the gate and its registers move together and its
+# enable keeps its timing, and each leaf of early free registers ahead of
+# its flip-flops. The latest tenth of the branches stays late, within the
+# window: taken as the target, it would hold the symbol port registers
+# 0.25 ns past release 1.1's, which was the whole of out_data's margin.
 proc register_branches {} {
   set branches [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -193,23 +197,32 @@ proc is_gate_root {root} {
   set inst [$block findInst $root]
   return [expr {$inst ne "NULL" && [clock_gate_pin $clock_gates $inst clock] ne {}}]
 }
-proc branch_target {branches} {
-  set target 0.0
-  dict for {root iterms} $branches {
-    if {[string match *u_gate_* $root]} {
-      set target [expr {max($target, [slow_latency [lmap iterm $iterms {sta_pin $iterm}]])}]
-    }
-  }
-  return $target
+proc is_group_gate {root} {
+  return [string match u_core.u_clock_reset.u_gate_*.u_cell $root]
+}
+# the group gate ahead of an inserted gate
+proc gate_group {root} {
+  global block clock_gates
+  set gate [$block findInst $root]
+  return [tree_root [[$gate findITerm [clock_gate_pin $clock_gates $gate clock]] getNet]]
+}
+proc branch_latency {iterms} {
+  return [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
 }
 
 set register_pins [register_branches]
+set latencies {}
 dict for {root iterms} $register_pins {
-  set latency [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
+  set latency [branch_latency $iterms]
   puts [format "clk registers behind %s: %d at %.3f ns" $root [llength $iterms] $latency]
+  if {[is_gate_root $root]} {
+    lappend latencies $latency
+  }
 }
-set target [branch_target $register_pins]
-puts [format "clock branch target: %.3f ns" $target]
+set latencies [lsort -real $latencies]
+set target [lindex $latencies [expr {int(0.9 * ([llength $latencies] - 1))}]]
+puts [format "clock branch target: %.3f ns, ninth decile of %d branches from %.3f to %.3f ns" $target \
+  [llength $latencies] [lindex $latencies 0] [lindex $latencies end]]
 
 # Delay cells go in one at a time ahead of the load pins, which stay on one
 # net, until the arrival there has grown by the amount needed.
@@ -237,12 +250,27 @@ proc delay_branch {load_iterms needed} {
   return [expr {[slow_latency $pins] - $start}]
 }
 
+# whole groups
 # Behind a group gate the delay goes ahead of the register tree, which the
 # builder roots at a clkbuf_regs buffer of its own where the gate also
-# clocks srams or a clock mux.
+# clocks srams or a clock mux. A group moves by what its latest register,
+# free or gated, lacks.
+set group_latest [dict create]
 dict for {root iterms} $register_pins {
-  set latency [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
-  if {![string match *u_gate_* $root] || $target - $latency < 0.1} {
+  if {[is_group_gate $root]} {
+    set group $root
+  } elseif {[is_gate_root $root]} {
+    set group [gate_group $root]
+  } else {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[lmap iterm $iterms {slow_latency [list [sta_pin $iterm]]}]]
+  if {![dict exists $group_latest $group] || $latest > [dict get $group_latest $group]} {
+    dict set group_latest $group $latest
+  }
+}
+dict for {root latest} $group_latest {
+  if {$target - $latest < 0.1} {
     continue
   }
   set gate_net [dict get $gate_nets $root]
@@ -259,19 +287,17 @@ dict for {root iterms} $register_pins {
   if {$loads eq {}} {
     set loads $all_loads
   }
-  puts [format "clock delay behind %s: %.3f ns" $root [delay_branch $loads [expr {$target - $latency}]]]
+  puts [format "clock delay behind %s: %.3f ns" $root [delay_branch $loads [expr {$target - $latest}]]]
 }
 
-# Behind an inserted gate the delay goes ahead of the gate's clock pin, after
-# the group branches have moved, so that the gate and its registers move
-# together and its enable keeps its timing.
+# inserted gates
 set register_pins [register_branches]
 set gate_delays 0
 dict for {root iterms} $register_pins {
-  if {![is_gate_root $root] || [string match *u_gate_* $root]} {
+  if {![is_gate_root $root] || [is_group_gate $root]} {
     continue
   }
-  set latency [slow_latency [lmap iterm $iterms {sta_pin $iterm}]]
+  set latency [branch_latency $iterms]
   if {$target - $latency < 0.1} {
     continue
   }
@@ -279,7 +305,32 @@ dict for {root iterms} $register_pins {
   delay_branch [list [$gate findITerm [clock_gate_pin $clock_gates $gate clock]]] [expr {$target - $latency}]
   incr gate_delays
 }
-puts [format "clock gates delayed to %.3f ns: %d" $target $gate_delays]
+puts [format "inserted clock gates delayed: %d" $gate_delays]
+
+# leaves of free registers
+# The symbol port registers leave their leaves below and are set on their
+# own.
+set leaf_delays 0
+dict for {root iterms} $register_pins {
+  if {![is_group_gate $root]} {
+    continue
+  }
+  set leaves [dict create]
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if {![string match u_core.u_out_port.data_q_reg* $name] && $name ne "u_core.u_out_port.out_valid_reg"} {
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net leaf_iterms} $leaves {
+    set needed [expr {$target - [branch_latency $leaf_iterms]}]
+    if {$needed >= 0.1} {
+      delay_branch $leaf_iterms $needed
+      incr leaf_delays
+    }
+  }
+}
+puts [format "leaves of free registers delayed: %d" $leaf_delays]
 
 # The ungated registers take theirs at their own clock pins.
 set ungated [dict create]

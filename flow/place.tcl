@@ -157,6 +157,13 @@ if {$loose ne {}} {
   error "unconstrained endpoints in $sdc: [lrange $loose 0 19]"
 }
 
+# every register has a clock, spare flops included
+tee -variable unclocked {check_setup -verbose -no_clock}
+set unclocked_pins [regexp -all -inline -line {^\s+\S+/\S+\s*$} $unclocked]
+if {[regexp {unclocked} $unclocked] || $unclocked_pins ne {}} {
+  error "unclocked registers in $sdc: [lrange [string trim $unclocked] 0 40]"
+}
+
 # repair
 estimate_parasitics -placement
 

@@ -35,11 +35,14 @@ set tie_high {sg13g2_tiehi L_HI}
 # see every edge, and the SPI registers are clocked only inside a frame, so
 # these units keep free clocks. So do the MBIST sequencer and collars: their
 # enables follow MBIST_CTRL.EN, which the func SDC holds low, and a gate
-# there left 56 registers unclocked and unconstrained in func.
+# there left 56 registers unclocked and unconstrained in func. The lane
+# FIFO words stay free too: in capture they reach the group clock through
+# the lane mux and its tree, and a gate behind that put them 0.56 to 0.85 ns
+# past the mean of all registers at slow (run r22), beyond the 0.5 ns window.
 set clock_gate_pins {sg13g2_slgcp_1 GATE:CLK:GCLK}
 set clock_gate_test_pin {SCE}
 set clock_gate_min_flops 8
-set ungated_units {lf_lane_port lf_out_port lf_sync lf_clock_reset lf_spi_slave lf_mbist lf_bist_collar}
+set ungated_units {lf_lane_port lf_async_fifo lf_out_port lf_sync lf_clock_reset lf_spi_slave lf_mbist lf_bist_collar}
 
 # floorplan
 set site CoreSite

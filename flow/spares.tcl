@@ -2,9 +2,10 @@
 # A set of logic spares stands at every point of a square grid over the rows,
 # clear of the srams and the monitor keep-out, its inputs on tie cells and
 # dont_touch so that repair leaves it alone. Spare scan flops stand among the
-# register file and the loops. They carry no dont_touch, which stops the tree
-# builder, and no clock: their clock, data and enables are tied low and their
-# reset high, so that no tree, chain or repair reaches them.
+# register file and the loops, on the clock of a free register of their
+# unit, since a register without a clock fails the unclocked check. They
+# carry no dont_touch, which stops the tree builder. Their data and enables
+# are tied low and their reset high, and no chain takes them.
 
 proc spare_tie {block master name} {
   set db [ord::get_db]
@@ -36,6 +37,22 @@ proc spare_centroid {block prefix} {
     error "spare flops: no instance under $prefix"
   }
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# the clock net of a register of the unit whose clock comes straight from a
+# group gate, not through an inserted gate
+proc spare_clock {block prefix} {
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match *u_clock_reset.u_gate_* [$driver getName]]} {
+      return $net
+    }
+  }
+  error "spare flops: no free register under $prefix"
 }
 
 proc spare_cells {block report_file} {
@@ -114,6 +131,7 @@ proc spare_cells {block report_file} {
   set flops 0
   foreach {prefix number} $spare_flop_sites {
     lassign [spare_centroid $block $prefix] x y
+    set clock_net [spare_clock $block $prefix]
     for {set index 0} {$index < $number} {incr index} {
       set name spare_flop_$flops
       set inst [odb::dbInst_create $block [$db findMaster $spare_flop] $name]
@@ -125,6 +143,8 @@ proc spare_cells {block report_file} {
         }
         if {[[$iterm getMTerm] getName] eq "RESET_B"} {
           $iterm connect $high_net
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock_net
         } else {
           $iterm connect $low_net
         }
