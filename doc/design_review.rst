@@ -361,8 +361,8 @@ clock tree stage of run r22 by a reader who had no part in it.
        30.84 um2 gate, so about 5,000 gated registers would leave the band
        of 51 to 53% on the 2,950 um die.
      - high
-     - The outline is derived again from 52%: trial synthesis took 104,111
-       um2 out, which with the spares leaves 50.4% on the old core, so the
+     - The outline is derived again from 52%: synthesis with gating takes
+       95,111 um2 out, which with the spares leaves 50.5% on the old core, so the
        core is 2,177.28 um and the die 2,920 um (specification, Core size).
        The pad order stays, and the pad positions, bonding list and supply
        feed points follow the outline.
@@ -391,11 +391,11 @@ clock tree stage of run r22 by a reader who had no part in it.
        the demodulators, integrators and multiplier pipelines has none, so
        the assumed saving may not be there.
      - medium
-     - The saving was estimated from the trial synthesis (6,654 of 9,302
-       flip-flops gated, 1,220 demodulator flip-flops free) and release
-       1.1's breakdown, in which the gated flip-flops took 19.9 mW of 29.0
-       mW of sequential power (specification, Power). No RTL enable was
-       added before that estimate was measured.
+     - The saving was estimated from the gated synthesis (6,142 of 9,302
+       flip-flops gated, 1,220 demodulator flip-flops free), the duty of
+       each gate on the sustained workload and release 1.1's breakdown, in
+       which the gated flip-flops took 18.4 mW of 29.0 mW of sequential
+       power: about 39 mW (specification, Power). No RTL enable is needed.
      - signoff power and goals on the routed database
    * - P5
      - Spare flip-flops under dont_touch stop the tree builder, so the

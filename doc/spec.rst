@@ -360,8 +360,8 @@ accumulators, using one two-stage multiplier for the 16 real products of the
 four lanes. The combiner's terms of symbol k are used with the buffer words
 read for symbol k, so the correlator runs one symbol behind the combiner.
 
-After each dwell the magnitude estimate M = max(|Re C|, |Im C|) +
-min(|Re C|, |Im C|) / 2 of every lag is compared with the lane's peak so far;
+After each dwell the magnitude estimate M = max(abs(Re C), abs(Im C)) +
+min(abs(Re C), abs(Im C)) / 2 of every lag is compared with the lane's peak so far;
 the first lag with the largest M wins ties. After the last dwell, for each
 searched lane that was qualified for every symbol of the search, had no
 DELAY or WEIGHT write or reset during it, and has a peak M above 0 and at
@@ -508,7 +508,7 @@ The filter's step uses the frequency term as updated in the same symbol.
 The coefficient registers reset to (2^14, 0), and the table holds
 round(16384 sin((n + 0.5) pi / 512)) for n = 0 to 255, the sine at the centre
 of each step. Re u leaves as the soft symbol, and the lock detector sums
-|Re u| - |Im u| over blocks of 64 symbols and, at the end of each block, sets
+abs(Re u) - abs(Im u) over blocks of 64 symbols and, at the end of each block, sets
 LOCK while the block mean is at least LOCK_THRESH (unsigned). The count and
 the partial sum advance only with combined symbols, so LOCK holds, and a
 block stays open, while none arrive. The register file compares LOCK with its
@@ -719,12 +719,15 @@ flip-flops' enable, the AND of ``test_mode`` and ``scan_en``. So every gated
 register shifts in shift mode, the functional enables gate in capture, and
 ``scan_en`` high with ``test_mode`` low changes nothing.
 
-These units keep free clocks: the lane ports (input capture at the pads and
-the core-side sample registers), the output port, the synchronizers, the
+These units keep free clocks: the lane ports (input capture at the pads,
+the FIFO words and the core-side sample registers), the output port, the synchronizers, the
 reset and stagger logic of ``lf_clock_reset``, the SPI slave, whose clock
 runs only inside a frame, and the MBIST sequencer and collars. The enables of
 the last two follow MBIST_CTRL.EN, which the func SDC holds low, so a gate
-there would leave its registers unclocked in func. The SRAM clocks stay free.
+there would leave its registers unclocked in func. In capture the lane
+FIFO words reach the group clock through the lane mux and its tree, and a
+gate behind that put them 0.56 to 0.85 ns past the mean of all registers at
+slow in run r22, beyond the 0.5 ns window. The SRAM clocks stay free.
 
 .. list-table::
    :header-rows: 1
@@ -752,28 +755,25 @@ there would leave its registers unclocked in func. The SRAM clocks stay free.
    * - ``lf_regfile``
      - 36
      - 598
-     - 66
+     - 69
    * - ``lf_deskew`` with its MBIST collar (each of 4)
      - 7
      - 171
      - 61
-   * - ``lf_lane_port`` with its FIFO (each of 4), FIFO words
-     - 8
-     - 128
-     - 67
    * - Other units
      - 0
      - 0
-     - 164
+     - 944
    * - Total
-     - 204
-     - 6,654
-     - 2,648
+     - 172
+     - 6,142
+     - 3,160
 
-The table counts the synthesized netlist of run r22. Gating took the cell
-count at synthesis from 74,709 to 62,980 and the cell area from 1,081,977
-to 977,866 um2: 110,400 um2 of hold multiplexers went and 204 gates of
-30.84 um2 came.
+The table counts the synthesized netlist of run r23. Gating took the cell
+count at synthesis from 74,709 to 63,758 and the cell area from 1,081,977
+to 986,866 um2: 100,416 um2 of hold multiplexers went and 172 gates of
+30.84 um2 came. An earlier trial that also gated the lane FIFO words (run
+r22) had 204 gates and 6,654 gated flip-flops.
 
 Each gate is placed at the centre of its registers, so that its tree is
 short, and drives that tree through a buf_8 beside it. The clock tree stage
@@ -783,14 +783,19 @@ branch. The tree builder hangs an inserted gate on a leaf of its group's
 tree, so that its registers arrive later than the group's free registers by
 the gate and its own tree. At the clock tree stage of run r22 the group
 branches arrived at 2.76 to 3.13 ns at slow and the inserted branches at a
-median of 3.13 ns, quartiles 3.01 and 3.23 ns and at most 3.62 ns. Only a
-delay cell on every leaf of free registers could close the later branches,
-so the latest group branch sets the target, every earlier branch gets delay
-cells at its root (for an inserted gate, ahead of its clock pin, so that the
-gate and its registers move together and the enable keeps its timing), and
-the later inserted branches stay as they are. The clock stage reports the
-capture spread, every register's arrival against their mean: in run r22 it
-was -0.401 to +0.435 ns at placement, inside the 0.5 ns window.
+median of 3.13 ns, quartiles 3.01 and 3.23 ns and at most 3.62 ns.
+
+The target is therefore the ninth decile of all branches, and every earlier
+register is brought to it: a whole group that is early by delay cells at
+its tree's root, each early inserted gate by delay cells ahead of its clock
+pin, so that the gate and its registers move together and its enable keeps
+its timing, and each leaf of early free registers by delay cells ahead of
+its flip-flops. The latest tenth of the branches stays late. Taken as the
+target, it would hold the symbol port registers (set 0.25 ns before the
+target, see Clock tree) about 0.25 ns past release 1.1's, which was the
+whole of ``out_data``'s setup margin. The clock stage reports the capture
+spread, every register's arrival at slow against their mean, which must
+stay inside the 0.5 ns window.
 
 A gate sees the clock earlier than its registers by the tree below it, so
 its enable path is shorter than a period by that much, and it is repaired
@@ -917,11 +922,12 @@ so the outline stays at a core of 2,207.52 um and a die of 2,950 um.
 
 Release 2.0 takes the outline again from the same 52%. Release 1.1's
 routed database held 1,384,428 um2 of cells at 52.40%. Clock gating takes
-104,111 um2 net out at synthesis (see Clock gating) and the spare cells add
-6,831 um2, so about 1,287,100 um2 of cells and the SRAMs' 1,121,462 um2
-would fill 50.4% of the old core less the corner, below the band. They fill
-52% of a core of 2,173 um less the corner, and the grid of 30.24 um gives
-2,177.28 um (72 steps), at an expected 51.9%. The die is then 2,920 um. The
+95,111 um2 net out at synthesis (see Clock gating) and the spare cells add
+6,831 um2, so about 1,296,100 um2 of cells and the SRAMs' 1,121,462 um2
+would fill 50.5% of the old core less the corner, below the band. They fill
+52% of a core of 2,177 um less the corner, and the grid of 30.24 um gives
+2,177.28 um (72 steps), at an expected 52.0% before the delay cells of the
+clock balance. The die is then 2,920 um. The
 pad order and so the package pinout stay. Pad positions, the bonding list
 and the supply feed points follow the new outline, and the routed database
 confirms the figure.
@@ -1034,6 +1040,63 @@ delay is 16 ns after the ``spi_sclk`` edge, so it is bounded at 20 ns from
 that edge, which leaves 4 ns for the pad and the wire to the synchronizer.
 The synchronizer is placed at the ``spi_cs_n`` pad, and hold is not checked
 on this path, since the synchronizer takes any phase.
+
+Power
+-----
+
+Power is read by the sign-off command at slow on the final database, with
+the activity of the sustained testbench run. Release 1.1 (run r21) read
+69.28 mW: clock network 22.58, sequential 29.04, combinational 5.41, SRAMs
+1.33 and pads 10.91 mW. Almost all of the clock and sequential power is
+the 100 MHz clock at the 9,302 flip-flops and their tree, although most
+registers change at most once per symbol. Release 2.0 sets a goal of at
+most 55 mW on the same workload.
+
+The estimate before layout rests on release 1.1's breakdown and on the
+enables of the gated netlist, whose duty on the sustained workload was read
+from the toggle rate of each gate's output in the activity that the sign-off
+command simulated on the clock tree database of run r22 (the gates that run
+r23 keeps are the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated flip-flops
+     - Mean duty of their gates
+   * - ``lf_correlator`` with lag units and CORDIC
+     - 2,308
+     - 0.069
+   * - ``lf_demod`` (4), with multipliers
+     - 1,412
+     - 0.040
+   * - ``lf_deskew`` (4)
+     - 684
+     - 0.023
+   * - ``lf_combiner``
+     - 651
+     - 0.038
+   * - ``lf_regfile``
+     - 598
+     - 0.000
+   * - ``lf_carrier_loop``
+     - 489
+     - 0.019
+   * - All
+     - 6,142
+     - 0.043
+
+In release 1.1 these 6,142 flip-flops took 18.43 mW and the 3,160 that stay
+free 10.61 mW. At a duty of 0.043 the sequential power falls to about 11.4
+mW, and the 172 gates add about 0.8 mW (4.4 uW each, as the group gates of
+release 1.1). The tree above the gates still runs at 100 MHz, but it clocks
+about 2,900 sinks in place of 9,302, so the clock network falls to about 8
+mW, and the delay cells of the balance add about 1 mW. With the
+combinational, SRAM and pad power unchanged, the estimate is about 39 mW,
+with 16 mW of room to the goal. No RTL enable is therefore added: the
+demodulators' sample registers, integrators and multiplier pipelines, which
+have no enable (1,220 flip-flops, 4.45 mW in release 1.1), stay as they are.
+The routed figure is the sign-off command's.
 
 Power grid and IR drop
 ----------------------

@@ -51,8 +51,8 @@ set row_height 3.78
 # the core side is a whole number of sites and of rows, both 30.24 um apart
 set core_grid 30.24
 # Release 1.1's routed core held 1,384,428 um2 of cells at 52.4%. Clock
-# gating takes 104,111 um2 net out at synthesis and the spares add 6,831 um2,
-# so 2,408,610 um2 of cells and srams fill 52% of a 2,173 um core less the
+# gating takes 95,111 um2 net out at synthesis and the spares add 6,831 um2,
+# so 2,417,610 um2 of cells and srams fill 52% of a 2,177 um core less the
 # monitor corner, which the grid makes 2,177.28 um.
 set core_target 2177
 set core_side [expr {round($core_target / $core_grid) * $core_grid}]
