@@ -77,6 +77,7 @@ proc spare_cells {block report_file} {
   }
 
   set report [open $report_file w]
+  puts $report "# spare cells, written by flow/spares.tcl at placement, at their points before legalization"
   puts $report [format "%-28s %-18s %10s %10s" instance cell x_um y_um]
   set count 0
   set area 0.0

@@ -305,6 +305,16 @@ Runs
      - not run (GDS equal but for dates)
      - as r21's ECO
      - r21_release_1_1.rst
+   * - r22
+     - 1c3b3be
+     - clock tree (release 2.0 trial), stopped in detailed routing
+     - +0.121 after the mode repairs (placement parasitics)
+     - not read
+     - +0.145 at fast (func)
+     - not run
+     - not run
+     - 1,176,929 (placed)
+     - r22_gating_trial.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the
