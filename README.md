@@ -38,21 +38,79 @@ of dcb02af builds release 1.0, then the ECO, and signs off both. Release
 
 ## Status
 
-Release 1.0 is signed off, and is commit 107484f. Release 1.1 is signed
-off, and is commit dcb02af. Run r21, `make signoff` of that commit, gave
-SIGNOFF PASS for both configurations with all 30 steps passing, and its
-release run r21r on the ECO's configuration gave SIGNOFF PASS
-(runs/r21_release_1_1.rst). Commit dcb02af differs from eefc758, which run
-r20r had passed, only in the ECO's hand-off step and in documents. `make`
-still rebuilds release 1.0 exactly.
+The head is release 2.0 work and is not signed off. The signed-off release
+is 1.1, commit dcb02af (run r21, SIGNOFF PASS; release run r21r, SIGNOFF
+PASS), and `make signoff` in a checkout of that commit rebuilds it.
+
+Release 2.0 is a base-layer revision of release 1.1 that cuts functional
+power by clock gating and puts spare cells into the base layers. Function,
+register map, pad order and pinout are release 1.1's, and VERSION stays
+0x0202. The head holds:
+
+- release 1.1's LOCK_LOST change folded into the RTL, bench and documents,
+  with the bench equal to release 1.1's;
+- clock gates inserted at synthesis: 172 sg13g2_slgcp_1 in front of 6,142
+  of the 9,302 flip-flops, whose test enable the scan stage joins to the
+  scan enable (specification, Clock gating);
+- a clock balance that treats every clock gate's branch as a root and
+  reports the capture spread;
+- 115 sets of spare gates and 10 spare scan flip-flops (runs/r23_spares.txt);
+- an outline derived again from 52%: a core of 2,177.28 um and a die of
+  2,920 um, with release 1.1's pad order (specification, Core size);
+- a power estimate of about 39 mW before layout, against the goal of 55 mW
+  (specification, Power), so no RTL enable was added.
+
+Run r23 is the first build of this flow, stage by stage in the build folder
+of this machine. Its figures below are from the stage named. The sign-off
+command has not yet judged a release 2.0 database, and no `make signoff` of
+the head has run. Run r22, a trial to the clock tree, and the review of the
+plan (design review rows P1 to P5 and G1 to G6) shaped the flow that run
+r23 builds (runs/r22_gating_trial.rst).
+
+| Figure | Release 1.1 (run r21) | Head (run r23) |
+|---|---|---|
+| cells at synthesis | 74,709 | 63,758 |
+| cell area at synthesis | 1,081,977 um2 | 986,866 um2 |
+| flip-flops behind an inserted gate | 0 | 6,142 of 9,302, behind 172 gates |
+| clock branch target at the clock stage, slow | 3.386 ns | 3.392 ns (ninth decile of 176 branches, 2.756 to 3.709 ns) |
+| symbol port registers at the clock stage, slow | 3.068 ns | 3.069 ns |
+| capture spread at the clock stage (clk registers), slow | not reported | -0.359 to +0.339 ns about a mean of 3.407 ns |
+| setup at slow and hold at fast after the clock stage's repairs (func) | not recorded | +0.054 ns, +0.150 ns |
+| spare cells | none | 720 cells, 6,831 um2 (115 sets, 10 flip-flops) |
+| die | 2,950 um | 2,920 um |
+| utilization | 52.40% (routed) | 49.6% at placement |
+| chains | 1,140 to 1,191 | 1,140 to 1,191, all eight flushed on the placed netlist |
+| power on the sustained workload | 69.30 mW | about 39 mW estimated; not yet measured |
+
+Still open for release 2.0:
+
+- Routing, the repair rounds and the finish of run r23, then the sign-off
+  command on its database, with the power goal of 55 mW.
+- A whole `make signoff` of the head from an empty build folder, its
+  release run, the views and the packaging set.
+- The before-and-after table of the hand-off (power breakdown, clock
+  buffers, insertion delay and skew per clock, gate enables, IR drop in
+  both modes, hold-buffer share) needs that run.
+
+Open from release 1.1, unchanged:
+
+- The lock detector advances only with combined symbols, so LOCK_LOST
+  records no loss while the combined stream stops (MBIST, every lane in
+  reset, stopped lane clocks), and LOCK holds its last value (review row
+  E3, stated in revision 2 of the interface manual).
+- In run r20 release 1.1's rtl check switched to a second, optimising read
+  of the RTL and failed, on inputs with which it passed in runs r18, r20r,
+  r20b, r21 and r21r. The cause was not found, so a `make signoff` that
+  fails in rtl alone is run again before anything is changed.
+
+## Release 1.1 and 1.0
 
 Release 1.1 sets ALERT bit 5 when the carrier loop's lock falls, enables it
 onto `status_alert` by ALERT_MASK bit 5 (reset 0), and reads VERSION
 0x0202. It was built as a functional ECO on release 1.0's final database
 (the release 1.1 ECO record): 40 cells added (37 gates and 3 scan
 flip-flops in chain 3), 26 gates of the old cones removed, no cell moved
-and 201 nets routed again. Its RTL, bench and document changes are folded
-into the head, which no longer carries the ECO flow.
+and 201 nets routed again.
 
 ![ECO cells](runs/eco_lock_lost.png)
 
@@ -60,152 +118,61 @@ The picture, made by release 1.1's `make eco_image`, shows the 40 new cells
 in red among the register file's cells, with a wide frame so that they
 show at this scale.
 
-Run r21 is `make signoff THREADS=12 RUN=r21` on a fresh clone of dcb02af
-with an empty HOME, on run r20's flow stages, ECO and views, which were
-kept by their input hashes. Both configurations gave SIGNOFF PASS (29 and
-30 checks), every own check passed on both final databases, and every
-figure is equal to run r20's. The ECO's hand-off step made release 1.1's
-packaging set from the ECO's database and run r21's reports. Run r21r,
-`signoff run signoff/lanternfish_eco_lock_lost.toml --release` on run r21's
-build, gave SIGNOFF PASS with 31 checks passed.
-
-The run before it, r20 on 7ff0f9c, had given release 1.0's configuration
-SIGNOFF PASS and the ECO's SIGNOFF FAIL, on run r18's stale pending rows
-(removed in eefc758), on its hand-off step (fixed in 96689a4) and in the
-rtl check, which there had switched to a second, optimising read of the
-RTL (runs/r20_release_1_1.rst).
+Run r21 was `make signoff THREADS=12 RUN=r21` on a fresh clone of dcb02af
+with an empty HOME, on run r20's flow stages, ECO and views. Both
+configurations gave SIGNOFF PASS (29 and 30 checks), every own check passed
+on both final databases, and run r21r, the release run of the ECO's
+configuration on run r21's build, gave SIGNOFF PASS with 31 checks
+(runs/r21_release_1_1.rst). The kit's DRC with its extra rules passed on
+release 1.1's GDS (863 rules with density). Run r21x built the ECO again
+from release 1.0's stages, byte for byte equal but for GDS header dates.
+Run r17, `make signoff` of f02618a from an empty build folder, gave SIGNOFF
+PASS for release 1.0 with all 19 steps (runs/r17_clean_signoff.rst).
 
 | Figure (runs r20 and r21, equal) | Release 1.0 | Release 1.1 |
 |---|---|---|
-| cells added, removed, moved; nets rerouted | | 40, 26, 0; 201 |
 | setup at slow: core clock registers, out_data[6], capture recovery, shift | +0.513, +0.248, +0.209, +1.238 ns | +0.513, +0.245, +0.207, +1.243 ns |
 | hold at fast: func; capture and shift | +0.137; +0.132 ns | +0.139; +0.131 ns |
-| functional IR drop at 1x, VDD and VSS; power | 0.363%, 0.351%; 69.28 mW | 0.363%, 0.351%; 69.30 mW |
+| power (clock 22.58, sequential 29.04, combinational 5.41, SRAMs 1.33, pads 10.91 mW in 1.0) | 69.28 mW | 69.30 mW |
+| functional IR drop at 1x, VDD and VSS | 0.363%, 0.351% | 0.363%, 0.351% |
 | shift IR drop at 1.25x, VDD and VSS | 0.384%, 0.354% | 0.389%, 0.359% |
 | hold-buffer share | 1.54% | 1.54% |
 | utilization | 52.39% | 52.40% |
-| chain lengths | 1,140 to 1,191 | 1,140 to 1,191 (chain 3 from 1,159 to 1,162), all eight flushed |
-| mutants by the design's own bench alone (release 1.0's as counted in run r17) | 27 of 30, 15 of 20 | 28 of 30, 19 of 20 |
+| chain lengths | 1,140 to 1,191 | 1,140 to 1,191, all eight flushed |
+| registers on port paths within 0.5 ns of their mean | 0.381 ns | as 1.0 |
+| clock slew at most 150 ps | 85.4 ps | as 1.0 |
+| mutants by the design's own bench alone | 27 of 30, 15 of 20 | 28 of 30, 19 of 20 |
+| coverage of lines and branches | 98.8%, 98.6% | as 1.0 |
 
-The kit's DRC with its extra rules (`make eco_drc_extra`, run beside run
-r21r on run r21's build) passed on release 1.1's GDS: 863 rules with
-density, no shape of the database missing from the GDS and no cell
-differing, in 2 hours 4 minutes. Run r21x, `make eco_lock_lost THREADS=8`
-on a fresh clone of dcb02af with release 1.0's stages, built the ECO again:
-its netlists and databases are byte for byte equal to run r21's, and its
-GDS differs only in the dates of its headers (runs/r21_release_1_1.rst).
-
-Run r17 is `make signoff THREADS=8 RUN=r17` on a fresh clone of commit
-f02618a with an empty build folder and an empty HOME, the first whole
-`make signoff` of release 1.0's flow from an empty build folder: SIGNOFF
-PASS with 29 checks passed, all 19 steps passed, and every figure that
-runs/signoff.csv records equal to run r16's (runs/r17_clean_signoff.rst).
-Run r16 had built on run r15's stages, and its release run r16r made
-107484f release 1.0 (runs/r16_signoff.rst).
-
-The RTL was frozen at commit b5c3e72 and has since changed only to fix
-review faults C1 to C5 and C10 (reference fallback to a qualified lane, a
-combiner index that counts on across a change of reference, the search set,
-REF_LANE writes, the new reference judged at the old one's wrap) and to
-remove a duplicate register that synthesis merged (d656bb8). Release 1.1
-changed only the register file.
-
-What stays open:
-
-- In run r20 the ECO's rtl check switched to a second, optimising read of
-  the RTL and failed, on inputs with which it passed in runs r18, r20r,
-  r20b, r21 and r21r. The cause was not found, so a `make signoff` that
-  fails in rtl alone is run again before anything is changed.
-- The lock detector advances only with combined symbols, so LOCK_LOST
-  records no loss while the combined stream stops (MBIST, every lane in
-  reset, stopped lane clocks), and LOCK holds its last value (review row
-  E3, stated in revision 2 of the interface manual).
-
-With the limits met:
-
-- Setup at slow keeps the flow's aim of +0.3 ns on every register path of
-  the core clock (+0.513 ns), but not on two port paths: `out_data[6]`
-  at +0.248 ns and the capture-mode recovery from `rst_n` at +0.209 ns.
-- At a release only the design's own bench counts. Release 1.0's catches
-  27 of 30 mutants and 15 of 20 in control logic (limits 85% and 70%). Five
-  survivors are caught only by the extra bench: the group gate enable and
-  stagger count of `lf_clock_reset` (12, 90, 98) by the stagger run, and
-  the combiner's late change and skip (95, 110) by the reference timing
-  run. Release 1.1's bench catches them in its own runs. Survivors 18, 29
-  and 108 are argued equivalent in the specification by hand. The tool did
-  not prove them.
-- The rtl check rests 302 to 326 of 29,213 compare points (the carrier
-  loop's multiplier products) on 64 random runs of 20,000 cycles, not on a
-  proof (326 in run r17, 302 in runs r20 and r21), and release 1.1's 302
-  of 29,222 (runs r21 and r21r).
-
-The delay search run passes its two noise seeds in the sign-off runs, and
-`make bench_long` passed seeds 3 to 8 (6 of 6 runs) on the RTL of 107484f,
-outside the sign-off runs.
-
-Figures are release 1.0's, from run r17 (runs/r17_clean_signoff.rst,
-runs/signoff.csv), equal to run r16's, unless another run is named.
-
-| Target (specification) | Measured | Run | State |
-|---|---|---|---|
-| 100 MHz, setup at slow with 5% OCV, every mode | core clock paths +0.513 ns in func, mbist and capture; shift +1.238 ns | r17 | met |
-| hold at slow, typical and fast, every mode, shift with its stagger | met everywhere, worst +0.132 ns (fast) | r17 | met |
-| recovery in capture (rst_n to every flip-flop) | +0.209 ns at slow | r17 | met |
-| lane inputs, 4.5 ns max and 1.0 ns min to the lane clock | met | r17 | met |
-| output port, 4.0 ns to out_clk into 10 pF | met, +0.248 ns setup at slow | r17 | met |
-| SPI, 40% of its period; spi_cs_n bounded at 20 ns into the core | met; constrained check passes in func and mbist | r17 | met |
-| registers on port paths within 0.5 ns of their mean | 0.381 ns | r17 | met |
-| clock slew at most 150 ps | 85.4 ps | r17 | met |
-| carrier loop at most 10 cycles, lane timing loop at most 6 | 10 and 6, asserted in every bench run | r17 (bench) | met |
-| symbol_cycles at most 50.1, symbols_lost 0 | 49.995 and 0 | r17 (bench) | met |
-| about 75,000 cells at LAGS = 2, at most 150,000 | 74,581 at synthesis | r17 | met |
-| die area at most 8,702,500 um2 | 8,702,500 um2 | r17 | met |
-| core utilization 52% | 52.39% on the routed database | r17 | met |
-| hold buffers under 8% of cell area | 1.54% (hold and delay cells, 21,268 um2) | r17 | met |
-| static IR drop at most 2% per rail at 1.25 times the worse workload | functional (69.3 mW, the worse), fed in the supply pads: 0.363% VDD, 0.351% VSS at 1x; shift: 0.384% VDD, 0.354% VSS at 1.25x | r17 | met |
-| eight chains within 10%, every chain shifts | 1,140 to 1,191 (4.5%); all eight flush on the final netlist | r17 | met |
-| MBIST passes on the final netlist | the bench's mbist run passes at gate level | r17 | met |
-| every bench run on both netlists, four lane clock phases; equivalence | 24 of 24 runs pass on both netlists; equivalent | r17 | met |
-| final netlist matches the RTL | passes (326 of 29,213 compare points by 20,000 random cycles) | r17 | met |
-| SRAM enables low in capture and shift | passes at RTL and on the final netlist; fails on a wrapper without the gate | r17 | met |
-| clock-domain crossings | passed | r17 | met |
-| mutants, 85% and 70% in control logic | 28 of 30 and 19 of 20 (93.3% and 95%); by the design's own bench alone 27 of 30 and 15 of 20 | r17 | met |
-| coverage, 90% of lines and branches | 98.8% and 98.6%, by the design's own bench alone | r17 | met |
-| GDS with seal ring, bond pads and fill; DRC | passed; the kit's extra rules are not run, the signoff command's default above 10,000 cells | r17 | met |
-| LVS | passed, 23 of 23 items (pads and SRAMs as the kit's black boxes) | r17 | met |
-| antenna rules | passed | r17 | met |
-| electrical limits | passed | r17 | met |
-| reference lane changes and rejoins (review of the changes since the plan) | the six runs of `make bench_review` pass | r17 | met |
-
-The hand-off views (`make views`) and the packaging set (`make handoff`:
-GDS, pad order, bonding list, the IR reports of both modes with a drop map
-of each rail, and a manifest) of release 1.0 come from run r16's build, and
-runs r17 and r20 made them again from their own, which run r21 kept.
-Release 1.1's views
-were made by run r20 on the ECO's database (`make views VIEWS_DB=...`) and
-kept by run r21, and its packaging set by run r21's ECO hand-off step from
-the same database and run r21's reports (`make handoff HANDOFF_DB=...
-HANDOFF_CONFIG=signoff/lanternfish_eco_lock_lost.toml`). Its worst drops at
-1x are 0.36% (functional, VDD) and 0.31% (shift, VDD). The drop
-map of the worst rail of release 1.0, VDD in the functional workload, is
-runs/ir_func_vdd.png.
+Every other target of the specification was met by release 1.0 in run r17
+and by release 1.1 in run r21: lane, SPI and output port budgets, the loop
+latencies, symbol_cycles 49.995 and symbols_lost 0, 74,581 cells at
+synthesis, MBIST and every bench run on both netlists, equivalence and the
+rtl check (302 to 326 of about 29,200 compare points, the carrier loop's
+multiplier products, rest on 64 random runs of 20,000 cycles rather than a
+proof), crossings, DRC, LVS, antennas and electrical limits. Setup kept the
+flow's aim of +0.3 ns on every core register path but not on `out_data[6]`
+(+0.248 ns) and the capture recovery from `rst_n` (+0.209 ns). Mutant
+survivors 18, 29 and 108 are argued equivalent in the specification by
+hand. The packaging set of release 1.1 (GDS, pad order, bonding list, IR
+reports and drop maps) came from run r21's ECO hand-off step, and the drop
+map of release 1.0's worst rail is runs/ir_func_vdd.png.
 
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
---only lock,design,bench,mutants,coverage` on the RTL, the reference
-model's self-test and its failing case, the flow through placement (`make place`),
+--only lock,design,bench,mutants,coverage` on the RTL in the background,
+and beside it, on a quarter of the threads, the reference model's
+self-test and its failing case, the flow through placement (`make place`),
 `signoff run --early` on the placed database, the floorplan and scan check
-and its failing case, the routed-database check's failing case, the scan
-chain flush on the placed netlist, the SRAM gate check at RTL and the
-four-state reset check, each with its failing case. On this machine it took
-about 16 minutes at six threads (CI of 6a77ebb), 46 minutes at three
-threads beside two sign-off runs (CI of 0806ddd), 32 minutes at eight
-threads beside an rtl check and a DRC run (CI of 96689a4, 15 of 15 steps
-passed) and 27 minutes at eight threads on its own (CI of 18ed7c7, 15 of
-15 steps passed), over the 20 minutes aimed at. The last three of these runs also
-included the two steps of release 1.1's patched copy, which CI no longer
-runs.
+and its failing case, the scan trace through inserted clock gates and its
+failing case, the routed-database check's failing case, the scan chain
+flush on the placed netlist, the SRAM gate check at RTL and the four-state
+reset check, each with its failing case. The CI of 1c3b3be, on a fresh
+clone with an empty HOME at six threads, passed 15 of 15 steps in 970 s
+(16 minutes), beside run r23's flow on eight threads. Earlier CIs, which
+ran the steps one after another, took 27 minutes at eight threads on their
+own (18ed7c7).
 
 | Command | What it does |
 |---|---|
@@ -215,6 +182,7 @@ runs.
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
 | `make signoff RUN=<run>` | every stage to the GDS, `signoff run` with every check on the sign-off configuration (figures into runs/signoff.csv), the views, the own checks and the hand-off |
 | `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
+| `make scan_trace`, `make scan_trace_bad` | the scan stage's group trace through test clock muxes and inserted clock gates on a case netlist, and its failing case |
 | `make check_routed` | utilization and hold-buffer share of the final database |
 | `make ir_shift` | static IR drop per rail in shift with random fill, fed at the supply pads |
 | `make handoff RUN=<run>`, `make handoff_bad` | the packaging set with its manifest in build/handoff/, and its failing case |
