@@ -943,12 +943,14 @@ that falls on a row clear of the SRAMs and the monitor corner. The sets are
 dont_touch. Ten spare scan flip-flops (``sg13g2_sdfrbpq_1``) stand at the
 centres of the register file (four), the carrier loop (two) and each
 demodulator (one each), since release 1.1's change needed three flip-flops
-in the register file. Their clock, data, scan data and scan enable are tied
-low and their reset high, and they are left out of the chains. They carry no
-dont_touch, which stops the clock tree builder, and no tree or repair reaches
-them because they have no clock and no load. The flow lists every spare by
-name and place (``spares.txt`` of the build), 115 sets and 10 flip-flops,
-720 cells and 6,831 um2, about 0.5% of the cell area.
+in the register file. Each takes the clock of a free register of its unit,
+since a register without a clock fails the unclocked check of every mode.
+Their data, scan data and scan enable are tied low and their reset high,
+and they are left out of the chains. They carry no dont_touch, which stops
+the clock tree builder, and repair leaves them alone because they drive
+nothing. The flow lists every spare by name and place (``spares.txt`` of
+the build): 115 sets and 10 flip-flops, 720 cells and 6,831 um2, about 0.5%
+of the cell area.
 
 Size
 ~~~~
