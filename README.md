@@ -80,12 +80,17 @@ r23 builds (runs/r22_gating_trial.rst).
 | die | 2,950 um | 2,920 um |
 | utilization | 52.40% (routed) | 49.6% at placement |
 | chains | 1,140 to 1,191 | 1,140 to 1,191, all eight flushed on the placed netlist |
-| power on the sustained workload | 69.30 mW | about 39 mW estimated; not yet measured |
+| power on the sustained workload (signoff power check) | 69.30 mW | 44.35 mW on the routed database before the repair rounds (goal 55 mW) |
+| power: clock network, sequential, combinational, SRAMs, pads | 22.58, 29.04, 5.41, 1.33, 10.91 mW (release 1.0, run r21) | 14.39, 12.58, 5.11, 1.33, 10.94 mW |
+| global route overflow; detailed route violations | 0; 0 | 0; 0 |
+| setup at slow and hold at fast, func, routed and extracted before the repair rounds | not recorded | +0.423 ns, +0.045 ns |
 
 Still open for release 2.0:
 
-- Routing, the repair rounds and the finish of run r23, then the sign-off
-  command on its database, with the power goal of 55 mW.
+- The sign-off command on run r23's final database. Its power on the
+  routed database already meets the goal: of the 14.39 mW of the clock
+  network, the 1,010 delay cells of the balance take 3.79 mW, where the
+  estimate had allowed about 1 mW.
 - A whole `make signoff` of the head from an empty build folder, its
   release run, the views and the packaging set.
 - The before-and-after table of the hand-off (power breakdown, clock
