@@ -315,6 +315,16 @@ Runs
      - not run
      - 1,176,929 (placed)
      - r22_gating_trial.rst
+   * - r23
+     - 535c2b7
+     - final database; signoff run (see record)
+     - setup met in every mode and corner (signoff slack, 78 of 78 items)
+     - not read
+     - met in every mode and corner (signoff slack)
+     - 0
+     - 0 after detailed routing
+     - 1,373,221 (final, 53.64%)
+     - r23_release_2_0_first_build.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

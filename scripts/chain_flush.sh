@@ -10,8 +10,14 @@ work=build/chain_flush
 mkdir -p "$work"
 
 # Icarus rejects the ifnone conditions on edge-sensitive paths in the kit's
-# cell models, so it reads a run-time copy without those lines
-sed '/ifnone/d' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/sg13g2_stdcell.v"
+# cell models, so it reads a run-time copy without those lines. In that copy
+# every register output also takes 0.1 ns: the models' sequential primitives
+# change Q in the same time step as the clock edge, so a flop whose clock
+# passes more tree cells saw its neighbour's new bit, and chains 0 to 3 of
+# run r23's final netlist, with delay cells at some leaves, lost 13 to 17
+# bits.
+sed -e '/ifnone/d' -e 's/buf (Q, int_fwire_IQ);/buf #(0.1) (Q, int_fwire_IQ);/' \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/sg13g2_stdcell.v"
 
 lengths=()
 while read -r chain group length rest; do
