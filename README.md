@@ -60,10 +60,13 @@ register map, pad order and pinout are release 1.1's, and VERSION stays
 - a power estimate of about 39 mW before layout, against the goal of 55 mW
   (specification, Power), so no RTL enable was added.
 
-Run r23 is the first build of this flow, stage by stage in the build folder
-of this machine. Its figures below are from the stage named. The sign-off
-command has not yet judged a release 2.0 database, and no `make signoff` of
-the head has run. Run r22, a trial to the clock tree, and the review of the
+Run r23 is the first build of this flow to the GDS, `make finish` in the
+build folder of this machine, after which the sign-off command ran on its
+final database (runs/r23_release_2_0_first_build.rst; the picture above is
+its routed layout). Its figures below are from the stage named. No `make
+signoff` of the head from an empty build folder has run, and two misses
+stand in signoff/pending: six pins over the slew limit, and utilization at
+53.64%. Run r22, a trial to the clock tree, and the review of the
 plan (design review rows P1 to P5 and G1 to G6) shaped the flow that run
 r23 builds (runs/r22_gating_trial.rst).
 
@@ -78,8 +81,13 @@ r23 builds (runs/r22_gating_trial.rst).
 | setup at slow and hold at fast after the clock stage's repairs (func) | not recorded | +0.054 ns, +0.150 ns |
 | spare cells | none | 720 cells, 6,831 um2 (115 sets, 10 flip-flops) |
 | die | 2,950 um | 2,920 um |
-| utilization | 52.40% (routed) | 49.6% at placement |
-| chains | 1,140 to 1,191 | 1,140 to 1,191, all eight flushed on the placed netlist |
+| utilization (own check, final database) | 52.40% | 53.64%, outside 52% +/- 1 (pending) |
+| hold and delay cells, share of cell area | 1.54% (21,268 um2) | 4.42% (60,748 um2), limit below 8% |
+| setup and hold, every mode at slow and fast (signoff slack) | met | met, 78 of 78 items |
+| electrical limits (signoff) | met | 6 pins over the slew limit at slow, every mode (pending) |
+| shift IR drop at 1.25x, VDD and VSS (own check) | 0.389%, 0.359% | 0.409%, 0.372% |
+| chains | 1,140 to 1,191 | 1,140 to 1,191, all eight flushed on the final netlist |
+| four-state reset on the final netlist | passes | passes |
 | power on the sustained workload (signoff power check) | 69.30 mW | 44.35 mW on the routed database before the repair rounds (goal 55 mW) |
 | power: clock network, sequential, combinational, SRAMs, pads | 22.58, 29.04, 5.41, 1.33, 10.91 mW (release 1.0, run r21) | 14.39, 12.58, 5.11, 1.33, 10.94 mW |
 | global route overflow; detailed route violations | 0; 0 | 0; 0 |
@@ -87,10 +95,19 @@ r23 builds (runs/r22_gating_trial.rst).
 
 Still open for release 2.0:
 
-- The sign-off command on run r23's final database. Its power on the
-  routed database already meets the goal: of the 14.39 mW of the clock
-  network, the 1,010 delay cells of the balance take 3.79 mW, where the
-  estimate had allowed about 1 mW.
+- Electrical: an o21ai_1 (`_062505_`) drives about 450 um of wire to a
+  repair buffer, and six pins exceed the slew limit at slow (worst 2.803
+  ns against 2.507 ns), which the repair rounds, on the flow's own
+  extraction, did not see. An ECO round on the final database is to size or
+  buffer it.
+- Utilization: the leaf delay cells of the balance and the hold repair that
+  their skew brought took the hold and delay cells from 21,268 to 60,748
+  um2, so the outline derived from the synthesized area is a step too
+  small. The routed check puts 52% at a core of 2,207.52 um (52.16%),
+  release 1.1's outline, and the next build takes it again.
+- Power meets the goal on the routed database: of the 14.39 mW of the
+  clock network, the 1,010 delay cells of the balance take 3.79 mW, where
+  the estimate had allowed about 1 mW.
 - A whole `make signoff` of the head from an empty build folder, its
   release run, the views and the packaging set.
 - The before-and-after table of the hand-off (power breakdown, clock
