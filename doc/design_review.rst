@@ -365,7 +365,9 @@ clock tree stage of run r22 by a reader who had no part in it.
        95,111 um2 out, which with the spares leaves 50.5% on the old core, so the
        core is 2,177.28 um and the die 2,920 um (specification, Core size).
        The pad order stays, and the pad positions, bonding list and supply
-       feed points follow the outline.
+       feed points follow the outline. Run r23 read 53.64% on that outline,
+       since the balance's delay cells and hold repair grew the cell area
+       (specification, Core size), so this row stays open.
      - own utilization check on the routed database; die area goal
    * - P2
      - In capture every register is a port register, held within 0.5 ns of

@@ -929,8 +929,12 @@ would fill 50.5% of the old core less the corner, below the band. They fill
 2,177.28 um (72 steps), at an expected 52.0% before the delay cells of the
 clock balance. The die is then 2,920 um. The
 pad order and so the package pinout stay. Pad positions, the bonding list
-and the supply feed points follow the new outline, and the routed database
-confirms the figure.
+and the supply feed points follow the new outline. The routed database of
+run r23 did not confirm the figure: it read 53.64%, outside the band,
+because the clock balance's leaf delay cells and the hold repair that their
+skew brought took the hold and delay cells from 21,268 to 60,748 um2. At
+that cell area 52% falls on a core of 2,207.52 um (52.16%), release 1.1's
+outline, which the next build is to take.
 
 Spare cells
 ~~~~~~~~~~~

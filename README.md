@@ -104,7 +104,7 @@ Still open for release 2.0:
   their skew brought took the hold and delay cells from 21,268 to 60,748
   um2, so the outline derived from the synthesized area is a step too
   small. The routed check puts 52% at a core of 2,207.52 um (52.16%),
-  release 1.1's outline, and the next build takes it again.
+  release 1.1's outline, which the next build is to take again.
 - Power meets the goal on the routed database: of the 14.39 mW of the
   clock network, the 1,010 delay cells of the balance take 3.79 mW, where
   the estimate had allowed about 1 mW.
