@@ -65,8 +65,13 @@ build folder of this machine, after which the sign-off command ran on its
 final database (runs/r23_release_2_0_first_build.rst; the picture above is
 its routed layout). Its figures below are from the stage named. No `make
 signoff` of the head from an empty build folder has run, and two misses
-stand in signoff/pending: six pins over the slew limit, and utilization at
-53.64%. Run r22, a trial to the clock tree, and the review of the
+stand in signoff/pending from it so far: six data pins over the slew
+limit, 972 clock pins over the clock slew limit, and utilization at 53.64%.
+The sign-off run had judged 19 checks when this was written, 17 passing
+(among them slack in every mode and corner, constrained, crossings, equiv,
+bench, coverage, power and routing) and electrical and clocks failing;
+the rest (drc, lvs, ir, rtl, gatesim, mutants and the project checks) were
+still running. Run r22, a trial to the clock tree, and the review of the
 plan (design review rows P1 to P5 and G1 to G6) shaped the flow that run
 r23 builds (runs/r22_gating_trial.rst).
 
@@ -85,6 +90,7 @@ r23 builds (runs/r22_gating_trial.rst).
 | hold and delay cells, share of cell area | 1.54% (21,268 um2) | 4.42% (60,748 um2), limit below 8% |
 | setup and hold, every mode at slow and fast (signoff slack) | met | met, 78 of 78 items |
 | electrical limits (signoff) | met | 6 pins over the slew limit at slow, every mode (pending) |
+| clock slew at most 150 ps at typical (signoff) | 85.4 ps | 310 ps, 972 of 9,317 clock pins over (pending) |
 | shift IR drop at 1.25x, VDD and VSS (own check) | 0.389%, 0.359% | 0.409%, 0.372% |
 | chains | 1,140 to 1,191 | 1,140 to 1,191, all eight flushed on the final netlist |
 | four-state reset on the final netlist | passes | passes |
@@ -100,6 +106,10 @@ Still open for release 2.0:
   ns against 2.507 ns), which the repair rounds, on the flow's own
   extraction, did not see. An ECO round on the final database is to size or
   buffer it.
+- Clock slew: the balance puts dlygate4sd3_1 and dlygate4sd1_1 cells
+  straight in front of leaf flip-flops, and 972 of 9,317 clock pins see
+  more than 150 ps at typical (worst 310 ps). The delay cells are to be
+  followed by a buffer, or the leaves delayed by buffers alone.
 - Utilization: the leaf delay cells of the balance and the hold repair that
   their skew brought took the hold and delay cells from 21,268 to 60,748
   um2, so the outline derived from the synthesized area is a step too
