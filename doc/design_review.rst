@@ -429,7 +429,10 @@ clock tree stage of run r22 by a reader who had no part in it.
        group is delayed at its tree's root, each early inserted gate ahead
        of its clock pin, and each leaf of early free registers ahead of its
        flip-flops. The latest tenth stays late, since the full maximum
-       would take out_data's margin.
+       would take out_data's margin. In run r23 this met setup and hold in
+       every mode, but the delay cells at the leaves broke the clock slew
+       limit at 972 pins, took 3.8 mW and, with the hold repair they
+       brought, 1.6 points of utilization, so the row stays open.
      - capture spread in the clock stage's log; signoff clocks and slack
    * - G3
      - The spare flip-flops had their clocks tied low, which check_setup

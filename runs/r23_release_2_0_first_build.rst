@@ -111,5 +111,32 @@ Own checks on the final database
 Sign-off
 --------
 
-The figures of the sign-off command are in the section below, as far as it
-had run.
+``signoff run signoff/lanternfish.toml -j 13`` on the final database. At the
+time of this record it had judged 19 checks: lock, design, size, placement,
+structure, antenna, equiv, bench, crossings, coverage, grid, macros,
+parasitics, slack (78 of 78 items, every mode at slow, typical and fast),
+corners, routing, exceptions, constrained, sdc and power passed. Two
+failed::
+
+  FAIL  electrical   33 of 37 items passed
+        fail slew/func/slow_1p08V_125C: 6 pins over; worst wire25604/A
+        2.803 ns (at most 2.507), _062505_/Y 2.799 ns (at most 2.507)
+  FAIL  clocks       55 of 59 items passed
+        fail slew/func/typ_1p20V_25C: 310.49 ps (at most 150),
+        u_core.u_regfile.delay_write_reg[2]/CLK; 972 of 9317 pins over
+
+The data slew is an o21ai_1 that drives about 450 um of wire to a repair
+buffer. The clock slew comes from the balance: the pin above is fed by a
+dlygate4sd3_1 that the leaf padding put straight in front of three
+flip-flops, and the build holds 132 dlygate4sd3_1, 269 dlygate4sd1_1 and
+609 buf_2 delay cells. Both misses, and utilization, stand in
+signoff/pending.
+
+Next build
+----------
+
+- Delay cells at the leaves followed by a buffer, or leaves delayed by
+  buffers alone, for the clock slew; fewer of them, for power and area.
+- The outline back to a core of 2,207.52 um, which the routed check puts
+  at 52.16% for this cell area.
+- An ECO round on the final database for the o21ai_1's long net.
