@@ -202,7 +202,10 @@ failing case, the routed-database check's failing case, the scan chain
 flush on the placed netlist, the SRAM gate check at RTL and the four-state
 reset check, each with its failing case. The CI of 1c3b3be, on a fresh
 clone with an empty HOME at six threads, passed 15 of 15 steps in 970 s
-(16 minutes), beside run r23's flow on eight threads. Earlier CIs, which
+(16 minutes), and that of 6562fbd in 1,145 s (19 minutes), each beside run
+r23's flow on eight threads. Later commits changed, of what CI runs, only
+the chain flush's copy of the kit models, whose CI step passes on run r23's
+placed netlist and whose failing case still fails. Earlier CIs, which
 ran the steps one after another, took 27 minutes at eight threads on their
 own (18ed7c7).
 
