@@ -224,8 +224,10 @@ set target [lindex $latencies [expr {int(0.9 * ([llength $latencies] - 1))}]]
 puts [format "clock branch target: %.3f ns, ninth decile of %d branches from %.3f to %.3f ns" $target \
   [llength $latencies] [lindex $latencies 0] [lindex $latencies end]]
 
-# Delay cells go in one at a time ahead of the load pins, which stay on one
-# net, until the arrival there has grown by the amount needed.
+# A buf_4 goes in ahead of the load pins first, and delay cells then go in
+# one at a time ahead of it, until the arrival at the loads has grown by the
+# amount needed. Delay cells that drove the flip-flops themselves gave 972
+# clock pins up to 310 ps of slew at typical against 150 ps (run r23).
 proc delay_branch {load_iterms needed} {
   global block
   set pins [lmap iterm $load_iterms {sta_pin $iterm}]
@@ -233,6 +235,10 @@ proc delay_branch {load_iterms needed} {
   lassign [[lindex $load_iterms 0] getAvgXY] found x y
   set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
     [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  set front [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+    -buffer_name clock_delay -net_name clock_delay_net]
+  set_dont_touch $front
+  set front_pin [sta::find_pin "[get_full_name $front]/A"]
   for {set cells 0} {$cells < 30} {incr cells} {
     set remaining [expr {$needed - ([slow_latency $pins] - $start)}]
     if {$remaining < 0.08} {
@@ -244,7 +250,7 @@ proc delay_branch {load_iterms needed} {
     } else {
       set cell sg13g2_buf_2
     }
-    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [list $front_pin] -location $location \
       -buffer_name clock_delay -net_name clock_delay_net]
   }
   return [expr {[slow_latency $pins] - $start}]

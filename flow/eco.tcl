@@ -186,6 +186,41 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $wire_buffers wire buffers raised to buf_4"
 
+# A split that leaves a weak driver on a long piece is not seen either: an
+# o21ai_1 drove 450 um to its new wire buffer and read 2.80 ns of slew at
+# sign-off against 2.51 ns (run r23). A drive-1 cell more than 250 um from a
+# load of a new wire buffer's net gets a buf_4 beside it.
+set weak_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match wire* [$inst getName]] || [dict exists $routed_masters [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"
+      || ![string match *_1 [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {$reach <= 250 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name weak_driver_buffer \
+    -net_name weak_driver -location [list [expr {double($driver_x) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($driver_y) / [$block getDbUnitsPerMicron]}]]
+  incr weak_drivers
+}
+puts "eco: $weak_drivers weak drivers of long split nets buffered"
+
 # Sign-off read the combiner's worst path 0.46 ns worse than this nominal
 # extraction at slow (run r08), hence the setup margin.
 repair_timing -setup -setup_margin 0.4 -skip_pin_swap -skip_gate_cloning -skip_last_gasp \

@@ -50,11 +50,12 @@ set site_width 0.48
 set row_height 3.78
 # the core side is a whole number of sites and of rows, both 30.24 um apart
 set core_grid 30.24
-# Release 1.1's routed core held 1,384,428 um2 of cells at 52.4%. Clock
-# gating takes 95,111 um2 net out at synthesis and the spares add 6,831 um2,
-# so 2,417,610 um2 of cells and srams fill 52% of a 2,177 um core less the
-# monitor corner, which the grid makes 2,177.28 um.
-set core_target 2177
+# Release 1.1's core of 2,207.52 um held 52.4% once routed. Release 2.0's
+# first build (run r23) took the core to 2,177.28 um from the gated
+# synthesis area, and its routed cells then filled 53.64%, since the clock
+# balance and its hold repair grew the delay and hold cells by 39,480 um2.
+# The same cells fill 52.16% of release 1.1's core, which is kept.
+set core_target 2200
 set core_side [expr {round($core_target / $core_grid) * $core_grid}]
 set pad_height 180
 # seal ring and bond pads lie outside the pad row
