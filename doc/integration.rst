@@ -15,10 +15,9 @@ Die and pads
    * - Item
      - Value
    * - Die
-     - 2,920 um square (2,950 um up to release 1.1)
+     - 2,950 um square
    * - Core
-     - 2,177.28 um square, offset equally on every side (2,207.52 um up to
-       release 1.1)
+     - 2,207.52 um square, offset equally on every side
    * - Pads
      - 74 on four sides: 56 signal, five VDD and five VSS (the only core
        supply), four IOVDD and four IOVSS
@@ -36,9 +35,9 @@ reset, test and status on the north side. Each lane clock pad sits in the
 middle of its eight data pads, and ``out_clk`` in the middle of the output
 pads. The pad order is set in the floorplan script. The two tables below are
 written from the final database by ``scripts/pad_tables.py`` (``make
-pad_tables RUN=<run>``), here from the placed database of run r23, on
-release 2.0's outline. The pad order is release 1.1's, so the package pinout
-is unchanged, while the positions and bond pads follow the smaller die. Pads are numbered
+pad_tables RUN=<run>``), here from the placed database of run r24. Release
+2.0 keeps release 1.1's outline and pad order, so the package pinout and
+the bond pad positions are unchanged. Pads are numbered
 counter-clockwise from the north end of the west side, and the position of a
 pad is the centre of its cell along its side, measured from the die's
 south-west corner.

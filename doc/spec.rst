@@ -855,9 +855,9 @@ Floorplan
    * - Item
      - Value
    * - Die
-     - 2,920 um square (2,950 um up to release 1.1)
+     - 2,950 um square
    * - Core
-     - square, 2,177.28 um (2,207.52 um up to release 1.1)
+     - square, 2,207.52 um
    * - Process monitor keep-out
      - 300 x 300 um at the core's north-east corner: no rows, no cells or
        macros, no metal below TopMetal1
@@ -920,21 +920,19 @@ antenna cells included, fill excluded) and the SRAMs, 51.85% of the core
 less the corner. Exactly 52% would need a core of 2,204.36 um, off the grid,
 so the outline stays at a core of 2,207.52 um and a die of 2,950 um.
 
-Release 2.0 takes the outline again from the same 52%. Release 1.1's
+Release 2.0 took the outline again from the same 52%. Release 1.1's
 routed database held 1,384,428 um2 of cells at 52.40%. Clock gating takes
 95,111 um2 net out at synthesis (see Clock gating) and the spare cells add
 6,831 um2, so about 1,296,100 um2 of cells and the SRAMs' 1,121,462 um2
-would fill 50.5% of the old core less the corner, below the band. They fill
-52% of a core of 2,177 um less the corner, and the grid of 30.24 um gives
-2,177.28 um (72 steps), at an expected 52.0% before the delay cells of the
-clock balance. The die is then 2,920 um. The
-pad order and so the package pinout stay. Pad positions, the bonding list
-and the supply feed points follow the new outline. The routed database of
-run r23 did not confirm the figure: it read 53.64%, outside the band,
-because the clock balance's leaf delay cells and the hold repair that their
-skew brought took the hold and delay cells from 21,268 to 60,748 um2. At
-that cell area 52% falls on a core of 2,207.52 um (52.16%), release 1.1's
-outline, which the next build is to take.
+were expected to fill 50.5% of release 1.1's core less the corner. Its
+first build (run r23) was therefore laid out on a core of 2,177.28 um and a
+die of 2,920 um. Its routed database read 53.64%, outside the band, because
+the clock balance's delay cells and the hold repair that their skew
+brought took the hold and delay cells from 21,268 to 60,748 um2. At that
+cell area 52% falls on a core of 2,207.52 um (52.16%), so release 2.0 keeps
+release 1.1's outline, a core of 2,207.52 um and a die of 2,950 um. The pad
+positions, bonding list and supply feed points are then release 1.1's as
+well.
 
 Spare cells
 ~~~~~~~~~~~

@@ -36,6 +36,21 @@ set report $::env(REPORT)
 puts [format "%s %s: worst setup %.3f ns, worst hold %.3f ns" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
+
+# clock gate enables
+# A gate sees the clock ahead of its registers, so its enable is reported
+# on its own against the flow's aim of +0.3 ns at slow.
+source flow/clock_gates.tcl
+set clock_gates [clock_gate_cells $cell_lib_slow]
+set enable_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set pin [clock_gate_pin $clock_gates $inst enable]
+  if {$pin ne {}} {
+    lappend enable_pins [sta::find_pin "[$inst getName]/$pin"]
+  }
+}
+set enable_slack [tcl::mathfunc::min {*}[lmap pin $enable_pins {get_property $pin slack_max}]]
+puts [format "%s %s: worst setup at %d clock gate enables %.3f ns" $mode $corner [llength $enable_pins] $enable_slack]
 report_checks -path_delay max -group_path_count 10 -format end > $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 1 >> $report

@@ -160,7 +160,7 @@ extra_rules = false
 # lands in the pad for the core rails, on the pad's bond side for the pad
 # ring's; written by scripts/power_sources.tcl from the final database
 [power]
-sources.VDD = [["TopMetal2", 2615.500, 2396.000], ["TopMetal2", 2615.500, 544.000], ["TopMetal2", 401.000, 2615.500], ["TopMetal2", 1305.000, 304.500], ["TopMetal2", 304.500, 1625.000]]
-sources.VSS = [["TopMetal2", 2605.500, 2529.000], ["TopMetal2", 2610.000, 397.655], ["TopMetal1", 564.000, 2605.500], ["TopMetal1", 1401.000, 314.500], ["TopMetal2", 310.000, 1518.655]]
-sources.IOVDD = [["TopMetal2", 2778.500, 676.000], ["TopMetal2", 2356.000, 2778.500], ["TopMetal2", 1512.000, 141.500], ["TopMetal2", 141.500, 1408.000]]
-sources.IOVSS = [["TopMetal2", 2778.500, 2244.000], ["TopMetal2", 2519.000, 2778.500], ["TopMetal2", 1615.000, 141.500], ["TopMetal2", 141.500, 1305.000]]
+sources.VDD = [["TopMetal2", 2645.500, 2423.000], ["TopMetal2", 2645.500, 547.000], ["TopMetal2", 403.000, 2645.500], ["TopMetal2", 1318.000, 304.500], ["TopMetal2", 304.500, 1643.000]]
+sources.VSS = [["TopMetal2", 2640.000, 2564.655], ["TopMetal2", 2640.000, 398.655], ["TopMetal1", 568.000, 2635.500], ["TopMetal1", 1423.000, 314.500], ["TopMetal2", 310.000, 1534.655]]
+sources.IOVDD = [["TopMetal2", 2808.500, 681.000], ["TopMetal2", 2383.000, 2808.500], ["TopMetal2", 1528.000, 141.500], ["TopMetal2", 141.500, 1423.000]]
+sources.IOVSS = [["TopMetal2", 2808.500, 2269.000], ["TopMetal2", 2548.000, 2808.500], ["TopMetal2", 1633.000, 141.500], ["TopMetal2", 141.500, 1318.000]]
