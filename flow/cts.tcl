@@ -237,9 +237,9 @@ proc delay_branch {load_iterms needed} {
     [expr {double($y) / [$block getDbUnitsPerMicron]}]]
   set front [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
     -buffer_name clock_delay -net_name clock_delay_net]
-  set_dont_touch $front
   set front_pin [sta::find_pin "[get_full_name $front]/A"]
-  for {set cells 0} {$cells < 30} {incr cells} {
+  set cells [list $front]
+  for {set count 0} {$count < 30} {incr count} {
     set remaining [expr {$needed - ([slow_latency $pins] - $start)}]
     if {$remaining < 0.08} {
       break
@@ -250,8 +250,12 @@ proc delay_branch {load_iterms needed} {
     } else {
       set cell sg13g2_buf_2
     }
-    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [list $front_pin] -location $location \
+    lappend cells [insert_buffer -buffer_cell $cell -load_pins [list $front_pin] -location $location \
       -buffer_name clock_delay -net_name clock_delay_net]
+  }
+  # a dont_touch load takes no buffer ahead of it, so the branch is held last
+  foreach cell $cells {
+    set_dont_touch $cell
   }
   return [expr {[slow_latency $pins] - $start}]
 }
