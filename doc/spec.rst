@@ -951,8 +951,9 @@ Their data, scan data and scan enable are tied low and their reset high,
 and they are left out of the chains. They carry no dont_touch, which stops
 the clock tree builder, and repair leaves them alone because they drive
 nothing. The flow lists every spare by name and place (``spares.txt`` of
-the build): 115 sets and 10 flip-flops, 720 cells and 6,831 um2, about 0.5%
-of the cell area.
+the build, kept for run r24 as ``runs/r24_spares.txt``). On release 1.1's
+outline they are 120 sets and 10 flip-flops, 750 cells and 7,094 um2, about
+0.5% of the cell area.
 
 Size
 ~~~~
