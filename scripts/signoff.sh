@@ -51,6 +51,11 @@ finish() {
 # beside it on the cores that it leaves free.
 own=${OWN_THREADS:-2}
 step build make finish THREADS="$threads"
+# nothing below means anything without a finished build
+if [ "$failed" -ne 0 ]; then
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
 background signoff signoff run signoff/lanternfish.toml -j "$((threads - own))" --record --out build/signoff/lanternfish
 
 export THREADS="$own"
