@@ -367,7 +367,8 @@ clock tree stage of run r22 by a reader who had no part in it.
        The pad order stays, and the pad positions, bonding list and supply
        feed points follow the outline. Run r23 read 53.64% on that outline,
        since the balance's delay cells and hold repair grew the cell area
-       (specification, Core size), so this row stays open.
+       (specification, Core size), so release 2.0 keeps release 1.1's
+       outline, on which run r24 read 52.29%.
      - own utilization check on the routed database; die area goal
    * - P2
      - In capture every register is a port register, held within 0.5 ns of
@@ -431,8 +432,9 @@ clock tree stage of run r22 by a reader who had no part in it.
        flip-flops. The latest tenth stays late, since the full maximum
        would take out_data's margin. In run r23 this met setup and hold in
        every mode, but the delay cells at the leaves broke the clock slew
-       limit at 972 pins, took 3.8 mW and, with the hold repair they
-       brought, 1.6 points of utilization, so the row stays open.
+       limit at 972 pins. From run r24 on, a buf_4 drives the loads of
+       every delayed branch, and the worst clock pin read 129.5 ps at
+       typical.
      - capture spread in the clock stage's log; signoff clocks and slack
    * - G3
      - The spare flip-flops had their clocks tied low, which check_setup

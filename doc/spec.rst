@@ -790,7 +790,10 @@ register is brought to it: a whole group that is early by delay cells at
 its tree's root, each early inserted gate by delay cells ahead of its clock
 pin, so that the gate and its registers move together and its enable keeps
 its timing, and each leaf of early free registers by delay cells ahead of
-its flip-flops. The latest tenth of the branches stays late. Taken as the
+its flip-flops. Each delayed branch ends in a buf_4 that drives its loads,
+with the delay cells ahead of it, because a delay cell's slow edge at a
+clock pin breaks the 150 ps clock slew limit (run r23: 972 pins, up to 310
+ps). The latest tenth of the branches stays late. Taken as the
 target, it would hold the symbol port registers (set 0.25 ns before the
 target, see Clock tree) about 0.25 ns past release 1.1's, which was the
 whole of ``out_data``'s setup margin. The clock stage reports the capture
@@ -932,7 +935,7 @@ brought took the hold and delay cells from 21,268 to 60,748 um2. At that
 cell area 52% falls on a core of 2,207.52 um (52.16%), so release 2.0 keeps
 release 1.1's outline, a core of 2,207.52 um and a die of 2,950 um. The pad
 positions, bonding list and supply feed points are then release 1.1's as
-well.
+well. The routed database of run r24 on this outline reads 52.29%.
 
 Spare cells
 ~~~~~~~~~~~
