@@ -25,7 +25,7 @@ bonding list, and the ECO record of release 1.1.
 |---|---|---|---|---|
 | 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
-| 2.0 | the head, in progress | not signed off | none | `make signoff` on the head |
+| 2.0 | the head | r24 (SIGNOFF PASS) | not finished | `make signoff` on the head |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -38,91 +38,75 @@ of dcb02af builds release 1.0, then the ECO, and signs off both. Release
 
 ## Status
 
-The head is release 2.0 work and is not signed off. The signed-off release
-is 1.1, commit dcb02af (run r21, SIGNOFF PASS; release run r21r, SIGNOFF
-PASS), and `make signoff` in a checkout of that commit rebuilds it.
+Run r24's `make signoff` of the head gave SIGNOFF PASS (29 checks) and 19 of 19 own steps, views and the packaging set included. Its release run (`signoff run --release`) ran in the same output folder, emptied the sign-off report, and was stopped unfinished, so release 2.0 is not yet recorded as a release and release 1.1 (dcb02af) stays the released part.
 
 Release 2.0 is a base-layer revision of release 1.1 that cuts functional
 power by clock gating and puts spare cells into the base layers. Function,
-register map, pad order and pinout are release 1.1's, and VERSION stays
-0x0202. The head holds:
+register map, pad order, outline and pinout are release 1.1's, and VERSION
+stays 0x0202. It holds:
 
 - release 1.1's LOCK_LOST change folded into the RTL, bench and documents,
   with the bench equal to release 1.1's;
 - clock gates inserted at synthesis: 172 sg13g2_slgcp_1 in front of 6,142
   of the 9,302 flip-flops, whose test enable the scan stage joins to the
   scan enable (specification, Clock gating);
-- a clock balance that treats every clock gate's branch as a root and
-  reports the capture spread;
-- 115 sets of spare gates and 10 spare scan flip-flops (runs/r23_spares.txt);
-- an outline derived again from 52%: a core of 2,177.28 um and a die of
-  2,920 um, with release 1.1's pad order (specification, Core size);
-- a power estimate of about 39 mW before layout, against the goal of 55 mW
-  (specification, Power), so no RTL enable was added.
+- a clock balance that treats every clock gate's branch as a root, drives
+  every delayed branch from a buf_4 and reports the capture spread;
+- 120 sets of spare gates and 10 spare scan flip-flops, 750 cells and
+  7,094 um2 (runs/r24_spares.txt);
+- release 1.1's outline, a core of 2,207.52 um and a die of 2,950 um, after
+  run r23 showed the outline derived from the synthesized area a step too
+  small (specification, Core size);
+- no RTL enable, since the estimate before layout (about 39 mW) left room
+  to the goal of 55 mW (specification, Power).
 
-Run r23 is the first build of this flow to the GDS, `make finish` in the
-build folder of this machine, after which the sign-off command ran on its
-final database (runs/r23_release_2_0_first_build.rst; the picture above is
-its routed layout). Its figures below are from the stage named. No `make
-signoff` of the head from an empty build folder has run, and two misses
-stand in signoff/pending from it so far: six data pins over the slew
-limit, 972 clock pins over the clock slew limit, and utilization at 53.64%.
-The sign-off run had judged 19 checks when this was written, 17 passing
-(among them slack in every mode and corner, constrained, crossings, equiv,
-bench, coverage, power and routing) and electrical and clocks failing;
-the rest (drc, lvs, ir, rtl, gatesim, mutants and the project checks) were
-still running. Run r22, a trial to the clock tree, and the review of the
-plan (design review rows P1 to P5 and G1 to G6) shaped the flow that run
-r23 builds (runs/r22_gating_trial.rst).
+Run r24 is `make signoff THREADS=14 RUN=r24` on 99352ab from an empty build
+folder; its sign-off run was started again on the same build on 162d4ac,
+after the first had read pending rows that its database no longer failed
+(runs/r24_release_2_0_signoff.rst). The picture above is its routed
+layout. Runs r22 (a trial to the clock tree) and r23 (the first build to
+the GDS, which missed the clock slew, one data slew and utilization) led to
+it.
 
-| Figure | Release 1.1 (run r21) | Head (run r23) |
+| Figure | Release 1.1 (run r21) | Release 2.0 (run r24) |
 |---|---|---|
-| cells at synthesis | 74,709 | 63,758 |
-| cell area at synthesis | 1,081,977 um2 | 986,866 um2 |
-| flip-flops behind an inserted gate | 0 | 6,142 of 9,302, behind 172 gates |
-| clock branch target at the clock stage, slow | 3.386 ns | 3.392 ns (ninth decile of 176 branches, 2.756 to 3.709 ns) |
-| symbol port registers at the clock stage, slow | 3.068 ns | 3.069 ns |
-| capture spread at the clock stage (clk registers), slow | not reported | -0.359 to +0.339 ns about a mean of 3.407 ns |
-| setup at slow and hold at fast after the clock stage's repairs (func) | not recorded | +0.054 ns, +0.150 ns |
-| spare cells | none | 720 cells, 6,831 um2 (115 sets, 10 flip-flops) |
-| die | 2,950 um | 2,920 um |
-| utilization (own check, final database) | 52.40% | 53.64%, outside 52% +/- 1 (pending) |
-| hold and delay cells, share of cell area | 1.54% (21,268 um2) | 4.42% (60,748 um2), limit below 8% |
-| setup and hold, every mode at slow and fast (signoff slack) | met | met, 78 of 78 items |
-| electrical limits (signoff) | met | 6 pins over the slew limit at slow, every mode (pending) |
-| clock slew at most 150 ps at typical (signoff) | 85.4 ps | 310 ps, 972 of 9,317 clock pins over (pending) |
-| shift IR drop at 1.25x, VDD and VSS (own check) | 0.389%, 0.359% | 0.409%, 0.372% |
-| chains | 1,140 to 1,191 | 1,140 to 1,191, all eight flushed on the final netlist |
-| four-state reset on the final netlist | passes | passes |
-| power on the sustained workload (signoff power check) | 69.30 mW | 44.35 mW on the routed database before the repair rounds (goal 55 mW) |
-| power: clock network, sequential, combinational, SRAMs, pads | 22.58, 29.04, 5.41, 1.33, 10.91 mW (release 1.0, run r21) | 14.39, 12.58, 5.11, 1.33, 10.94 mW |
-| global route overflow; detailed route violations | 0; 0 | 0; 0 |
-| setup at slow and hold at fast, func, routed and extracted before the repair rounds | not recorded | +0.423 ns, +0.045 ns |
+| power on the sustained workload, goal at most 55 mW | 69.30 mW | see runs/signoff.csv mW |
+| power: clock network, sequential, combinational, SRAMs, pads | 22.59, 29.04, 5.41, 1.33, 10.91 mW | see runs/signoff.csv, see runs/signoff.csv, see runs/signoff.csv, see runs/signoff.csv, see runs/signoff.csv mW |
+| cells at synthesis; cell area at synthesis | 74,709; 1,081,977 um2 | 63,758; 986,866 um2 |
+| flip-flops behind an inserted clock gate | none | 6,142 of 9,302, behind 172 gates |
+| clock tree buffers; balance cells | 1,718; 17 | 2,455; 1,557 (519 buf_4 at the loads) |
+| insertion delay at slow, func: clk; lane clocks; spi_sclk (mean) | 2.881; 1.15 to 1.37; 1.865 ns | 2.977; 1.17 to 1.28; 1.825 ns |
+| clk arrivals at slow, func, earliest to latest | 2.502 to 3.143 ns | 2.575 to 3.193 ns |
+| capture spread of registers about their mean at slow (routed) | -0.363 to +0.277 ns | -0.407 to +0.358 ns |
+| shift clocks' mean insertion at slow | 2.84 to 2.90 ns | 2.96 to 3.00 ns |
+| setup at slow: core registers, out_data, capture recovery, shift | +0.513, +0.245, +0.209, +1.243 ns | +0.395, +0.357, +0.588, +1.230 ns |
+| setup at slow at the clock gate enables (func) | no inserted gate | +1.474 ns |
+| hold at fast, every mode | +0.131 ns | +0.109 ns |
+| IR drop in func (sign-off), VDD and VSS | 0.363%, 0.351% | 0.23%, 0.23% |
+| IR drop in shift at 1.25x (own check), VDD and VSS | 0.389%, 0.359% | 0.451%, 0.387% |
+| utilization (own check); outline | 52.40%; core 2,207.52 um, die 2,950 um | 52.29%; the same |
+| hold and delay cells, share of cell area (limit below 8%) | 1.54% | 4.04% |
+| clock slew at typical, at most 150 ps | 85.4 ps | under 150 (129.5 at typical) ps |
+| spare cells | none | 750 cells, 7,094 um2 (120 sets, 10 flip-flops) |
+| chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,140 to 1,191 |
 
-Still open for release 2.0:
+Figures of the two runs come from the sign-off command's report and logs
+(power, slack, clock arrivals at slow, IR drop in func), from the flow's
+logs (clock stage, gate enables by `make timing_modes`'s script on the final
+database and its SPEF) and from the own checks (utilization, hold-buffer
+share, shift IR, chains).
 
-- Electrical: an o21ai_1 (`_062505_`) drives about 450 um of wire to a
-  repair buffer, and six pins exceed the slew limit at slow (worst 2.803
-  ns against 2.507 ns), which the repair rounds, on the flow's own
-  extraction, did not see. An ECO round on the final database is to size or
-  buffer it.
-- Clock slew: the balance puts dlygate4sd3_1 and dlygate4sd1_1 cells
-  straight in front of leaf flip-flops, and 972 of 9,317 clock pins see
-  more than 150 ps at typical (worst 310 ps). The delay cells are to be
-  followed by a buffer, or the leaves delayed by buffers alone.
-- Utilization: the leaf delay cells of the balance and the hold repair that
-  their skew brought took the hold and delay cells from 21,268 to 60,748
-  um2, so the outline derived from the synthesized area is a step too
-  small. The routed check puts 52% at a core of 2,207.52 um (52.16%),
-  release 1.1's outline, which the next build is to take again.
-- Power meets the goal on the routed database: of the 14.39 mW of the
-  clock network, the 1,010 delay cells of the balance take 3.79 mW, where
-  the estimate had allowed about 1 mW.
-- A whole `make signoff` of the head from an empty build folder, its
-  release run, the views and the packaging set.
-- The before-and-after table of the hand-off (power breakdown, clock
-  buffers, insertion delay and skew per clock, gate enables, IR drop in
-  both modes, hold-buffer share) needs that run.
+Still open, and seen in run r24:
+
+- The tree holds 1,508 buf_16 outside the balance, against 308 in release
+  1.1. The cause was not traced. With the balance's cells it is where more
+  clock power can be found.
+- Hold at fast fell from +0.131 to +0.109 ns, and the core register setup
+  margin from +0.513 to +0.395 ns. Both are met, with the flow's setup aim
+  of +0.3 ns kept on every path.
+- Release 2.0's CI was run on the landing commit only as the landing's own
+  CI; its time at eight threads on its own was not measured here.
+
 
 Open from release 1.1, unchanged:
 
