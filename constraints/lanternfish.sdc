@@ -1,5 +1,5 @@
-# clocks, ports and crossings of every mode; func.sdc, mbist.sdc, capture.sdc
-# and shift.sdc set lf_mode and source this file
+# clocks, ports and crossings of every mode; func.sdc, mbist.sdc, capture.sdc,
+# scan_enable.sdc and shift.sdc set lf_mode and source this file
 
 source /opt/signoff/sdc.tcl
 
@@ -56,8 +56,9 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # mode selection
-# test_mode and scan_en are static within each mode; mbist_en is a register
-# bit set over SPI, held by case analysis on its flop output
+# test_mode is static within each mode, and so is scan_en outside scan_enable;
+# mbist_en is a register bit set over SPI, held by case analysis on its flop
+# output
 switch $lf_mode {
     func {
         set_case_analysis 0 [get_ports test_mode]
@@ -72,6 +73,12 @@ switch $lf_mode {
     capture {
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 0 [get_ports scan_en]
+    }
+    scan_enable {
+        # scan_en is left free, so that its change between shift and capture
+        # is timed to every scan enable, clock gate test enable and the
+        # stagger counter, one clk period from its input delay
+        set_case_analysis 1 [get_ports test_mode]
     }
     shift {
         set_case_analysis 1 [get_ports test_mode]
@@ -175,9 +182,9 @@ if {$functional} {
 
 # status, reset and test pins
 set outside [at_mean_arrival clk]
-set static_in [get_ports {rst_n test_mode scan_en}]
-set_input_delay {*}$outside -max [expr {0.2 * $core_period}] $static_in
-set_input_delay {*}$outside -min 0.0 $static_in
+set test_inputs [get_ports {rst_n test_mode scan_en}]
+set_input_delay {*}$outside -max [expr {0.2 * $core_period}] $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
 if {$lf_mode eq "shift"} {
     # status_alert comes from the register file, status_lock from the
     # carrier loop
@@ -193,9 +200,10 @@ if {$lf_mode eq "shift"} {
 }
 
 # crossings
-# lane FIFO pointers, the spi request and acknowledge toggles, the spi hold
-# and the overflow flags cross through synchronizers; each path is bounded to
-# one core period so that a synchronizer's first stage sees settled data
+# lane FIFO pointers, the spi request toggle with its holding register, the
+# slip and overflow toggles and the spi hold cross through synchronizers; each
+# path is bounded to one core period so that a synchronizer's first stage sees
+# settled data
 if {$functional} {
     set asynchronous [list spi_sclk lane0_clk lane1_clk lane2_clk lane3_clk]
     foreach source $asynchronous {

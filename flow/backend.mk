@@ -20,7 +20,7 @@ $(BUILD)/finish.sha256: $(FINISH_INPUTS) FORCE
 
 # The tree and the functional setup repair come first, then slew, setup and
 # hold in each mode, a session each.
-REPAIR_STEPS := capture shift func
+REPAIR_STEPS := capture scan_enable shift func
 # A margin of 0.1 ns left -0.02 ns at fast after routing (run r09).
 HOLD_MARGIN ?= 0.15
 $(BUILD)/cts.odb: $(BUILD)/cts.sha256
@@ -84,7 +84,7 @@ TIMING_DIR ?= $(BUILD)/timing_$(basename $(notdir $(TIMING_DB)))
 timing_modes:
 	@mkdir -p $(TIMING_DIR)
 	@rm -f $(TIMING_DIR)/*.failed
-	@for mode in func mbist capture shift; do for corner in slow fast; do \
+	@for mode in func mbist capture scan_enable shift; do for corner in slow fast; do \
 	  ( MODE=$$mode CORNER=$$corner DB=$(TIMING_DB) SPEF=$(TIMING_SPEF) REPORT=$(TIMING_DIR)/$$mode.$$corner.rpt \
 	    BUILD_DIR=$(BUILD) THREADS=1 $(OPENROAD) flow/mode_timing.tcl > $(TIMING_DIR)/$$mode.$$corner.log 2>&1 \
 	    || echo "$$mode $$corner: failed, see $(TIMING_DIR)/$$mode.$$corner.log" > $(TIMING_DIR)/$$mode.$$corner.failed ) & \

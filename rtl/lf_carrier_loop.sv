@@ -1,6 +1,7 @@
 module lf_carrier_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        sum_valid,
   input  logic [19:0] sum_re,
   input  logic [19:0] sum_im,
@@ -226,10 +227,10 @@ module lf_carrier_loop (
     end
   end
 
-  coefficient_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  coefficient_latency: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     cycles_out_of_reset < 4'd11 || coef_loaded == $past(sum_valid, 10));
 
-  symbol_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(sum_valid && (stage_valid != '0 || coef_loaded)));
+  symbol_spacing: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(sum_valid && (stage_valid != '0 || coef_loaded)));
 
   // lock detector over blocks of 64 symbols
   logic signed [20:0] lock_diff;

@@ -168,6 +168,7 @@ module lf_core
   lf_demod u_demod_0 (
     .clk           (clk_group[DEMOD_GROUP[0]]),
     .rst_n         (lane_core_rst_n[0]),
+    .test_mode     (test_mode),
     .sample_valid  (sample_valid[0]),
     .sample_i      (sample_i[0]),
     .sample_q      (sample_q[0]),
@@ -234,6 +235,7 @@ module lf_core
   lf_demod u_demod_1 (
     .clk           (clk_group[DEMOD_GROUP[1]]),
     .rst_n         (lane_core_rst_n[1]),
+    .test_mode     (test_mode),
     .sample_valid  (sample_valid[1]),
     .sample_i      (sample_i[1]),
     .sample_q      (sample_q[1]),
@@ -300,6 +302,7 @@ module lf_core
   lf_demod u_demod_2 (
     .clk           (clk_group[DEMOD_GROUP[2]]),
     .rst_n         (lane_core_rst_n[2]),
+    .test_mode     (test_mode),
     .sample_valid  (sample_valid[2]),
     .sample_i      (sample_i[2]),
     .sample_q      (sample_q[2]),
@@ -366,6 +369,7 @@ module lf_core
   lf_demod u_demod_3 (
     .clk           (clk_group[DEMOD_GROUP[3]]),
     .rst_n         (lane_core_rst_n[3]),
+    .test_mode     (test_mode),
     .sample_valid  (sample_valid[3]),
     .sample_i      (sample_i[3]),
     .sample_q      (sample_q[3]),
@@ -450,6 +454,7 @@ module lf_core
   lf_combiner u_combiner (
     .clk           (clk_group[COMBINER_GROUP]),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .wr_strobe     (wr_strobe),
     .wr_index      (wr_index),
     .second_half   (sym_second_half),
@@ -484,6 +489,7 @@ module lf_core
     .clk          (clk_group[CORRELATOR_GROUP]),
     .clk_lag      (lag_clock),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .start        (corr_start),
     .auto_restart (corr_auto),
     .dwell_log2   (dwell_log2),
@@ -519,6 +525,7 @@ module lf_core
   lf_carrier_loop u_carrier_loop (
     .clk         (clk_group[CARRIER_GROUP]),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .sum_valid   (sum_valid),
     .sum_re      (sum_re),
     .sum_im      (sum_im),

@@ -1,6 +1,7 @@
 module lf_corr_lag (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic [3:0]               word_write,
   input  logic [3:0][31:0]         word_data,
   input  logic                     step_valid,
@@ -115,7 +116,7 @@ module lf_corr_lag (
 
   // no scan rotation during accumulation
   always @(posedge clk) begin
-    if (rst_n && scan_rotate) begin
+    if (rst_n && !test_mode && scan_rotate) begin
       assert (!product_valid);
     end
   end

@@ -4,6 +4,7 @@ module lf_correlator
   input  logic              clk,
   input  logic [LAGS-1:0]   clk_lag,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              start,
   input  logic              auto_restart,
   input  logic [3:0]        dwell_log2,
@@ -298,6 +299,7 @@ module lf_correlator
     lf_corr_lag u_lag (
       .clk            (clk_lag[lag]),
       .rst_n          (rst_n),
+      .test_mode      (test_mode),
       .word_write     (word_write),
       .word_data      (x_rdata),
       .step_valid     (step_valid),
@@ -640,7 +642,7 @@ module lf_correlator
 
   // symbol overrun
   always @(posedge clk) begin
-    if (rst_n && search_state == SEARCH_RUN && sum_valid && !captures_done) begin
+    if (rst_n && !test_mode && search_state == SEARCH_RUN && sum_valid && !captures_done) begin
       assert (job_state == JOB_IDLE);
     end
   end

@@ -49,6 +49,12 @@ sdc = ["constraints/mbist.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# test_mode high with scan_en free: the change of scan_en between shift and
+# capture
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/scan_enable.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
@@ -97,7 +103,7 @@ reason = "Gray-coded lane FIFO pointers, one bit changing per lane or core clock
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_lane_port_*.overflow_toggle_reg", "u_core.u_lane_port_*.slip_toggle_reg", "u_core.u_spi_slave.request_toggle_reg"]
-reason = "toggles, each flipped once per event and held until the other side has seen it"
+reason = "toggles, each flipped once per event; events come at least two periods of the receiving clock apart, so a running receiving clock sees each one"
 
 [[crossing]]
 scheme = "other"
@@ -113,7 +119,7 @@ reason = "the SPI chip select is asynchronous to clk and clears the SPI hold thr
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["capture"]
+modes = ["capture", "scan_enable"]
 reason = "in test mode the reset synchronizers are bypassed so that the tester owns the reset, and rst_n reaches every flip-flop, timed in capture as an input 2 ns after the clock"
 
 [[crossing]]

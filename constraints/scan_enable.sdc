@@ -1,0 +1,2 @@
+set lf_mode scan_enable
+source [file join [file dirname [info script]] lanternfish.sdc]
