@@ -150,6 +150,14 @@ if {$functional} {
         set_output_delay {*}$outside -max [expr {0.2 * $period}] $bits
         set_output_delay {*}$outside -min 0.0 $bits
     }
+    if {$lf_mode eq "scan_enable"} {
+        # Every path to out_data is cut here. The output register's is timed
+        # in capture and the chain ends' in shift, on the clocks that move
+        # them. The one from scan_en through the scan-out select and two pads
+        # (about 7 ns at slow) is read by the tester in no period in which
+        # scan_en changes (integration notes, Test).
+        set_false_path -to [get_ports out_data*]
+    }
 }
 
 # spi
