@@ -12,7 +12,7 @@ endif
 OPENROAD := openroad -no_init -exit
 FLOW_ENV := BUILD_DIR=$(BUILD) THREADS=$(THREADS) SDC=$(SDC)
 
-.PHONY: all synth floorplan pdn place congestion check_floorplan check_floorplan_bad clean FORCE
+.PHONY: all synth floorplan pdn place congestion check_floorplan check_floorplan_bad check_scan_enable check_scan_enable_bad clean FORCE
 all: place
 
 # Each stage reruns only when the hash of its inputs changes. The hash file
@@ -72,6 +72,18 @@ congestion: $(BUILD)/place.odb
 
 check_floorplan: $(BUILD)/place.odb
 	DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# scan_en timed to every test enable in the scan_enable mode, and the check's
+# failing case with scan_en held as in capture
+check_scan_enable: $(BUILD)/place.odb
+	DB=$(BUILD)/place.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_scan_enable.tcl
+
+check_scan_enable_bad: $(BUILD)/place.odb
+	@if DB=$(BUILD)/place.odb SDC=tests/cases/scan_enable_held.sdc THREADS=$(THREADS) $(OPENROAD) \
+	  scripts/check_scan_enable.tcl > $(BUILD)/check_scan_enable_bad.log 2>&1; then \
+	  echo "scan enable check passed scan_en held by case analysis"; exit 1; \
+	fi
+	@grep "^SCAN_ENABLE FAIL no max path from scan_en" $(BUILD)/check_scan_enable_bad.log | head -n 3
 
 # the check must reject a tower with both srams in R0 and a cell in the keep-out
 check_floorplan_bad:

@@ -68,6 +68,10 @@ step signoff_early signoff run signoff/lanternfish.toml --early build/lanternfis
 step check_floorplan make check_floorplan
 step check_floorplan_bad make check_floorplan_bad
 
+# scan_en timed to every test enable, and the check's bad case
+step check_scan_enable make check_scan_enable THREADS="$flow_threads"
+step check_scan_enable_bad make check_scan_enable_bad THREADS="$flow_threads"
+
 # scan groups traced through inserted clock gates, and a flop outside them
 step scan_trace make scan_trace
 step scan_trace_bad make scan_trace_bad

@@ -67,6 +67,7 @@ step views make views THREADS="$own"
 step check_routed make check_routed
 step power_sources bash -c 'diff <(DB=build/lanternfish/final.odb openroad -no_init -exit scripts/power_sources.tcl | grep "^sources\.") <(grep "^sources\." signoff/lanternfish.toml)'
 step check_routed_bad make check_routed_bad
+step check_scan_enable_final bash -c 'DB=build/lanternfish/final.odb openroad -no_init -exit scripts/check_scan_enable.tcl'
 step ir_shift make ir_shift
 step ir_shift_bad make ir_shift_bad
 step chain_flush_final make chain_flush_final
