@@ -124,8 +124,11 @@ first byte taken is I. Writing 1 to LANE_CTRL.IQ_SLIP drops exactly one byte,
 so that the pairing moves by one byte. Each pair goes into an eight-entry FIFO
 that the core empties at one pair per two ``clk`` cycles. Because the lane
 clock and ``clk`` are locked to the same station reference, the FIFO neither
-fills nor empties in steady state. If the FIFO is full when a pair arrives,
-the pair is dropped and ALERT.FIFO_OVF(g) is set. The write side sees the
+fills nor empties in steady state. ``clk`` may be stopped while the lane
+clocks run, and the FIFO then fills. If the FIFO is full when a pair arrives,
+the pair is dropped and ALERT.FIFO_OVF(g) is set. Drops are recorded while
+``clk`` runs. While ``clk`` is stopped, the drops of a lane reach
+ALERT.FIFO_OVF only as their count modulo 2. The write side sees the
 core's reads two lane clock edges late, so a lane clock that stops on a full
 FIFO and later resumes, or is handed to ``clk`` in test mode, can drop the
 pair completed on its first edge even though the FIFO has drained meanwhile.
@@ -240,14 +243,16 @@ Global registers
      - MBIST_STATUS
      - RO
      - 0x0000
-     - 0 BUSY. 1 DONE. 2 PASS. 3 FAIL. 7:4 failing lanes.
+     - 0 BUSY. 1 DONE. 2 PASS. 3 FAIL. 7:4 failing lanes. DONE, PASS, FAIL
+       and the failing lanes hold after EN falls, until EN is next written 1.
    * - 0x08
      - CORR_CTRL
      - RW
      - 0x0080
      - 0 START (write 1 starts a search; reads 0). 1 AUTO (start the next
        search when one ends). 7:4 DWELL_LOG2, dwell length 2^DWELL_LOG2
-       symbols; values below 2 act as 2 and above 12 as 12.
+       symbols; values below 2 act as 2 and above 12 as 12. The field reads
+       back as written.
    * - 0x09
      - CORR_THRESH
      - RW
@@ -364,7 +369,9 @@ below, so lane 0 starts at 0x10 and lane 3 at 0x40.
      - RO
      - 0x0000
      - 0 in reset. 1 qualified. 2 aligned. 3 FIFO overflow (copy of ALERT).
-       14:8 lag of the last search peak, two's complement.
+       14:8 peak lag of the last search that searched the lane to its end,
+       moved or not, two's complement. A search that the lane left or did not
+       join leaves it unchanged.
    * - 0xD
      - SYM_ADJ
      - RO
@@ -427,7 +434,9 @@ its peak, and becomes aligned. The rotation and trim of a lane change together,
 between two combined symbols. A lane that is reset, or whose DELAY or WEIGHT is
 written, loses its aligned flag. If this happens during a search, that search
 does not move the lane, and the lane's term is left out of the other lanes'
-reference until the search ends. STATUS.ALIGNED of the reference lane is
+reference until the search ends. A search lasts from the START write to the
+cycle in which it applies its results. A write in that cycle acts as Requests
+that meet gives. STATUS.ALIGNED of the reference lane is
 always set while it is qualified.
 
 Lock and alerts
@@ -473,6 +482,9 @@ Requests that meet
    * - SPI write of SUB_FREQ_HI or SYM_FREQ_HI in the cycle of a loop update
      - The write wins: the nominal step is loaded and the frequency term
        cleared; that loop update is discarded. Later updates act as usual.
+   * - SPI write of CAR_GAIN in the cycles of a carrier loop update
+     - That update can take KI from before the write and KP from after it.
+       Later updates use the new gains.
    * - SPI write of DELAY in the cycle in which a search applies a trim
      - The write wins: TRIM becomes 0 and the lane is not aligned.
    * - SPI write of WEIGHT in the cycle in which a search applies a rotation

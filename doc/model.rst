@@ -76,8 +76,7 @@ the tolerances given further down.
      - wrap at 24 bits (25 samples of 8 bits cannot reach that)
    * - Quarter-wave table
      - entry i is round(2^14 sin(2 pi (i + 0.5) / 1024)), so that cos reads
-       entry 255 - i; the coefficient registers reset to the table value for
-       theta = 0, that is (16384, 50)
+       entry 255 - i
    * - Rotation in the combiner and the carrier loop
      - both products of a component are summed before the shift by 14
    * - Carrier step
@@ -458,6 +457,12 @@ Tolerances against the RTL
        write cycle, and the RTL adds a fixed pipeline delay
    * - LOCK
      - exact per 64-symbol block, given the same u
+
+The model resets the carrier loop's coefficient registers to the table value
+for theta = 0, (16384, 50), while the specification (Carrier loop) and the RTL
+reset them to (2^14, 0). This is a difference of the model, not an open
+choice. It changes only the rotation of the first combined symbol after
+reset, by about 0.003 rad.
 
 Not modelled
 ------------

@@ -138,6 +138,8 @@ the references into three complex integrators.
    * - Symbol NCO
      - P_sy advances by SYM_FREQ + F_sy per sample. A carry out of bit 31
        marks a symbol boundary (dump); bit 31 rising marks mid-symbol.
+   * - NCO reset
+     - P_sc, P_sy, F_sc and F_sy are 0 when the lane's reset ends.
    * - Integrator A (complex, 24 bits)
      - sums x r_i over a symbol, cleared at each dump
    * - Integrator B (complex, 24 bits)
@@ -309,8 +311,11 @@ produced.
 
 The combiner's schedule has a fixed length: ``sum_valid`` follows the
 reference strobe by 29 cycles, and ``out_valid`` by 33. The fold products
-have reserved slots, used or not, so the latency never changes. One strobe
-may be queued while a symbol is being combined.
+have reserved slots, used or not, so the latency never changes while a lane
+stays qualified. The first symbol after a time with no lane qualified is the
+one that qualified the first lane or the next one, and its ``out_valid`` can
+follow its strobe by up to 36 cycles. One strobe may be queued while a symbol
+is being combined.
 
 The write indices of two lanes need not agree, because a lane reloads its
 index when it leaves reset and a drift of its delay moves its symbols against
@@ -321,7 +326,9 @@ reference's next strobe, judged by bit 31 of the new lane's symbol NCO phase
 in the cycle of the old reference's last symbol wrap, which is three cycles
 ahead of that symbol's buffer write strobe. A lane that writes in the same
 cycle as the old reference has written the partner of n, and its next strobe
-gives n + 1. Otherwise:
+gives n + 1. If that strobe has passed when the change takes effect, as when
+the old reference's reset keeps it from writing in that cycle, n + 1 is
+combined at once. Otherwise:
 
 - bit 31 low: the lane's next strobe falls in the second half of the old
   reference's symbol period and gives n + 1. If it has already passed when the
@@ -493,7 +500,8 @@ Carrier loop
    * - 4
      - detect: e_c = Im u if Re u is at least 0, else -Im u
    * - 5 to 6
-     - filter: F_c += scaled(e_c, CAR_GAIN.KI); step = scaled(e_c, CAR_GAIN.KP) + F_c
+     - filter: F_c += scaled(e_c, CAR_GAIN.KI); step = scaled(e_c, CAR_GAIN.KP) + F_c.
+       F_c saturates at 32 bits.
    * - 7
      - NCO: theta += step
    * - 8 to 9
@@ -673,6 +681,11 @@ wrappers (``lf_sram_1024x32``, ``lf_clock_gate``, ``lf_clock_mux``,
      - 0
      - 0
      - ``clk`` at 100 MHz into every group
+   * - ``scan_enable``
+     - 1
+     - free
+     - 0
+     - as capture, with the change of ``scan_en`` timed
    * - ``shift``
      - 1
      - 1
@@ -681,6 +694,15 @@ wrappers (``lf_sram_1024x32``, ``lf_clock_gate``, ``lf_clock_mux``,
 
 In shift, a path from group g to group h sees a capture edge 10 ns times
 ((h - g) mod 4) after launch, or 40 ns within a group.
+
+The ``scan_enable`` mode times the change of ``scan_en`` between shift and
+capture. After ``scan_en`` rises, group 0 shifts on the next edge of ``clk``,
+and after it falls every group captures on the next edge, so the scan enable
+net (``test_mode`` and ``scan_en``) must reach every scan flip-flop's SCE,
+every clock gate's test enable and the stagger counter within one period.
+``scan_en`` has the budget of the other test inputs, 20% of the period from
+the mean clock arrival. With ``scan_en`` free the mode also times the scan
+data paths at 100 MHz, which is stricter than shift.
 
 Clock tree
 ~~~~~~~~~~
@@ -991,7 +1013,8 @@ Timing budgets
 --------------
 
 All timing is signed off at slow (1.08 V, 125 C) with maximum RC and 5% OCV,
-hold also at fast with minimum RC, in all four modes. Uncertainty is 0.3 ns
+hold also at fast with minimum RC, in all four modes and in ``scan_enable``.
+Uncertainty is 0.3 ns
 for setup and 50 ps for hold.
 
 SRAM read path
@@ -1039,9 +1062,10 @@ pad delay into 10 pF.
 Crossings
 ~~~~~~~~~
 
-Lane FIFO pointers, the SPI request and acknowledge toggles, the SPI hold, the
-MBIST and overflow flags and the resets cross through two-flip-flop
-synchronizers or are held stable under a synchronized qualifier. Each is
+The lane FIFO pointers, the SPI request toggle with its holding register, the
+slip and overflow toggles, the SPI hold and the resets cross through
+two-flip-flop synchronizers or are held stable under a synchronized
+qualifier. Each is
 bounded by set_max_delay of one core period (10 ns). The one exception is
 ``spi_cs_n`` into the core synchronizer that clears the SPI hold. Its input
 delay is 16 ns after the ``spi_sclk`` edge, so it is bounded at 20 ns from
