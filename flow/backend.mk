@@ -36,11 +36,13 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(OPENROAD) flow/route.tcl)
 # Rounds of repair on the routed database, each on its own extraction: func
-# (slew and load, setup, hold), then capture, whose reset tree is timed from
-# the rst_n pin. The func round's fanout buffers on the reset trunk left
-# -0.209 ns of recovery in capture (run r11). The finish reads the last
-# round's database.
-ECO_STEPS ?= func capture
+# (slew and load, setup, hold), then scan_enable, which times the reset tree
+# from the rst_n pin as capture does and adds the scan enable tree. The func
+# round's fanout buffers on the reset trunk left -0.209 ns of recovery in
+# capture (run r11), and the scan enable tree, built of buf_1 fanout chains
+# at placement, kept +0.425 ns at the clock tree stage. The finish reads the
+# last round's database.
+ECO_STEPS ?= func scan_enable
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	$(call run_stage,eco,{ in=$(BUILD)/route.odb; for step in $(ECO_STEPS); do \
 	  echo "eco $$step: $(BUILD)/eco_$$step.odb"; \
