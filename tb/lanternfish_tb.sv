@@ -710,6 +710,7 @@ module lanternfish_tb;
       "review_search_rejoin": test_review_search_rejoin();
       "review_ref_rewrite": test_review_ref_rewrite();
       "review_reference_timing": test_review_reference_timing();
+      "review_same_cycle_reset": test_review_same_cycle_reset();
       "stagger": test_stagger();
       default: fail($sformatf("no test named %s", test_name));
     endcase

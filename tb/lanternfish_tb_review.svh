@@ -416,3 +416,273 @@ task automatic test_review_reference_timing();
       fail($sformatf("move %0d: latency moved by %0.3f symbol over the move and the return", m, later - prior));
   end
 endtask
+
+// lanes 0 and 1 carry the same data on clocks in one phase, and the clocks start on one edge
+// after the NCO steps are written, so that the two demodulators run alike and their buffer
+// write strobes fall in the same clk cycle. At -218,750 ppm the source symbols last 640 ns,
+// which is 32 samples and one strobe every 64 cycles.
+localparam int PAIR_PERIOD = 64;
+localparam int PAIR_OUT_LATENCY = 33;
+localparam int PAIR_LONGEST = PAIR_PERIOD * 3 / 2;
+localparam int PAIR_SHORTEST = PAIR_PERIOD / 2 - 4;
+localparam int PAIR_QUALIFIED = 130 * PAIR_PERIOD;
+localparam int PAIR_RECORD_FROM = 160 * PAIR_PERIOD;
+localparam int PAIR_RECORD_TO = 400 * PAIR_PERIOD;
+localparam int PAIR_MOVED = 8;
+localparam int PAIR_QUIET = 20;
+localparam int PAIR_BEFORE = 8;
+localparam int PAIR_AFTER = 24;
+
+int pair_write_latency = -1;
+longint pair_base;
+longint pair_window;
+longint pair_strobe;
+int pair_reference_count;
+longint pair_reference[512];
+
+task automatic wait_cycles(input int count);
+  repeat (count) @(negedge clk);
+endtask
+
+// a write of ALERT and one of LANE_CTRL take the same path from the frame to the register
+// file, so the fall of status_alert after a cleared FIFO_OVF bit times every later write.
+// Lane 3 carries no weight, and its overrun touches nothing else.
+task automatic measure_write_latency(input string what);
+  longint sent;
+  int latency;
+
+  lane_period_ns[3] = 9.0;
+  #(2700.0);
+  lane_period_ns[3] = 10.0;
+  #(1000.0);
+  if (status_alert !== 1'b1) begin
+    fail($sformatf("%s: status_alert low after lane 3's FIFO overrun", what));
+    return;
+  end
+  @(negedge clk);
+  sent = cycle;
+  reg_write(REG_ALERT, 16'h0008);
+  #(200.0);
+  if (status_alert !== 1'b0 || alert_change_cycle <= sent) begin
+    fail($sformatf("%s: status_alert did not fall when FIFO_OVF of lane 3 was cleared", what));
+    return;
+  end
+  latency = int'(alert_change_cycle - 1 - sent);
+  if (pair_write_latency >= 0 && latency != pair_write_latency)
+    fail($sformatf("%s: a register write takes %0d cycles from its frame, %0d before", what, latency,
+                   pair_write_latency));
+  pair_write_latency = latency;
+endtask
+
+// register write that lands at the given cycle of the trial
+task automatic write_at(input longint target, input logic [6:0] address, input logic [15:0] data);
+  wait_cycle(pair_base + target - longint'(pair_write_latency));
+  reg_write(address, data);
+endtask
+
+function automatic int output_from(input longint trial_cycle);
+  for (int j = 0; j < out_count; j++)
+    if (out_cycle[j] >= pair_base + trial_cycle) return j;
+  return out_count;
+endfunction
+
+function automatic bit outputs_steady(input int first, input int count);
+  if (first < 1 || first + count > out_count) return 1'b0;
+  for (int j = first; j < first + count; j++)
+    if (out_cycle[j] - out_cycle[j - 1] != PAIR_PERIOD) return 1'b0;
+  return 1'b1;
+endfunction
+
+// every trial starts from rst_n at the same point of the 20 ns lane byte pair and of the source
+// timeline, so that it repeats the reference trial exactly up to its own events. The timing loop
+// of a noiseless lane steps by a sample now and then, and only such a repeat fixes strobe pair T.
+task automatic pair_start(input string what);
+  @(negedge clk);
+  if (cycle % 2 != 0) @(negedge clk);
+  lane_running[0] = 1'b0;
+  lane_running[1] = 1'b0;
+  rst_n = 1'b0;
+  #(300.0);
+  signal_origin_ns = $realtime;
+  pair_base = cycle;
+  rst_n = 1'b1;
+  #(100.0);
+
+  // set-up with the lane clocks stopped
+  for (int g = 0; g < 2; g++) begin
+    lane_write(g, SYM_FREQ_LO, 16'h0000);
+    lane_write(g, SYM_FREQ_HI, 16'h0800);
+    lane_write(g, SUB_FREQ_LO, 16'h0000);
+    lane_write(g, SUB_FREQ_HI, 16'h1000);
+    lane_write(g, DELAY, 16'(true_delay[g]));
+  end
+  lane_write(2, WEIGHT, 16'h0000);
+  lane_write(3, WEIGHT, 16'h0000);
+  #(signal_origin_ns + 20000.0 - $realtime);
+  lane_running[0] = 1'b1;
+  lane_running[1] = 1'b1;
+
+  wait_cycle(pair_base + PAIR_QUALIFIED);
+  expect_reg(REG_STATUS, 16'h0030, 16'h00FF, $sformatf("%s: lanes 0 and 1 qualified", what));
+  measure_write_latency(what);
+endtask
+
+// the reference trial: no reset, and a window for the REF_LANE moves and strobe pair T where
+// the strobes keep exactly 64 cycles
+task automatic pair_reference_trial();
+  int window;
+  int pair;
+
+  pair_start("reference trial");
+  wait_cycle(pair_base + PAIR_RECORD_TO);
+  window = -1;
+  pair = -1;
+  for (int j = output_from(PAIR_RECORD_FROM); j + PAIR_QUIET < out_count && window < 0; j++)
+    if (outputs_steady(j, PAIR_QUIET)) window = j;
+  if (window >= 0)
+    for (int j = window + PAIR_QUIET + 4; j + PAIR_AFTER < out_count && pair < 0; j++)
+      if (outputs_steady(j - PAIR_BEFORE, PAIR_BEFORE + PAIR_AFTER)) pair = j;
+  if (pair < 0) begin
+    fail("reference trial: no stretch of steady strobes for the REF_LANE moves and strobe pair T");
+    return;
+  end
+  pair_window = out_cycle[window] - PAIR_OUT_LATENCY - pair_base;
+  pair_strobe = out_cycle[pair] - PAIR_OUT_LATENCY - pair_base;
+  pair_reference_count = 0;
+  for (int j = window - 1; j <= pair + PAIR_AFTER; j++) begin
+    pair_reference[pair_reference_count] = out_cycle[j] - pair_base;
+    pair_reference_count++;
+  end
+  note($sformatf("reference trial: REF_LANE moves from cycle %0d, strobe pair T at cycle %0d, write latency %0d cycles",
+                 pair_window, pair_strobe, pair_write_latency));
+endtask
+
+// with lane 1 as reference the outputs follow its strobes, so a lane 1 strobe a sample off
+// lane 0's moves the outputs against the reference trial.
+task automatic check_same_cycle(input string what);
+  int first;
+  longint moved;
+
+  first = output_from(pair_reference[0]);
+  for (int r = 0; r <= PAIR_QUIET; r++) begin
+    moved = (first + r < out_count) ? out_cycle[first + r] - pair_base - pair_reference[r] : 0;
+    if (first + r >= out_count || moved != 0) begin
+      fail($sformatf("%s: the strobes of lanes 0 and 1 are not in the same cycle, output %0d of the REF_LANE window %0d cycles off the reference trial",
+                     what, r, moved));
+      return;
+    end
+  end
+  note($sformatf("%s: lanes 0 and 1 strobe in the same cycle, outputs as in the reference trial through REF_LANE 1 and back",
+                 what));
+endtask
+
+function automatic string symbol_label(input int relative);
+  if (relative == 0) return "n";
+  return $sformatf("n%s%0d", (relative < 0) ? "-" : "+", magnitude(relative));
+endfunction
+
+// outputs around symbol n, the one of strobe pair T, against the source data and the spacing limits
+task automatic judge_pair_reset(input string what);
+  int symbol_n;
+  int offset[2];
+  int polarity[2];
+  int agreement[2];
+  longint narrowest;
+  longint widest;
+
+  // the repeat of the reference trial up to symbol n
+  symbol_n = output_from(pair_reference[0]);
+  for (int r = 0; r < pair_reference_count - PAIR_AFTER; r++) begin
+    if (symbol_n >= out_count || out_cycle[symbol_n] - pair_base != pair_reference[r]) begin
+      fail($sformatf("%s: outputs before the reset differ from the reference trial from output %0d", what, r));
+      return;
+    end
+    symbol_n++;
+  end
+  symbol_n--;
+  if (symbol_n < 32 || out_count - symbol_n <= PAIR_AFTER) begin
+    fail($sformatf("%s: too few outputs around symbol n", what));
+    return;
+  end
+
+  // data before and after
+  align_outputs(symbol_n - 31, 32, index_guess(symbol_n - 31, 0, true_delay[0]), 48, offset[0], polarity[0],
+                agreement[0]);
+  if (agreement[0] != 32) begin
+    fail($sformatf("%s: only %0d of the 32 outputs up to symbol n match the source", what, agreement[0]));
+    return;
+  end
+  align_outputs(symbol_n + 1, PAIR_AFTER, offset[0], 4, offset[1], polarity[1], agreement[1]);
+  if (agreement[1] != PAIR_AFTER || polarity[1] != polarity[0])
+    fail($sformatf("%s: the %0d outputs after symbol n match no run of source symbols", what, PAIR_AFTER));
+  else if (offset[1] > offset[0])
+    fail($sformatf("%s: %0d combined symbols skipped after symbol n", what, offset[1] - offset[0]));
+  else if (offset[1] < offset[0])
+    fail($sformatf("%s: %0d combined symbols repeated after symbol n", what, offset[0] - offset[1]));
+
+  // spacing
+  narrowest = PAIR_LONGEST;
+  widest = 0;
+  for (int j = symbol_n - PAIR_BEFORE + 1; j <= symbol_n + PAIR_AFTER; j++) begin
+    longint spacing;
+    int carried[2];
+    spacing = out_cycle[j] - out_cycle[j - 1];
+    for (int k = 0; k < 2; k++)
+      carried[k] = (j - 1 + k > symbol_n) ? j - 1 + k - symbol_n + offset[1] - offset[0] : j - 1 + k - symbol_n;
+    if (spacing < narrowest) narrowest = spacing;
+    if (spacing > widest) widest = spacing;
+    if (spacing > PAIR_LONGEST || spacing < PAIR_SHORTEST)
+      fail($sformatf("%s: out_valid of %s comes %0d cycles after that of %s, outside %0d to %0d (at T+%0d and T+%0d)",
+                     what, symbol_label(carried[1]), spacing, symbol_label(carried[0]), PAIR_SHORTEST,
+                     PAIR_LONGEST, out_cycle[j - 1] - pair_base - pair_strobe,
+                     out_cycle[j] - pair_base - pair_strobe));
+  end
+  note($sformatf("%s: out_valid spacing from n-%0d to n+%0d between %0d and %0d cycles", what, PAIR_BEFORE,
+                 PAIR_AFTER, narrowest, widest));
+endtask
+
+// a repeat of the reference trial in which lane 0's soft reset reaches the lane offset cycles
+// after strobe pair T
+task automatic same_cycle_trial(input int offset);
+  string what;
+
+  what = $sformatf("lane 0 reset at T+%0d", offset);
+  pair_start(what);
+  write_at(pair_window + PAIR_PERIOD / 2, REG_REF_LANE, 16'h0001);
+  write_at(pair_window + PAIR_MOVED * PAIR_PERIOD + PAIR_PERIOD / 2, REG_REF_LANE, 16'h0000);
+  write_at(pair_strobe + offset, lane_reg(0, LANE_CTRL), 16'h0001);
+  wait_cycle(pair_base + pair_strobe + (PAIR_AFTER + 4) * PAIR_PERIOD);
+  expect_reg(REG_STATUS, 16'h0021, 16'h00FF, $sformatf("%s: lane 0 in reset, lane 1 qualified", what));
+  check_same_cycle(what);
+  judge_pair_reset(what);
+endtask
+
+// soft reset of reference lane 0 with lane 1 strobing in the same cycle, the reset swept over
+// the cycles before and of the next strobe pair; +reset_offset picks one cycle
+task automatic test_review_same_cycle_reset();
+  int from;
+  int to;
+
+  from = 58;
+  to = 68;
+  if ($value$plusargs("reset_offset=%d", from)) to = from;
+
+  // lane 1's clock is brought into lane 0's phase, 2.5 ns earlier
+  sources_on(40.0, 0.0);
+  rate_offset_ppm = -218750.0;
+  lane_phase_deg[1] = lane_phase_deg[0];
+  lane_timing[1] = lane_timing[0];
+  place_lane(0, 40);
+  place_lane(1, 40);
+  place_lane(2, 49);
+  place_lane(3, 55);
+  lane_period_ns[1] = 7.5;
+  #(12.0);
+  lane_period_ns[1] = 10.0;
+  first_reset();
+  read_lags();
+
+  pair_reference_trial();
+  if (failures != 0) return;
+  for (int offset = from; offset <= to; offset++) same_cycle_trial(offset);
+endtask
