@@ -686,3 +686,75 @@ task automatic test_review_same_cycle_reset();
   if (failures != 0) return;
   for (int offset = from; offset <= to; offset++) same_cycle_trial(offset);
 endtask
+
+// random fill on the lane pins, one byte per lane and clk cycle
+task automatic scan_fill(input int cycles);
+  for (int c = 0; c < cycles; c++) begin
+    for (int g = 0; g < LANES; g++) lane_pin_byte[g] = 8'($urandom);
+    @(negedge clk);
+  end
+endtask
+
+// capture, shift, capture and shift again with four lanes qualified and combining, then back
+// to function through rst_n; every assertion stays live throughout
+task automatic test_review_scan_live();
+  real start;
+  real released;
+
+  bring_up(40.0, 8.0, 53, 58, 49, 55);
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  for (int g = 1; g < LANES; g++) expect_trim(g, 0, 0, 1'b1);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  stream_ok("four lanes before test mode", start, $realtime, 0);
+
+  // lane clocks stopped, weights left as they are
+  for (int g = 0; g < LANES; g++) lane_running[g] = 1'b0;
+  wait_symbols(2);
+  expect_reg(REG_STATUS, 16'h00F0, 16'h00FF, "four lanes qualified with their clocks stopped");
+  test_pins(1'b1);
+
+  // capture, shift, capture, shift
+  @(negedge clk);
+  test_mode = 1'b1;
+  scan_en = 1'b0;
+  wait_cycles(50);
+  scan_en = 1'b1;
+  scan_fill(4000);
+  scan_en = 1'b0;
+  scan_fill(3);
+  scan_en = 1'b1;
+  scan_fill(4000);
+  scan_en = 1'b0;
+  wait_cycles(2);
+  note("8,000 shift cycles with four lanes qualified");
+
+  // back through rst_n
+  rst_n = 1'b0;
+  #(100.0);
+  test_mode = 1'b0;
+  chip_reset(300.0);
+  released = $realtime;
+  test_pins(1'b0);
+  out_silent = 1'b1;
+  silent_reason = "no lane can be qualified after rst_n";
+  #(100.0);
+  expect_reg(REG_VERSION, {REVISION, 8'(lags)}, 16'hFFFF, "VERSION after shift and rst_n");
+  expect_reg(REG_STATUS, 16'h0000, 16'hFFFF, "STATUS after shift and rst_n");
+  expect_reg(REG_ALERT, 16'h0000, 16'hFFFF, "ALERT after shift and rst_n");
+
+  // the lanes start as after a clean reset
+  sources_on(40.0, 8.0);
+  for (int g = 0; g < LANES; g++) lane_write(g, DELAY, 16'(true_delay[g]));
+  reg_write(REG_OUT_SHIFT, 16'h0004);
+  #(released + 80.0 * SYMBOL_NS - $realtime);
+  out_silent = 1'b0;
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  for (int g = 1; g < LANES; g++) expect_trim(g, 0, 0, 1'b1);
+  start = $realtime + 4.0 * SYMBOL_NS;
+  wait_symbols(40);
+  stream_ok("four lanes after shift and rst_n", start, $realtime, 0);
+endtask
