@@ -1242,7 +1242,9 @@ samples in different core cycles. Its runs:
        an edge of its own group
    * - loop latency
      - the RTL's assertions of the 6-cycle timing loop and 10-cycle carrier
-       loop are live in every run
+       loop are live in every run. They and the other checks of functional
+       pipelines are off while ``test_mode`` is high, where the registers
+       carry chain data
    * - stagger (RTL only, extra bench)
      - 2,000 edges of shift with every lane byte 1 only before the edge of
        its port's group: every demodulator counts 9 or 10 symbols in SUB_ADJ,
@@ -1263,6 +1265,17 @@ samples in different core cycles. Its runs:
        period: one alignment over all moves, spacing within the Combiner's
        bounds, a latency step of less than half a symbol with the new lane
        and none after the return
+   * - same-cycle reset (``make bench_review``)
+     - lanes 0 and 1 on clocks in one phase, so that their buffer writes fall
+       in the same cycles, and lane 0, the reference, reset so that the
+       reset lands 58 to 68 cycles after a common strobe, eleven trials from
+       ``rst_n``: every spacing of 28 to 96 cycles and no symbol skipped or
+       repeated
+   * - scan with lanes live (``make bench_review``)
+     - four lanes qualified and combining, their clocks stopped, then capture,
+       4,000 shift cycles, capture and 4,000 more with random lane bytes and
+       every assertion live, left through ``rst_n``: reset values, and the
+       lanes are set up, searched and checked again
 
 The delay search run takes its noise seed from ``+noise_seed`` (0 when it is
 absent). The sign-off runs use seeds 1 and 2, and ``make bench_long`` runs
