@@ -1,5 +1,5 @@
-# clocks, ports and crossings of every mode; func.sdc, mbist.sdc, capture.sdc,
-# scan_enable.sdc and shift.sdc set lf_mode and source this file
+# clocks, ports and crossings of every mode; func.sdc, mbist.sdc, capture.sdc
+# and shift.sdc set lf_mode and source this file
 
 source /opt/signoff/sdc.tcl
 
@@ -56,7 +56,7 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # mode selection
-# test_mode is static within each mode, and so is scan_en outside scan_enable;
+# test_mode is static within each mode, and so is scan_en outside capture;
 # mbist_en is a register bit set over SPI, held by case analysis on its flop
 # output
 switch $lf_mode {
@@ -71,10 +71,6 @@ switch $lf_mode {
         set_case_analysis 1 [get_pins u_core.u_regfile.mbist_en_reg/Q]
     }
     capture {
-        set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
-    }
-    scan_enable {
         # scan_en is left free, so that its change between shift and capture
         # is timed to every scan enable, clock gate test enable and the
         # stagger counter, one clk period from its input delay
@@ -150,13 +146,25 @@ if {$functional} {
         set_output_delay {*}$outside -max [expr {0.2 * $period}] $bits
         set_output_delay {*}$outside -min 0.0 $bits
     }
-    if {$lf_mode eq "scan_enable"} {
-        # Every path to out_data is cut here. The output register's is timed
-        # in capture and the chain ends' in shift, on the clocks that move
-        # them. The one from scan_en through the scan-out select and two pads
-        # (about 7 ns at slow) is read by the tester in no period in which
-        # scan_en changes (integration notes, Test).
-        set_false_path -to [get_ports out_data*]
+    if {$lf_mode eq "capture"} {
+        # registers that reach out_data besides the output register; the
+        # fan-in's unnamed top cell stands for the ports
+        set scan_out [get_ports out_data*]
+        set chain_ends [list]
+        foreach cell [get_fanin -to $scan_out -startpoints_only -only_cells] {
+            set name [get_full_name $cell]
+            if {$name ne "" && ![string match u_core.u_out_port.data_q_reg* $name]} {
+                lappend chain_ends $cell
+            }
+        }
+        # In capture out_data is timed from the output register alone. The
+        # scan-out select passes a chain end only while scan_en is high, in
+        # shift, where that path is timed on the group clock. scan_en reaches
+        # out_data through the select and two pads (about 7 ns at slow), and
+        # the tester reads out_data in no period in which scan_en changes
+        # (integration notes, Test).
+        set_false_path -from $chain_ends -to $scan_out
+        set_false_path -from [get_ports scan_en] -to $scan_out
     }
 }
 

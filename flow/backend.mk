@@ -20,7 +20,7 @@ $(BUILD)/finish.sha256: $(FINISH_INPUTS) FORCE
 
 # The tree and the functional setup repair come first, then slew, setup and
 # hold in each mode, a session each.
-REPAIR_STEPS := capture scan_enable shift func
+REPAIR_STEPS := capture shift func
 # A margin of 0.1 ns left -0.02 ns at fast after routing (run r09).
 HOLD_MARGIN ?= 0.15
 $(BUILD)/cts.odb: $(BUILD)/cts.sha256
@@ -36,13 +36,13 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha256
 $(BUILD)/route.odb: $(BUILD)/route.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(OPENROAD) flow/route.tcl)
 # Rounds of repair on the routed database, each on its own extraction: func
-# (slew and load, setup, hold), then scan_enable, which times the reset tree
-# from the rst_n pin as capture does and adds the scan enable tree. The func
-# round's fanout buffers on the reset trunk left -0.209 ns of recovery in
-# capture (run r11), and the scan enable tree, built of buf_1 fanout chains
-# at placement, kept +0.425 ns at the clock tree stage. The finish reads the
-# last round's database.
-ECO_STEPS ?= func scan_enable
+# (slew and load, setup, hold), then capture, which times the reset tree from
+# the rst_n pin and the scan enable tree from scan_en. The func round's fanout
+# buffers on the reset trunk left -0.209 ns of recovery in capture (run r11),
+# and the scan enable tree, built of buf_1 fanout chains at placement, kept
+# +0.425 ns at the clock tree stage. The finish reads the last round's
+# database.
+ECO_STEPS ?= func capture
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	$(call run_stage,eco,{ in=$(BUILD)/route.odb; for step in $(ECO_STEPS); do \
 	  echo "eco $$step: $(BUILD)/eco_$$step.odb"; \
@@ -86,7 +86,7 @@ TIMING_DIR ?= $(BUILD)/timing_$(basename $(notdir $(TIMING_DB)))
 timing_modes:
 	@mkdir -p $(TIMING_DIR)
 	@rm -f $(TIMING_DIR)/*.failed
-	@for mode in func mbist capture scan_enable shift; do for corner in slow fast; do \
+	@for mode in func mbist capture shift; do for corner in slow fast; do \
 	  ( MODE=$$mode CORNER=$$corner DB=$(TIMING_DB) SPEF=$(TIMING_SPEF) REPORT=$(TIMING_DIR)/$$mode.$$corner.rpt \
 	    BUILD_DIR=$(BUILD) THREADS=1 $(OPENROAD) flow/mode_timing.tcl > $(TIMING_DIR)/$$mode.$$corner.log 2>&1 \
 	    || echo "$$mode $$corner: failed, see $(TIMING_DIR)/$$mode.$$corner.log" > $(TIMING_DIR)/$$mode.$$corner.failed ) & \

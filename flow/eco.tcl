@@ -5,7 +5,7 @@ set_thread_count $threads
 source flow/corners.tcl
 
 # One mode a session, each with both corners loaded: func first, then
-# scan_enable, whose reset tree is timed from the rst_n pin.
+# capture, whose reset tree is timed from the rst_n pin.
 set mode $::env(MODE)
 read_db $::env(IN)
 set block [ord::get_db_block]

@@ -9,7 +9,7 @@ VIEWS_TCL := flow/settings.tcl flow/views.tcl
 VIEWS_RCX := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func mbist capture scan_enable shift
+VIEW_MODES := func mbist capture shift
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
 VIEW_LIBS := $(addprefix $(VIEWS_DIR)/$(DESIGN)_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m40C.lib)
 VIEW_NETLISTS := $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v

@@ -11,7 +11,7 @@ foreach lib $macro_libs_slow {
 }
 read_db $::env(DB)
 
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/scan_enable.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/capture.sdc"}]
 set ::clock_tree_built [expr {![string match *place* [file tail $::env(DB)]]}]
 read_sdc $sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

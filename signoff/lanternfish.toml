@@ -49,12 +49,6 @@ sdc = ["constraints/mbist.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# test_mode high with scan_en free: the change of scan_en between shift and
-# capture
-[[mode]]
-name = "scan_enable"
-sdc = ["constraints/scan_enable.sdc"]
-
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
@@ -119,7 +113,7 @@ reason = "the SPI chip select is asynchronous to clk and clears the SPI hold thr
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["capture", "scan_enable"]
+modes = ["capture"]
 reason = "in test mode the reset synchronizers are bypassed so that the tester owns the reset, and rst_n reaches every flip-flop, timed in capture as an input 2 ns after the clock"
 
 [[crossing]]

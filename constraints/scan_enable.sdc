@@ -1,2 +1,0 @@
-set lf_mode scan_enable
-source [file join [file dirname [info script]] lanternfish.sdc]
