@@ -678,14 +678,9 @@ wrappers (``lf_sram_1024x32``, ``lf_clock_gate``, ``lf_clock_mux``,
      - the same, with the SRAM BIST ports live
    * - ``capture``
      - 1
-     - 0
-     - 0
-     - ``clk`` at 100 MHz into every group
-   * - ``scan_enable``
-     - 1
      - free
      - 0
-     - as capture, with the change of ``scan_en`` timed
+     - ``clk`` at 100 MHz into every group
    * - ``shift``
      - 1
      - 1
@@ -695,14 +690,18 @@ wrappers (``lf_sram_1024x32``, ``lf_clock_gate``, ``lf_clock_mux``,
 In shift, a path from group g to group h sees a capture edge 10 ns times
 ((h - g) mod 4) after launch, or 40 ns within a group.
 
-The ``scan_enable`` mode times the change of ``scan_en`` between shift and
-capture. After ``scan_en`` rises, group 0 shifts on the next edge of ``clk``,
-and after it falls every group captures on the next edge, so the scan enable
-net (``test_mode`` and ``scan_en``) must reach every scan flip-flop's SCE,
-every clock gate's test enable and the stagger counter within one period.
-``scan_en`` has the budget of the other test inputs, 20% of the period from
-the mean clock arrival. With ``scan_en`` free the mode also times the scan
-data paths at 100 MHz, which is stricter than shift.
+The capture mode leaves ``scan_en`` free, so that its change between shift
+and capture is timed. After ``scan_en`` rises, group 0 shifts on the next
+edge of ``clk``, and after it falls every group captures on the next edge,
+so the scan enable net (``test_mode`` and ``scan_en``) must reach every scan
+flip-flop's SCE, every clock gate's test enable and the stagger counter
+within one period. ``scan_en`` has the budget of the other test inputs, 20%
+of the period from the mean clock arrival. With ``scan_en`` free the mode
+also times the scan data paths at 100 MHz, which is stricter than shift.
+``out_data`` is timed in capture from the output register alone, since the
+scan-out select passes a chain end only while ``scan_en`` is high, and the
+path from ``scan_en`` through the select to ``out_data`` is left to the
+tester (integration notes, Test).
 
 Clock tree
 ~~~~~~~~~~
@@ -1013,8 +1012,7 @@ Timing budgets
 --------------
 
 All timing is signed off at slow (1.08 V, 125 C) with maximum RC and 5% OCV,
-hold also at fast with minimum RC, in all four modes and in ``scan_enable``.
-Uncertainty is 0.3 ns
+hold also at fast with minimum RC, in all four modes. Uncertainty is 0.3 ns
 for setup and 50 ps for hold.
 
 SRAM read path

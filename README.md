@@ -181,8 +181,8 @@ The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
 and beside it, on a quarter of the threads, the reference model's
 self-test and its failing case, the flow through placement (`make place`),
 `signoff run --early` on the placed database, the floorplan and scan check
-and its failing case, the scan trace through inserted clock gates and its
-failing case, the routed-database check's failing case, the scan chain
+and its failing case, the scan enable timing check and its failing case, the
+scan trace through inserted clock gates and its failing case, the routed-database check's failing case, the scan chain
 flush on the placed netlist, the SRAM gate check at RTL and the four-state
 reset check, each with its failing case. The CI of 1c3b3be, on a fresh
 clone with an empty HOME at six threads, passed 15 of 15 steps in 970 s
@@ -196,20 +196,21 @@ own (18ed7c7).
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages to placement; each reruns only when the content of its inputs changes |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in every mode, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, GDS with seal ring, bond pads and fill |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in capture, shift and func, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, GDS with seal ring, bond pads and fill |
 | `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
 | `make signoff RUN=<run>` | every stage to the GDS, `signoff run` with every check on the sign-off configuration (figures into runs/signoff.csv), the views, the own checks and the hand-off |
 | `make check_floorplan` | utilization, keep-out, pad sides and order, tower orientation, SRAM supply vias, chain balance, routing layers |
 | `make scan_trace`, `make scan_trace_bad` | the scan stage's group trace through test clock muxes and inserted clock gates on a case netlist, and its failing case |
 | `make check_routed` | utilization and hold-buffer share of the final database |
+| `make check_scan_enable`, `make check_scan_enable_bad` | scan_en timed to every scan flip-flop's and clock gate's test enable and to the group gate enables in capture, on the placed database, and its failing case with scan_en held |
 | `make ir_shift` | static IR drop per rail in shift with random fill, fed at the supply pads |
 | `make handoff RUN=<run>`, `make handoff_bad` | the packaging set with its manifest in build/handoff/, and its failing case |
 | `make pad_tables RUN=<run>` | pad order and bonding list of doc/ from the final database |
 | `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
 | `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
 | `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
-| `make bench_review` | the six runs on reference lane changes and rejoins, which the mutant and coverage checks also run as an extra bench |
+| `make bench_review` | the eight runs on reference lane changes and rejoins, a reset of the reference with a same-cycle partner, and scan with the lanes live, which the mutant and coverage checks also run as an extra bench |
 | `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
 | `make ci` | all of the above that CI runs |
 
