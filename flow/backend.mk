@@ -52,17 +52,14 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	  in=$(BUILD)/eco_$$step.odb; \
 	done; [ -n "$$in" ] && cp $$in $(BUILD)/eco.odb; })
 # Nets that the extractor splits are routed again, and the final database
-# is extracted once more to see that none is left. The tie nets of the spare
-# cells carry no timing and are listed only: in run r25 the extractor split
-# spare_tie_48_net after every route, although its wires in the DEF join.
+# is extracted once more to see that none is left.
 $(BUILD)/final.gds: $(BUILD)/finish.sha256
 	$(call run_stage,finish,{ DB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
 	  python3 flow/split_nets.py $(BUILD)/eco.spef > $(BUILD)/eco_split_nets.txt && \
 	  SPLIT_NETS=$(BUILD)/eco_split_nets.txt $(FLOW_ENV) $(OPENROAD) flow/finish.tcl && \
 	  DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
 	  python3 flow/split_nets.py $(BUILD)/final.spef > $(BUILD)/final_split_nets.txt && \
-	  { ! grep "^spare_" $(BUILD)/final_split_nets.txt || echo "finish: spare tie nets above still split"; } && \
-	  { ! grep -v "^spare_" $(BUILD)/final_split_nets.txt || { echo "finish: nets above still split"; false; }; }; })
+	  { test ! -s $(BUILD)/final_split_nets.txt || { echo "finish: nets still split:"; cat $(BUILD)/final_split_nets.txt; false; }; }; })
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
