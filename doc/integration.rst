@@ -70,8 +70,24 @@ tester running ``clk`` at 100 MHz shifts each group at 25 MHz, the groups
 10 ns apart. Chain 2g+c enters on ``lane<g>_data[c]`` and leaves on
 ``out_data[2g+c]``. ``rst_n`` reaches every flip-flop directly in test mode
 and must stay high while ``scan_en`` is high, since a reset would clear the
-chains. Its timing in test mode is signed off in capture only, as an input
-2 ns after the clock. The SRAMs are disabled while ``test_mode`` is high. In test mode only
+chains. Its timing in test mode is signed off in capture, as an input 2 ns
+after the clock.
+
+``scan_en`` must change between the mean arrival of a ``clk`` edge at the
+registers and 2 ns after it. Counted from the edge at the ``clk`` pin, that
+window is 2.98 to 4.98 ns at slow and 1.30 to 3.30 ns at fast (run r25), so
+a tester that serves both corners moves ``scan_en`` between 3.0 and 3.3 ns
+after the edge. The capture mode, in which ``scan_en`` is free, signs off
+that every scan flip-flop, clock gate and the stagger counter then see the
+change before the next edge. The scan outputs follow ``scan_en`` through the
+output port's select and two pads, and the tester must not read
+``out_data`` in the period in which ``scan_en`` changes. Group 0 shifts on
+the first edge after ``scan_en`` rises, so the first bit of chains 0 and 1,
+which is the capture result of the last flip-flop of each, is not read, and
+test generation must treat those two flip-flops as unobserved. The first
+bit of chains 2 to 7 is read at the group's first shift edge as usual.
+
+The SRAMs are disabled while ``test_mode`` is high. In test mode only
 ``rst_n`` resets the SPI bit counter, so ``spi_cs_n`` must be high after
 ``test_mode`` falls and before the next frame starts.
 

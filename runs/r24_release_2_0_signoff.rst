@@ -104,3 +104,16 @@ fivefold count of buf_16 was not traced, and it is the first place to look
 for more clock power. The scan lockup latches arrive up to 0.70 ns after
 the capture mean at slow; they close on the falling edge and are no port
 registers, so the 0.5 ns window does not hold them.
+
+Sign-off
+--------
+
+The sign-off command on the final database gave SIGNOFF PASS with 29
+checks. Its figures are in runs/signoff.csv under ``lanternfish`` as they
+stood at commit 813cd65: setup +0.357 ns (out_data at slow), hold
++0.109 ns (fast), 46.03 mW on the sustained workload against the goal of
+55 mW, and 63,732 cells at synthesis. Its release run (``signoff run
+--release``) was started in the same output folder, emptied the sign-off
+report and was stopped unfinished, so release 2.0 was not recorded as a
+release from this run. The faults found after it in the combiner and in the
+scan enable timing led to run r25.

@@ -325,6 +325,26 @@ Runs
      - 0 after detailed routing
      - 1,373,221 (final, 53.64%)
      - r23_release_2_0_first_build.rst
+   * - r24
+     - 99352ab (build), 162d4ac (sign-off)
+     - final database; SIGNOFF PASS
+     - +0.395 (signoff, slow)
+     - not read
+     - +0.109 at fast (signoff)
+     - 0
+     - 0 after detailed routing
+     - 1,379,450 (final, 52.29%)
+     - r24_release_2_0_signoff.rst
+   * - r25
+     - 687d352 (build), f4cd3ae (sign-off)
+     - final database; SIGNOFF FAIL (parasitics on one spare tie net)
+     - +0.521 (signoff, slow)
+     - not read
+     - +0.115 at fast (signoff)
+     - 0
+     - 0 after detailed routing
+     - 1,380,065 (final, 52.30%)
+     - r25_release_2_0_repairs.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

@@ -25,7 +25,7 @@ bonding list, and the ECO record of release 1.1.
 |---|---|---|---|---|
 | 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
-| 2.0 | the head | r24 (SIGNOFF PASS) | not finished | `make signoff` on the head |
+| 2.0 | the head, not signed off | r25 (SIGNOFF FAIL, parasitics on one spare tie net) | not made | `make signoff` on the head |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -38,7 +38,16 @@ of dcb02af builds release 1.0, then the ECO, and signs off both. Release
 
 ## Status
 
-Run r24's `make signoff` of the head gave SIGNOFF PASS (29 checks) and 19 of 19 own steps, views and the packaging set included. Its release run (`signoff run --release`) ran in the same output folder, emptied the sign-off report, and was stopped unfinished, so release 2.0 is not yet recorded as a release and release 1.1 (dcb02af) stays the released part.
+Release 2.0 is not signed off. Run r25's `make signoff`, which lays out
+the head with the three repairs below, gave SIGNOFF FAIL: 28 checks passed
+and parasitics failed on one net, spare_tie_48_net, which ties spare set
+48's inputs low. The extractor leaves the stub from its tie cell unjoined
+after every route, although the DEF wires meet and LVS passes it, and the
+flow's own split-net check stops the finish on the same net. It stands in
+signoff/pending. Every own step of the run passed, the packaging set
+included. Run r24 had signed off release 2.0 before the repairs (SIGNOFF
+PASS, 29 checks, at 813cd65). Release 1.1 (dcb02af) stays the released
+part.
 
 Release 2.0 is a base-layer revision of release 1.1 that cuts functional
 power by clock gating and puts spare cells into the base layers. Function,
@@ -53,60 +62,64 @@ stays 0x0202. It holds:
 - a clock balance that treats every clock gate's branch as a root, drives
   every delayed branch from a buf_4 and reports the capture spread;
 - 120 sets of spare gates and 10 spare scan flip-flops, 750 cells and
-  7,094 um2 (runs/r24_spares.txt);
+  7,094 um2 (runs/r25_spares.txt);
 - release 1.1's outline, a core of 2,207.52 um and a die of 2,950 um, after
   run r23 showed the outline derived from the synthesized area a step too
   small (specification, Core size);
 - no RTL enable, since the estimate before layout (about 39 mW) left room
-  to the goal of 55 mW (specification, Power).
+  to the goal of 55 mW (specification, Power);
+- run r25's repairs: a lane that strobes in the same cycle as the reference
+  is combined at once when a reset of the reference moves the role, the
+  functional assertions are off while `test_mode` is high, and capture
+  leaves `scan_en` free, so that its change is timed to every scan enable,
+  clock gate and the stagger counter (runs/r25_release_2_0_repairs.rst).
 
-Run r24 is `make signoff THREADS=14 RUN=r24` on 99352ab from an empty build
-folder; its sign-off run was started again on the same build on 162d4ac,
-after the first had read pending rows that its database no longer failed
-(runs/r24_release_2_0_signoff.rst). The picture above is its routed
-layout. Runs r22 (a trial to the clock tree) and r23 (the first build to
-the GDS, which missed the clock slew, one data slew and utilization) led to
-it.
+Run r25 is `make finish THREADS=12` on 687d352 from an empty build
+folder, then `make signoff THREADS=14 RUN=r25` on f4cd3ae. The picture
+above is its routed layout. Runs r22 to r24 led to it
+(runs/runs.rst). Figures below are run r25's, except the clock tree rows,
+which are run r24's and were not read again.
 
-| Figure | Release 1.1 (run r21) | Release 2.0 (run r24) |
+| Figure | Release 1.1 (run r21) | Release 2.0 (run r25) |
 |---|---|---|
-| power on the sustained workload, goal at most 55 mW | 69.30 mW | see runs/signoff.csv mW |
-| power: clock network, sequential, combinational, SRAMs, pads | 22.59, 29.04, 5.41, 1.33, 10.91 mW | see runs/signoff.csv, see runs/signoff.csv, see runs/signoff.csv, see runs/signoff.csv, see runs/signoff.csv mW |
-| cells at synthesis; cell area at synthesis | 74,709; 1,081,977 um2 | 63,758; 986,866 um2 |
-| flip-flops behind an inserted clock gate | none | 6,142 of 9,302, behind 172 gates |
-| clock tree buffers; balance cells | 1,718; 17 | 2,455; 1,557 (519 buf_4 at the loads) |
-| insertion delay at slow, func: clk; lane clocks; spi_sclk (mean) | 2.881; 1.15 to 1.37; 1.865 ns | 2.977; 1.17 to 1.28; 1.825 ns |
-| clk arrivals at slow, func, earliest to latest | 2.502 to 3.143 ns | 2.575 to 3.193 ns |
-| capture spread of registers about their mean at slow (routed) | -0.363 to +0.277 ns | -0.407 to +0.358 ns |
-| shift clocks' mean insertion at slow | 2.84 to 2.90 ns | 2.96 to 3.00 ns |
-| setup at slow: core registers, out_data, capture recovery, shift | +0.513, +0.245, +0.209, +1.243 ns | +0.395, +0.357, +0.588, +1.230 ns |
-| setup at slow at the clock gate enables (func) | no inserted gate | +1.474 ns |
-| hold at fast, every mode | +0.131 ns | +0.109 ns |
-| IR drop in func (sign-off), VDD and VSS | 0.363%, 0.351% | 0.23%, 0.23% |
-| IR drop in shift at 1.25x (own check), VDD and VSS | 0.389%, 0.359% | 0.451%, 0.387% |
-| utilization (own check); outline | 52.40%; core 2,207.52 um, die 2,950 um | 52.29%; the same |
-| hold and delay cells, share of cell area (limit below 8%) | 1.54% | 4.04% |
-| clock slew at typical, at most 150 ps | 85.4 ps | under 150 (129.5 at typical) ps |
-| spare cells | none | 750 cells, 7,094 um2 (120 sets, 10 flip-flops) |
+| power on the sustained workload, goal at most 55 mW | 69.30 mW | 45.98 mW |
+| power: clock network, sequential, combinational, SRAMs, pads | 22.59, 29.04, 5.41, 1.33, 10.91 mW | 15.83, 12.65, 5.26, 1.33, 10.92 mW |
+| cells at synthesis; cell area at synthesis | 74,709; 1,081,977 um2 | 63,713; 986,703 um2 |
+| flip-flops behind an inserted clock gate | none | 6,142 of 9,302, behind 172 gates (run r24) |
+| clock tree buffers; balance cells (run r24) | 1,718; 17 | 2,455; 1,557 (519 buf_4 at the loads) |
+| capture spread of registers about their mean at slow (clock tree stage) | -0.363 to +0.277 ns (routed) | -0.329 to +0.245 ns |
+| mean clk arrival at the registers, capture, slow and fast | not read | 2.98 and 1.30 ns |
+| setup at slow: core registers, out_data, capture, shift | +0.513, +0.245, +0.209, +1.243 ns | +0.521, +0.478, +0.155, +1.308 ns |
+| setup at slow from scan_en to the scan enables (capture) | not timed | +0.248 ns |
+| hold at fast, every mode | +0.131 ns | +0.115 ns |
+| IR drop in func (sign-off), VDD and VSS | 0.363%, 0.351% | 0.23%, 0.22% |
+| IR drop in shift at 1.25x (own check), VDD and VSS | 0.389%, 0.359% | 0.410%, 0.383% |
+| utilization (own check); outline | 52.40%; core 2,207.52 um, die 2,950 um | 52.30%; the same |
+| hold and delay cells, share of cell area (limit below 8%) | 1.54% | 4.07% |
+| spare cells | none | 750 cells, 7,094 um2 (120 sets, 10 flip-flops; runs/r25_spares.txt) |
 | chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,140 to 1,191 |
 
 Figures of the two runs come from the sign-off command's report and logs
-(power, slack, clock arrivals at slow, IR drop in func), from the flow's
-logs (clock stage, gate enables by `make timing_modes`'s script on the final
-database and its SPEF) and from the own checks (utilization, hold-buffer
-share, shift IR, chains).
+(power, slack, IR drop in func, mean arrival by its SDC procedure), from the
+flow's logs (clock stage) and from the own checks (utilization, hold-buffer
+share, shift IR, chains). Clock slew at typical, limit 150 ps, passed in
+the sign-off clocks check of run r25; its worst value was not read.
 
-Still open, and seen in run r24:
+Still open, and seen in run r25:
 
-- The tree holds 1,508 buf_16 outside the balance, against 308 in release
-  1.1. The cause was not traced. With the balance's cells it is where more
-  clock power can be found.
-- Hold at fast fell from +0.131 to +0.109 ns, and the core register setup
-  margin from +0.513 to +0.395 ns. Both are met, with the flow's setup aim
-  of +0.3 ns kept on every path.
-- Release 2.0's CI was run on the landing commit only as the landing's own
-  CI; its time at eight threads on its own was not measured here.
-
+- Parasitics on spare_tie_48_net, above; the next run is to route that net
+  on another track, for example by moving spare set 48 by a site, and sign
+  off again.
+- The capture recovery from `rst_n` to the output register (+0.155 ns) and
+  the paths from `scan_en` (+0.248 ns) meet the limit but not the flow's aim
+  of +0.3 ns at slow.
+- The false path from `scan_en` to `out_data` in capture rests on the
+  tester's rule in the integration notes (no read of `out_data` in a period
+  in which `scan_en` changes), which no assertion or proof checks. The first
+  bit of chains 0 and 1 is not read after `scan_en` rises.
+- The tree holds about five times release 1.1's buf_16 count outside the
+  balance (1,508 against 308 in run r24); the cause was not traced.
+- No release run was made of release 2.0.
 
 Open from release 1.1, unchanged:
 
@@ -181,17 +194,14 @@ The test command is `make ci` (`.ci/run` calls it). It runs `signoff run
 and beside it, on a quarter of the threads, the reference model's
 self-test and its failing case, the flow through placement (`make place`),
 `signoff run --early` on the placed database, the floorplan and scan check
-and its failing case, the scan enable timing check and its failing case, the
-scan trace through inserted clock gates and its failing case, the routed-database check's failing case, the scan chain
-flush on the placed netlist, the SRAM gate check at RTL and the four-state
-reset check, each with its failing case. The CI of 1c3b3be, on a fresh
-clone with an empty HOME at six threads, passed 15 of 15 steps in 970 s
-(16 minutes), and that of 6562fbd in 1,145 s (19 minutes), each beside run
-r23's flow on eight threads. Later commits changed, of what CI runs, only
-the chain flush's copy of the kit models, whose CI step passes on run r23's
-placed netlist and whose failing case still fails. Earlier CIs, which
-ran the steps one after another, took 27 minutes at eight threads on their
-own (18ed7c7).
+and its failing case, the scan enable timing check and its failing case,
+the scan trace through inserted clock gates and its failing case, the
+routed-database check's failing case, the scan chain flush on the placed
+netlist, the SRAM gate check at RTL and the four-state
+reset check, each with its failing case. The CI of 5c114cb, on a fresh
+clone with an empty HOME at three threads beside run r25's flow on twelve,
+passed 17 of 17 steps in 1,721 s (29 minutes), most of it in the mutants.
+The CI of 1c3b3be took 970 s at six threads beside a flow on eight.
 
 | Command | What it does |
 |---|---|
