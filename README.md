@@ -201,7 +201,8 @@ netlist, the SRAM gate check at RTL and the four-state
 reset check, each with its failing case. The CI of 5c114cb, on a fresh
 clone with an empty HOME at three threads beside run r25's flow on twelve,
 passed 17 of 17 steps in 1,721 s (29 minutes), most of it in the mutants.
-The CI of 1c3b3be took 970 s at six threads beside a flow on eight.
+The CI of ba1b606, at six threads on an otherwise idle machine, passed 17
+of 17 in about 18 minutes.
 
 | Command | What it does |
 |---|---|
