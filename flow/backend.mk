@@ -6,7 +6,7 @@ CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/setti
 ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/route.tcl
 ECO_INPUTS := $(BUILD)/route.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl \
   flow/extract.tcl flow/eco.tcl
-FINISH_INPUTS := $(BUILD)/eco.odb flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/split_nets.py flow/finish.tcl \
+FINISH_INPUTS := $(BUILD)/eco.odb flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/split_nets.py flow/merge_wires.py flow/finish.tcl \
   flow/finish_gds.py $(wildcard flow/fill_*.py)
 
 $(BUILD)/cts.sha256: $(CTS_INPUTS) FORCE

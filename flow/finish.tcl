@@ -27,6 +27,43 @@ if {$split_nets ne {}} {
   if {$violations > 0} {
     error "$violations antenna violations after routing the split nets again"
   }
+
+  # wires drawn again in one piece a track
+  # The extractor orders a net's wires before it builds resistors, and on
+  # spare_tie_48_net (run r25) it left the tie cell's stub apart where three
+  # Metal2 segments and two vias meet, although the router drew the same
+  # route twice. The same geometry with the segments of each track joined
+  # into one is ordered whole, so the rerouted nets are written that way.
+  write_def $build_dir/finish_route.def
+  set listing [exec -ignorestderr python3 flow/merge_wires.py $build_dir/finish_route.def {*}$split_nets]
+  file delete $build_dir/finish_route.def
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  set wire NULL
+  foreach line [split $listing \n] {
+    lassign $line kind layer x y a b c d
+    if {$kind eq "net"} {
+      if {$wire ne "NULL"} {
+        $encoder end
+      }
+      set net [$block findNet $layer]
+      odb::dbWire_destroy [$net getWire]
+      set wire [odb::dbWire_create $net]
+      $encoder begin $wire
+      continue
+    }
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint $x $y
+    switch $kind {
+      seg { $encoder addPoint $a $b }
+      via { $encoder addTechVia [$tech findVia $a] }
+      rect { $encoder addRect $a $b $c $d }
+      default { error "merge_wires: unknown item $line" }
+    }
+  }
+  if {$wire ne "NULL"} {
+    $encoder end
+  }
 }
 
 # names and supplies
