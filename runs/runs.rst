@@ -345,6 +345,26 @@ Runs
      - 0 after detailed routing
      - 1,380,065 (final, 52.30%)
      - r25_release_2_0_repairs.rst
+   * - r26
+     - 572ae17 (finish on r25's stages)
+     - final database; stopped in sign-off (parasitics passed, stale pending row)
+     - +0.521 (signoff, slow)
+     - not read
+     - +0.115 at fast (signoff)
+     - 0
+     - 0 after detailed routing
+     - 1,380,065 (final, 52.30%)
+     - r26_split_tie_net.rst
+   * - r27
+     - aad8ad1 (r26's build)
+     - final database; SIGNOFF PASS
+     - +0.521 (signoff, slow)
+     - not read
+     - +0.115 at fast (signoff)
+     - 0
+     - 0 after detailed routing
+     - 1,380,065 (final, 52.30%)
+     - r26_split_tie_net.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

@@ -25,7 +25,7 @@ bonding list, and the ECO record of release 1.1.
 |---|---|---|---|---|
 | 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
-| 2.0 | the head, not signed off | r25 (SIGNOFF FAIL, parasitics on one spare tie net) | not made | `make signoff` on the head |
+| 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -33,21 +33,28 @@ first, on commit 6a77ebb with run r15's stages, and its release run r16r was
 made on 107484f, which is 6a77ebb with run r16's runs/signoff.csv. Release
 1.1 was built as an ECO on release 1.0's final database, so `make signoff`
 of dcb02af builds release 1.0, then the ECO, and signs off both. Release
-1.1's change is folded into the RTL, bench and documents of the head, whose
-`make signoff` runs one configuration and no ECO.
+1.1's change is folded into the RTL, bench and documents of release 2.0,
+whose `make signoff` runs one configuration and no ECO. Run r27's build
+folder was not empty: see Status.
 
 ## Status
 
-Release 2.0 is not signed off. Run r25's `make signoff`, which lays out
-the head with the three repairs below, gave SIGNOFF FAIL: 28 checks passed
-and parasitics failed on one net, spare_tie_48_net, which ties spare set
-48's inputs low. The extractor leaves the stub from its tie cell unjoined
-after every route, although the DEF wires meet and LVS passes it, and the
-flow's own split-net check stops the finish on the same net. It stands in
-signoff/pending. Every own step of the run passed, the packaging set
-included. Run r24 had signed off release 2.0 before the repairs (SIGNOFF
-PASS, 29 checks, at 813cd65). Release 1.1 (dcb02af) stays the released
-part.
+Release 2.0 is signed off. Run r27, `make signoff THREADS=14 RUN=r27` on
+aad8ad1, gave SIGNOFF PASS with 29 checks, and all 20 steps of the script
+passed, the packaging set included. Run r27r, the release run
+(`signoff run --release`) on the same build in a clone of aad8ad1, gave
+SIGNOFF PASS with 30 checks, the record check included, which found all 17
+recorded figures within their bounds of runs/signoff.csv. Release 2.0
+(aad8ad1) is the released part, and the packaging set is run r27's.
+
+Run r27's build folder was run r26's. Its stages up to the repair rounds
+were built by run r25 from an empty folder on 687d352, whose inputs to
+those stages equal aad8ad1's, so make kept them. Run r26 (572ae17) ran the
+finish and the views again: the finish now draws each net that it routes
+again with the segments of each track joined, which the extractor orders
+whole. That mended spare_tie_48_net, the tie net of spare set 48, on which
+run r25 had failed parasitics (runs/r26_split_tie_net.rst). No `make
+signoff` of release 2.0 has run from an empty build folder.
 
 Release 2.0 is a base-layer revision of release 1.1 that cuts functional
 power by clock gating and puts spare cells into the base layers. Function,
@@ -74,13 +81,12 @@ stays 0x0202. It holds:
   leaves `scan_en` free, so that its change is timed to every scan enable,
   clock gate and the stagger counter (runs/r25_release_2_0_repairs.rst).
 
-Run r25 is `make finish THREADS=12` on 687d352 from an empty build
-folder, then `make signoff THREADS=14 RUN=r25` on f4cd3ae. The picture
-above is its routed layout. Runs r22 to r24 led to it
-(runs/runs.rst). Figures below are run r25's, except the clock tree rows,
-which are run r24's and were not read again.
+The picture above is run r26's routed layout, which run r27 signed off.
+Runs r22 to r25 led to it (runs/runs.rst). Figures below are run r27's,
+except the clock tree rows, which are run r24's and were not read again.
+Run r27's figures in the sign-off report equal run r25's.
 
-| Figure | Release 1.1 (run r21) | Release 2.0 (run r25) |
+| Figure | Release 1.1 (run r21) | Release 2.0 (run r27) |
 |---|---|---|
 | power on the sustained workload, goal at most 55 mW | 69.30 mW | 45.98 mW |
 | power: clock network, sequential, combinational, SRAMs, pads | 22.59, 29.04, 5.41, 1.33, 10.91 mW | 15.83, 12.65, 5.26, 1.33, 10.92 mW |
@@ -103,13 +109,10 @@ Figures of the two runs come from the sign-off command's report and logs
 (power, slack, IR drop in func, mean arrival by its SDC procedure), from the
 flow's logs (clock stage) and from the own checks (utilization, hold-buffer
 share, shift IR, chains). Clock slew at typical, limit 150 ps, passed in
-the sign-off clocks check of run r25; its worst value was not read.
+the sign-off clocks check of run r27 (worst 96.9 ps).
 
-Still open, and seen in run r25:
+Still open, and seen in runs r25 to r27:
 
-- Parasitics on spare_tie_48_net, above; the next run is to route that net
-  on another track, for example by moving spare set 48 by a site, and sign
-  off again.
 - The capture recovery from `rst_n` to the output register (+0.155 ns) and
   the paths from `scan_en` (+0.248 ns) meet the limit but not the flow's aim
   of +0.3 ns at slow.
@@ -119,7 +122,9 @@ Still open, and seen in run r25:
   bit of chains 0 and 1 is not read after `scan_en` rises.
 - The tree holds about five times release 1.1's buf_16 count outside the
   balance (1,508 against 308 in run r24); the cause was not traced.
-- No release run was made of release 2.0.
+- The release run did not run the kit's extra DRC rules (the command leaves
+  them out above 10,000 cells), and no own run of them was made on release
+  2.0's GDS.
 
 Open from release 1.1, unchanged:
 
@@ -198,16 +203,16 @@ and its failing case, the scan enable timing check and its failing case,
 the scan trace through inserted clock gates and its failing case, the
 routed-database check's failing case, the scan chain flush on the placed
 netlist, the SRAM gate check at RTL and the four-state
-reset check, each with its failing case. The CI of 5c114cb, on a fresh
-clone with an empty HOME at three threads beside run r25's flow on twelve,
-passed 17 of 17 steps in 1,721 s (29 minutes), most of it in the mutants.
-The CI of ba1b606, at six threads on an otherwise idle machine, passed 17
-of 17 in about 18 minutes.
+reset check, each with its failing case. The CI of aad8ad1, on a fresh
+clone with an empty HOME at three threads beside the tail of run r27 and
+the start of run r27r, passed 17 of 17 steps in 1,641 s (27 minutes), most
+of it in the mutants. The CI of ba1b606, at six threads on an otherwise
+idle machine, passed 17 of 17 in about 18 minutes.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages to placement; each reruns only when the content of its inputs changes |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in capture, shift and func, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, GDS with seal ring, bond pads and fill |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in capture, shift and func, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, nets that the extractor splits routed again and drawn with one segment a track, then the GDS with seal ring, bond pads and fill |
 | `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
 | `make signoff RUN=<run>` | every stage to the GDS, `signoff run` with every check on the sign-off configuration (figures into runs/signoff.csv), the views, the own checks and the hand-off |
