@@ -206,8 +206,8 @@ netlist, the SRAM gate check at RTL and the four-state
 reset check, each with its failing case. The CI of aad8ad1, on a fresh
 clone with an empty HOME at three threads beside the tail of run r27 and
 the start of run r27r, passed 17 of 17 steps in 1,641 s (27 minutes), most
-of it in the mutants. The CI of ba1b606, at six threads on an otherwise
-idle machine, passed 17 of 17 in about 18 minutes.
+of it in the mutants. The CI of d0345dd, at six threads on an otherwise
+idle machine, passed 17 of 17 in 935 s (16 minutes).
 
 | Command | What it does |
 |---|---|
