@@ -73,8 +73,8 @@ congestion: $(BUILD)/place.odb
 check_floorplan: $(BUILD)/place.odb
 	DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# scan_en timed to every test enable in the scan_enable mode, and the check's
-# failing case with scan_en held as in capture
+# scan_en timed to every test enable in capture, and the check's failing case
+# with scan_en held by case analysis
 check_scan_enable: $(BUILD)/place.odb
 	DB=$(BUILD)/place.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_scan_enable.tcl
 
@@ -115,7 +115,8 @@ bench:
 .PHONY: bench_review
 bench_review:
 	THREADS=$(THREADS) scripts/run_bench.sh review_fallback review_unaligned_reference review_reference_frame \
-	  review_search_rejoin review_ref_rewrite review_reference_timing review_same_cycle_reset review_scan_live
+	  review_search_rejoin review_ref_rewrite review_reference_timing review_same_cycle_reset review_partner_behind \
+	  review_scan_live
 
 # the delay search over the noise seeds that the sign-off runs leave out
 SEARCH_SEEDS_LONG := 3 4 5 6 7 8

@@ -417,10 +417,10 @@ task automatic test_review_reference_timing();
   end
 endtask
 
-// lanes 0 and 1 carry the same data on clocks in one phase, and the clocks start on one edge
-// after the NCO steps are written, so that the two demodulators run alike and their buffer
-// write strobes fall in the same clk cycle. At -218,750 ppm the source symbols last 640 ns,
-// which is 32 samples and one strobe every 64 cycles.
+// lanes 0 and 1 carry the same data on clocks in one phase, and the clocks start after the NCO
+// steps are written, lane 1's pair_lag edges after lane 0's, so that the two demodulators run
+// alike and lane 1's buffer write strobes fall pair_lag clk cycles after lane 0's. At -218,750
+// ppm the source symbols last 640 ns, which is 32 samples and one strobe every 64 cycles.
 localparam int PAIR_PERIOD = 64;
 localparam int PAIR_OUT_LATENCY = 33;
 localparam int PAIR_LONGEST = PAIR_PERIOD * 3 / 2;
@@ -434,6 +434,7 @@ localparam int PAIR_BEFORE = 8;
 localparam int PAIR_AFTER = 24;
 
 int pair_write_latency = -1;
+int pair_lag = 0;
 longint pair_base;
 longint pair_window;
 longint pair_strobe;
@@ -496,13 +497,16 @@ endfunction
 // every trial starts from rst_n at the same point of the 20 ns lane byte pair and of the source
 // timeline, so that it repeats the reference trial exactly up to its own events. The timing loop
 // of a noiseless lane steps by a sample now and then, and only such a repeat fixes strobe pair T.
+// Lane 1 stops and starts pair_lag lane clock periods after lane 0, so that it sends as many
+// bytes as lane 0 and keeps its I/Q pairing from one trial to the next.
 task automatic pair_start(input string what);
   @(negedge clk);
   if (cycle % 2 != 0) @(negedge clk);
   lane_running[0] = 1'b0;
-  lane_running[1] = 1'b0;
   rst_n = 1'b0;
-  #(300.0);
+  #(real'(pair_lag) * lane_period_ns[1]);
+  lane_running[1] = 1'b0;
+  #(300.0 - real'(pair_lag) * lane_period_ns[1]);
   signal_origin_ns = $realtime;
   pair_base = cycle;
   rst_n = 1'b1;
@@ -520,6 +524,7 @@ task automatic pair_start(input string what);
   lane_write(3, WEIGHT, 16'h0000);
   #(signal_origin_ns + 20000.0 - $realtime);
   lane_running[0] = 1'b1;
+  #(real'(pair_lag) * lane_period_ns[1]);
   lane_running[1] = 1'b1;
 
   wait_cycle(pair_base + PAIR_QUALIFIED);
@@ -557,23 +562,37 @@ task automatic pair_reference_trial();
                  pair_window, pair_strobe, pair_write_latency));
 endtask
 
+// lane 1 holds the role from the strobe after the first REF_LANE move up to the return, and
+// the outputs of those strobes follow lane 1's, pair_lag cycles after lane 0's
+function automatic longint expected_lag(input int r);
+  longint strobe;
+  strobe = pair_reference[r] - PAIR_OUT_LATENCY - pair_window;
+  return (strobe > 0 && strobe <= PAIR_MOVED * PAIR_PERIOD) ? longint'(pair_lag) : 0;
+endfunction
+
+function automatic string lag_words();
+  if (pair_lag == 0) return "in the same cycle as lane 0's";
+  if (pair_lag == 1) return "one cycle after lane 0's";
+  return $sformatf("%0d cycles after lane 0's", pair_lag);
+endfunction
+
 // with lane 1 as reference the outputs follow its strobes, so a lane 1 strobe a sample off
-// lane 0's moves the outputs against the reference trial.
-task automatic check_same_cycle(input string what);
+// its expected place moves the outputs against the reference trial
+task automatic check_pair_lag(input string what);
   int first;
   longint moved;
 
   first = output_from(pair_reference[0]);
   for (int r = 0; r <= PAIR_QUIET; r++) begin
     moved = (first + r < out_count) ? out_cycle[first + r] - pair_base - pair_reference[r] : 0;
-    if (first + r >= out_count || moved != 0) begin
-      fail($sformatf("%s: the strobes of lanes 0 and 1 are not in the same cycle, output %0d of the REF_LANE window %0d cycles off the reference trial",
-                     what, r, moved));
+    if (first + r >= out_count || moved != expected_lag(r)) begin
+      fail($sformatf("%s: lane 1's strobes are not %s, output %0d of the REF_LANE window %0d cycles off the reference trial, %0d expected",
+                     what, lag_words(), r, moved, expected_lag(r)));
       return;
     end
   end
-  note($sformatf("%s: lanes 0 and 1 strobe in the same cycle, outputs as in the reference trial through REF_LANE 1 and back",
-                 what));
+  note($sformatf("%s: lane 1's strobes come %s, as the outputs show through REF_LANE 1 and back", what,
+                 lag_words()));
 endtask
 
 function automatic string symbol_label(input int relative);
@@ -593,7 +612,7 @@ task automatic judge_pair_reset(input string what);
   // the repeat of the reference trial up to symbol n
   symbol_n = output_from(pair_reference[0]);
   for (int r = 0; r < pair_reference_count - PAIR_AFTER; r++) begin
-    if (symbol_n >= out_count || out_cycle[symbol_n] - pair_base != pair_reference[r]) begin
+    if (symbol_n >= out_count || out_cycle[symbol_n] - pair_base != pair_reference[r] + expected_lag(r)) begin
       fail($sformatf("%s: outputs before the reset differ from the reference trial from output %0d", what, r));
       return;
     end
@@ -643,7 +662,7 @@ endtask
 
 // a repeat of the reference trial in which lane 0's soft reset reaches the lane offset cycles
 // after strobe pair T
-task automatic same_cycle_trial(input int offset);
+task automatic pair_reset_trial(input int offset);
   string what;
 
   what = $sformatf("lane 0 reset at T+%0d", offset);
@@ -653,20 +672,26 @@ task automatic same_cycle_trial(input int offset);
   write_at(pair_strobe + offset, lane_reg(0, LANE_CTRL), 16'h0001);
   wait_cycle(pair_base + pair_strobe + (PAIR_AFTER + 4) * PAIR_PERIOD);
   expect_reg(REG_STATUS, 16'h0021, 16'h00FF, $sformatf("%s: lane 0 in reset, lane 1 qualified", what));
-  check_same_cycle(what);
+  check_pair_lag(what);
   judge_pair_reset(what);
 endtask
 
-// soft reset of reference lane 0 with lane 1 strobing in the same cycle, the reset swept over
-// the cycles before and of the next strobe pair; +reset_offset picks one cycle
-task automatic test_review_same_cycle_reset();
+// the reset swept over the cycles before and of the strobe after strobe pair T; +reset_offset
+// picks one cycle
+task automatic pair_reset_sweep();
   int from;
   int to;
 
   from = 58;
   to = 68;
   if ($value$plusargs("reset_offset=%d", from)) to = from;
+  pair_reference_trial();
+  if (failures != 0) return;
+  for (int offset = from; offset <= to; offset++) pair_reset_trial(offset);
+endtask
 
+// soft reset of reference lane 0 with lane 1 strobing in the same cycle
+task automatic test_review_same_cycle_reset();
   // lane 1's clock is brought into lane 0's phase, 2.5 ns earlier
   sources_on(40.0, 0.0);
   rate_offset_ppm = -218750.0;
@@ -681,10 +706,30 @@ task automatic test_review_same_cycle_reset();
   lane_period_ns[1] = 10.0;
   first_reset();
   read_lags();
+  pair_reset_sweep();
+endtask
 
-  pair_reference_trial();
-  if (failures != 0) return;
-  for (int offset = from; offset <= to; offset++) same_cycle_trial(offset);
+// soft reset of reference lane 0 with lane 1 strobing one cycle later. At lane 0's symbol wrap
+// lane 1 has not yet wrapped, so on a change of reference lane 1's next strobe belongs with
+// the last symbol and the one after it gives the next.
+task automatic test_review_partner_behind();
+  // Lane 1's clock is moved 7.5 ns later, into lane 0's phase one period behind, and its
+  // signal one lane clock period later, so that it sends lane 0's bytes one clk cycle behind.
+  sources_on(40.0, 0.0);
+  rate_offset_ppm = -218750.0;
+  lane_phase_deg[1] = lane_phase_deg[0];
+  lane_timing[1] = lane_timing[0] + 10.0 / SYMBOL_NS * (1.0 + 1.0e-6 * rate_offset_ppm);
+  place_lane(0, 40);
+  place_lane(1, 40);
+  place_lane(2, 49);
+  place_lane(3, 55);
+  lane_period_ns[1] = 17.5;
+  #(12.0);
+  lane_period_ns[1] = 10.0;
+  pair_lag = 1;
+  first_reset();
+  read_lags();
+  pair_reset_sweep();
 endtask
 
 // random fill on the lane pins, one byte per lane and clk cycle
