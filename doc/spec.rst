@@ -334,7 +334,9 @@ combined at once. Otherwise:
   reference's symbol period and gives n + 1. If it has already passed when the
   change takes effect, n + 1 is combined at once.
 - bit 31 high: the lane's next strobe falls in the first half, belongs with n
-  and is passed over, and the one after it gives n + 1.
+  and is passed over, and the one after it gives n + 1. If that one has
+  already passed when the change takes effect, as when the old reference's
+  reset keeps it from writing its next symbol, n + 1 is combined at once.
 
 The output thus neither skips nor repeats a symbol, and no spacing exceeds one
 and a half symbol periods. No spacing is shorter than half a symbol period less

@@ -150,6 +150,7 @@ module lf_combiner
   logic        busy;
   logic [3:0]  lane_written;
   logic [3:0]  lane_late;
+  logic [3:0]  lane_again;
   logic        catch_up;
   logic        late_change;
   logic        skip;
@@ -172,15 +173,23 @@ module lf_combiner
   // nor late, so that its next strobe gives the next symbol, or counts as
   // written if the reference writes nothing in that cycle and the role then
   // moves to it.
+  // A late lane's first strobe belongs with the last symbol, so the strobe
+  // that gives the next one is its second, recorded in lane_again. That one
+  // can pass before the role moves, when the reference's reset keeps it from
+  // writing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_written <= '0;
+      lane_again <= '0;
     end else if (catch_up) begin
       lane_written <= '0;
+      lane_again <= '0;
     end else if (wr_strobe[ref_lane]) begin
       lane_written <= '0;
+      lane_again <= '0;
     end else begin
       lane_written <= lane_written | wr_strobe;
+      lane_again <= lane_again | (lane_written & wr_strobe);
     end
   end
 
@@ -207,7 +216,7 @@ module lf_combiner
     end
   end
 
-  assign catch_up = ref_changed && lane_written[ref_lane] && !lane_late[ref_lane];
+  assign catch_up = ref_changed && (lane_late[ref_lane] ? lane_again[ref_lane] : lane_written[ref_lane]);
   assign late_change = ref_changed && !lane_written[ref_lane] && lane_late[ref_lane];
 
   always_ff @(posedge clk or negedge rst_n) begin
