@@ -1271,6 +1271,13 @@ samples in different core cycles. Its runs:
        reset lands 58 to 68 cycles after a common strobe, eleven trials from
        ``rst_n``: every spacing of 28 to 96 cycles and no symbol skipped or
        repeated
+   * - partner one cycle behind (``make bench_review``)
+     - as the same-cycle reset, with lane 1's clock and signal one lane clock
+       period later, so that its buffer writes come one cycle after lane 0's
+       and it reads late at lane 0's symbol wrap. The outputs with REF_LANE
+       moved to lane 1 come exactly one cycle later than in the reference
+       trial, and the same eleven resets give every spacing of 28 to 96 cycles
+       and no symbol skipped or repeated
    * - scan with lanes live (``make bench_review``)
      - four lanes qualified and combining, their clocks stopped, then capture,
        4,000 shift cycles, capture and 4,000 more with random lane bytes and
