@@ -1,4 +1,4 @@
-.PHONY: cts route eco finish timing_modes check_gds_keepout check_gds_keepout_bad
+.PHONY: cts route eco clock_slew finish timing_modes check_gds_keepout check_gds_keepout_bad
 
 CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/cts.tcl \
   flow/clock_gates.tcl \
@@ -6,7 +6,9 @@ CTS_INPUTS := $(BUILD)/place.odb $(SDC) $(wildcard constraints/*.sdc) flow/setti
 ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl flow/route.tcl
 ECO_INPUTS := $(BUILD)/route.odb $(SDC) $(wildcard constraints/*.sdc) flow/settings.tcl flow/corners.tcl \
   flow/extract.tcl flow/eco.tcl
-FINISH_INPUTS := $(BUILD)/eco.odb flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/split_nets.py flow/merge_wires.py flow/finish.tcl \
+CLOCK_SLEW_INPUTS := $(BUILD)/eco.odb $(wildcard constraints/*.sdc) flow/settings.tcl flow/extract.tcl \
+  flow/clock_slew.tcl
+FINISH_INPUTS := $(BUILD)/clock_slew.odb flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/split_nets.py flow/merge_wires.py flow/finish.tcl \
   flow/finish_gds.py $(wildcard flow/fill_*.py)
 
 $(BUILD)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -15,6 +17,8 @@ $(BUILD)/route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call input_hash,$(SDC))
 $(BUILD)/eco.sha256: $(ECO_INPUTS) FORCE
 	$(call input_hash,$(SDC))
+$(BUILD)/clock_slew.sha256: $(CLOCK_SLEW_INPUTS) FORCE
+	$(call input_hash)
 $(BUILD)/finish.sha256: $(FINISH_INPUTS) FORCE
 	$(call input_hash)
 
@@ -51,12 +55,17 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha256
 	    $(OPENROAD) flow/eco.tcl || { in=; break; }; \
 	  in=$(BUILD)/eco_$$step.odb; \
 	done; [ -n "$$in" ] && cp $$in $(BUILD)/eco.odb; })
+# Clock pins that the repair rounds leave over the slew aim at typical get a
+# stronger driver, on the last round's extraction.
+$(BUILD)/clock_slew.odb: $(BUILD)/clock_slew.sha256
+	$(call run_stage,clock_slew,{ DB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
+	  IN=$(BUILD)/eco.odb SPEF=$(BUILD)/eco.spef OUT=$(BUILD)/clock_slew.odb $(FLOW_ENV) $(OPENROAD) flow/clock_slew.tcl; })
 # Nets that the extractor splits are routed again, and the final database
 # is extracted once more to see that none is left.
 $(BUILD)/final.gds: $(BUILD)/finish.sha256
-	$(call run_stage,finish,{ DB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
-	  python3 flow/split_nets.py $(BUILD)/eco.spef > $(BUILD)/eco_split_nets.txt && \
-	  SPLIT_NETS=$(BUILD)/eco_split_nets.txt $(FLOW_ENV) $(OPENROAD) flow/finish.tcl && \
+	$(call run_stage,finish,{ DB=$(BUILD)/clock_slew.odb SPEF=$(BUILD)/clock_slew.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
+	  python3 flow/split_nets.py $(BUILD)/clock_slew.spef > $(BUILD)/clock_slew_split_nets.txt && \
+	  SPLIT_NETS=$(BUILD)/clock_slew_split_nets.txt $(FLOW_ENV) $(OPENROAD) flow/finish.tcl && \
 	  DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(FLOW_ENV) $(OPENROAD) flow/extract.tcl && \
 	  python3 flow/split_nets.py $(BUILD)/final.spef > $(BUILD)/final_split_nets.txt && \
 	  { test ! -s $(BUILD)/final_split_nets.txt || { echo "finish: nets still split:"; cat $(BUILD)/final_split_nets.txt; false; }; }; })
@@ -64,6 +73,7 @@ $(BUILD)/final.gds: $(BUILD)/finish.sha256
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+clock_slew: $(BUILD)/clock_slew.odb
 finish: $(BUILD)/final.gds
 
 check_gds_keepout: $(BUILD)/final.gds

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 set_thread_count $threads
 
-read_db $build_dir/eco.odb
+read_db $build_dir/clock_slew.odb
 set block [ord::get_db_block]
 
 # nets split in extraction

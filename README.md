@@ -212,7 +212,7 @@ idle machine, passed 17 of 17 in 935 s (16 minutes).
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages to placement; each reruns only when the content of its inputs changes |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree with latency balance and repair in capture, shift and func, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, nets that the extractor splits routed again and drawn with one segment a track, then the GDS with seal ring, bond pads and fill |
+| `make cts`, `make route`, `make eco`, `make clock_slew`, `make finish` | clock tree with latency balance and repair in capture, shift and func, routing with antenna rounds, repair rounds in func and then capture on the routed and extracted database, a stronger driver for any clock net whose register clock pins read over 140 ps at typical, nets that the extractor splits routed again and drawn with one segment a track, then the GDS with seal ring, bond pads and fill |
 | `make timing_modes` | every mode at slow and fast, a session each, on a database (`TIMING_DB`, `TIMING_SPEF`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC of each mode |
 | `make signoff RUN=<run>` | every stage to the GDS, `signoff run` with every check on the sign-off configuration (figures into runs/signoff.csv), the views, the own checks and the hand-off |
