@@ -365,6 +365,26 @@ Runs
      - 0 after detailed routing
      - 1,380,065 (final, 52.30%)
      - r26_split_tie_net.rst
+   * - r28
+     - 7e70392 (build, from empty), a18e2af (sign-off)
+     - final database; SIGNOFF FAIL (clock slew at typical, 152.7 ps)
+     - +0.224 (signoff, slow)
+     - not read
+     - +0.117 at fast (signoff)
+     - 0
+     - 0 after detailed routing
+     - 1,382,400 (final, 52.35%)
+     - r28_partner_behind.rst
+   * - r29
+     - 12a724e (clock slew stage and finish on r28's stages)
+     - final database; SIGNOFF PASS
+     - +0.224 (signoff, slow)
+     - not read
+     - +0.117 at fast (signoff)
+     - 0
+     - 0 after detailed routing
+     - 1,382,410 (final, 52.35%)
+     - r28_partner_behind.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the
