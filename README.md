@@ -26,6 +26,7 @@ bonding list, and the ECO record of release 1.1.
 | 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
 | 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
+| 2.1 | 4335a84 | r29 (`make signoff` of 12a724e) | r29r (running) | `make signoff` in a checkout of 4335a84 |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -34,42 +35,53 @@ made on 107484f, which is 6a77ebb with run r16's runs/signoff.csv. Release
 1.1 was built as an ECO on release 1.0's final database, so `make signoff`
 of dcb02af builds release 1.0, then the ECO, and signs off both. Release
 1.1's change is folded into the RTL, bench and documents of release 2.0,
-whose `make signoff` runs one configuration and no ECO. Run r27's build
-folder was not empty: see Status.
+whose `make signoff` runs one configuration and no ECO. Release 2.1 is
+release 2.0 with one fault of the combiner mended, laid out again. The
+build folders of runs r27 and r29 were not empty: see Status.
 
 ## Status
 
-Release 2.0 is signed off. Run r27, `make signoff THREADS=14 RUN=r27` on
-aad8ad1, gave SIGNOFF PASS with 29 checks, and all 20 steps of the script
-passed, the packaging set included. Run r27r, the release run
-(`signoff run --release`) on the same build in a clone of aad8ad1, gave
-SIGNOFF PASS with 30 checks, the record check included, which found all 17
-recorded figures within their bounds of runs/signoff.csv. Release 2.0
-(aad8ad1) is the released part, and the packaging set is run r27's.
+Release 2.1 is signed off. Run r29, `make signoff THREADS=14 RUN=r29` on
+12a724e, gave SIGNOFF PASS with 29 checks, and all 20 steps of the script
+passed, the packaging set included. Release 2.1 is 4335a84, which adds run
+r29's runs/signoff.csv, picture and record to 12a724e, and its packaging
+set is run r29's. Release 2.0 (aad8ad1) stays as run r27 and its release
+run r27r signed it off, and is superseded by release 2.1.
 
-Run r27's build folder was run r26's. Its stages up to the repair rounds
-were built by run r25 from an empty folder on 687d352, whose inputs to
-those stages equal aad8ad1's, so make kept them. Run r26 (572ae17) ran the
-finish and the views again: the finish now draws each net that it routes
-again with the segments of each track joined, which the extractor orders
-whole. That mended spare_tie_48_net, the tie net of spare set 48, on which
-run r25 had failed parasitics (runs/r26_split_tie_net.rst). No `make
-signoff` of release 2.0 has run from an empty build folder.
+Release 2.1 mends a fault of release 2.0's combiner: when a reset of the
+reference lane kept it from writing while a partner lane one cycle behind
+it wrote, the partner's strobe that gives the next symbol passed before
+the role moved, and that symbol came one symbol period late (specification,
+Combiner; runs/r28_partner_behind.rst). The review run
+`review_partner_behind` fails on release 2.0's RTL and passes on 2.1's.
+Everything else that software sees is release 2.0's, and VERSION stays
+0x0202, since the locked bench holds it.
+
+Run r28, `make signoff THREADS=12 RUN=r28` from an empty build folder,
+built release 2.1 and failed sign-off on clock slew alone (152.7 ps at
+typical on two flip-flops against 150 ps). The new stage `make clock_slew`
+raised the one clock buffer behind them from buf_4 to buf_8 on run r28's
+routed database. Run r29, `make signoff THREADS=14 RUN=r29` on 12a724e,
+kept run r28's stages up to the repair rounds by their input hashes, kept
+the clock slew stage, which had been run by hand with the committed
+script and whose input hash make wrote, and ran the finish, the views and
+every check again.
 
 Release 2.0 is a base-layer revision of release 1.1 that cuts functional
 power by clock gating and puts spare cells into the base layers. Function,
-register map, pad order, outline and pinout are release 1.1's, and VERSION
-stays 0x0202. It holds:
+register map, pad order, outline and pinout are release 1.1's. Release 2.1
+keeps all of it. They hold:
 
 - release 1.1's LOCK_LOST change folded into the RTL, bench and documents,
   with the bench equal to release 1.1's;
-- clock gates inserted at synthesis: 172 sg13g2_slgcp_1 in front of 6,142
-  of the 9,302 flip-flops, whose test enable the scan stage joins to the
-  scan enable (specification, Clock gating);
+- clock gates inserted at synthesis: 172 sg13g2_slgcp_1 (runs r24 and
+  r28) in front of 6,142 of release 2.0's 9,302 flip-flops (run r24), whose
+  test enable the scan stage joins to the scan enable (specification, Clock
+  gating);
 - a clock balance that treats every clock gate's branch as a root, drives
   every delayed branch from a buf_4 and reports the capture spread;
 - 120 sets of spare gates and 10 spare scan flip-flops, 750 cells and
-  7,094 um2 (runs/r25_spares.txt);
+  7,094 um2 (runs/r28_spares.txt);
 - release 1.1's outline, a core of 2,207.52 um and a die of 2,950 um, after
   run r23 showed the outline derived from the synthesized area a step too
   small (specification, Core size);
@@ -79,52 +91,61 @@ stays 0x0202. It holds:
   is combined at once when a reset of the reference moves the role, the
   functional assertions are off while `test_mode` is high, and capture
   leaves `scan_en` free, so that its change is timed to every scan enable,
-  clock gate and the stagger counter (runs/r25_release_2_0_repairs.rst).
+  clock gate and the stagger counter (runs/r25_release_2_0_repairs.rst);
+- in release 2.1 only, the same for a late partner whose second strobe has
+  passed when the role moves, and the clock slew stage.
 
-The picture above is run r26's routed layout, which run r27 signed off.
-Runs r22 to r25 led to it (runs/runs.rst). Figures below are run r27's,
-except the clock tree rows, which are run r24's and were not read again.
-Run r27's figures in the sign-off report equal run r25's.
+The picture above is run r29's routed layout. Figures of release 2.1 below
+are run r29's, from the sign-off command's report and logs (power, slack,
+IR drop in func, mean arrival by its SDC procedure), from the flow's logs
+of run r28 (clock stage) and from the own checks (utilization,
+hold-buffer share, shift IR, chains). Release 2.0's are run r27's, with
+its clock tree rows from run r24.
 
-| Figure | Release 1.1 (run r21) | Release 2.0 (run r27) |
-|---|---|---|
-| power on the sustained workload, goal at most 55 mW | 69.30 mW | 45.98 mW |
-| power: clock network, sequential, combinational, SRAMs, pads | 22.59, 29.04, 5.41, 1.33, 10.91 mW | 15.83, 12.65, 5.26, 1.33, 10.92 mW |
-| cells at synthesis; cell area at synthesis | 74,709; 1,081,977 um2 | 63,713; 986,703 um2 |
-| flip-flops behind an inserted clock gate | none | 6,142 of 9,302, behind 172 gates (run r24) |
-| clock tree buffers; balance cells (run r24) | 1,718; 17 | 2,455; 1,557 (519 buf_4 at the loads) |
-| capture spread of registers about their mean at slow (clock tree stage) | -0.363 to +0.277 ns (routed) | -0.329 to +0.245 ns |
-| mean clk arrival at the registers, capture, slow and fast | not read | 2.98 and 1.30 ns |
-| setup at slow: core registers, out_data, capture, shift | +0.513, +0.245, +0.209, +1.243 ns | +0.521, +0.478, +0.155, +1.308 ns |
-| setup at slow from scan_en to the scan enables (capture) | not timed | +0.248 ns |
-| hold at fast, every mode | +0.131 ns | +0.115 ns |
-| IR drop in func (sign-off), VDD and VSS | 0.363%, 0.351% | 0.23%, 0.22% |
-| IR drop in shift at 1.25x (own check), VDD and VSS | 0.389%, 0.359% | 0.410%, 0.383% |
-| utilization (own check); outline | 52.40%; core 2,207.52 um, die 2,950 um | 52.30%; the same |
-| hold and delay cells, share of cell area (limit below 8%) | 1.54% | 4.07% |
-| spare cells | none | 750 cells, 7,094 um2 (120 sets, 10 flip-flops; runs/r25_spares.txt) |
-| chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,140 to 1,191 |
+| Figure | Release 1.1 (run r21) | Release 2.0 (run r27) | Release 2.1 (run r29) |
+|---|---|---|---|
+| power on the sustained workload, goal at most 55 mW | 69.30 mW | 45.98 mW | 46.18 mW |
+| power: clock network, sequential, combinational, SRAMs, pads | 22.59, 29.04, 5.41, 1.33, 10.91 mW | 15.83, 12.65, 5.26, 1.33, 10.92 mW | 16.05, 12.66, 5.23, 1.33, 10.90 mW |
+| cells at synthesis (sign-off count) | 74,709 | 63,713 | 63,799 |
+| flip-flops behind an inserted clock gate | none | 6,142 of 9,302, behind 172 gates (run r24) | not counted |
+| clock tree buffers; balance cells | 1,718; 17 | 2,455; 1,557 (519 buf_4 at the loads; run r24) | not counted |
+| capture spread of registers about their mean at slow (clock tree stage) | -0.363 to +0.277 ns (routed) | -0.329 to +0.245 ns | -0.371 to +0.232 ns |
+| mean clk arrival at the registers, capture, slow and fast | not read | 2.98 and 1.30 ns | 2.91 and 1.24 ns |
+| setup at slow: core registers, out_data, capture recovery, shift | +0.513, +0.245, +0.209, +1.243 ns | +0.521, +0.478, +0.155, +1.308 ns | +0.224, +0.471, +0.248, +1.322 ns |
+| setup at slow from scan_en to the scan enables (capture) | not timed | +0.248 ns | +0.447 ns |
+| hold at fast, every mode | +0.131 ns | +0.115 ns | +0.117 ns |
+| IR drop in func (sign-off) | 0.363% | 0.23% | 0.24% |
+| IR drop in shift at 1.25x (own check), VDD and VSS | 0.389%, 0.359% | 0.410%, 0.383% | 0.435%, 0.385% |
+| utilization (own check); outline | 52.40%; core 2,207.52 um, die 2,950 um | 52.30%; the same | 52.35%; the same |
+| hold and delay cells, share of cell area (limit below 8%) | 1.54% | 4.07% | 4.12% |
+| worst clock slew at typical (limit 150 ps) | 85.4 ps | 96.9 ps | 90.1 ps |
+| spare cells | none | 750 cells, 7,094 um2 (120 sets, 10 flip-flops) | the same |
+| chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,140 to 1,191 | 1,142 to 1,191 |
 
-Figures of the two runs come from the sign-off command's report and logs
-(power, slack, IR drop in func, mean arrival by its SDC procedure), from the
-flow's logs (clock stage) and from the own checks (utilization, hold-buffer
-share, shift IR, chains). Clock slew at typical, limit 150 ps, passed in
-the sign-off clocks check of run r27 (worst 96.9 ps).
+Still open, and seen in runs r25 to r29:
 
-Still open, and seen in runs r25 to r27:
-
-- The capture recovery from `rst_n` to the output register (+0.155 ns) and
-  the paths from `scan_en` (+0.248 ns) meet the limit but not the flow's aim
-  of +0.3 ns at slow.
+- Two setup paths of release 2.1 meet the limit but not the flow's aim of
+  +0.3 ns at slow: the correlator's path from job_step to step_reference
+  (+0.224 ns in func and capture) and the capture recovery from
+  `rst_n` to the correlator's rotation registers (+0.248 ns).
 - The false path from `scan_en` to `out_data` in capture rests on the
   tester's rule in the integration notes (no read of `out_data` in a period
   in which `scan_en` changes), which no assertion or proof checks. The first
   bit of chains 0 and 1 is not read after `scan_en` rises.
 - The tree holds about five times release 1.1's buf_16 count outside the
   balance (1,508 against 308 in run r24); the cause was not traced.
-- The release run did not run the kit's extra DRC rules (the command leaves
-  them out above 10,000 cells), and no own run of them was made on release
-  2.0's GDS.
+- The kit's extra DRC rules were not run on release 2.0's or 2.1's GDS
+  (the command leaves them out above 10,000 cells).
+- VERSION reads 0x0202 on releases 2.0 and 2.1 alike, so software cannot
+  tell them apart.
+- No `make signoff` of release 2.1 has run from an empty build folder to
+  SIGNOFF PASS: run r28 did so and failed on clock slew, and run r29 kept
+  its stages. The clock slew stage ran by hand at four threads; a rebuild
+  runs it at make's thread count.
+- `make timing_modes` and `make bench_long` were not run on release 2.1's
+  database.
+- Mutant survivors 18, 29 and 109 (control) are the three that the
+  specification argues equivalent by hand.
 
 Open from release 1.1, unchanged:
 
@@ -203,11 +224,11 @@ and its failing case, the scan enable timing check and its failing case,
 the scan trace through inserted clock gates and its failing case, the
 routed-database check's failing case, the scan chain flush on the placed
 netlist, the SRAM gate check at RTL and the four-state
-reset check, each with its failing case. The CI of aad8ad1, on a fresh
-clone with an empty HOME at three threads beside the tail of run r27 and
-the start of run r27r, passed 17 of 17 steps in 1,641 s (27 minutes), most
-of it in the mutants. The CI of d0345dd, at six threads on an otherwise
-idle machine, passed 17 of 17 in 935 s (16 minutes).
+reset check, each with its failing case. The CI of a18e2af, on a fresh
+clone with an empty HOME at three threads beside the routing of run r28,
+passed 17 of 17 steps in 1,893 s (32 minutes), most of it in the mutants.
+The CI of d0345dd, at six threads on an otherwise idle machine, passed 17
+of 17 in 935 s (16 minutes).
 
 | Command | What it does |
 |---|---|
