@@ -142,6 +142,9 @@ Still open, and seen in runs r25 to r29:
   SIGNOFF PASS: run r28 did so and failed on clock slew, and run r29 kept
   its stages. The clock slew stage ran by hand at four threads; a rebuild
   runs it at make's thread count.
+- The SRAM clock pins read up to 159.5 ps at typical in run r29. The
+  clocks check does not count them and the clock slew stage leaves them
+  alone; whether that suits the macro's clock input was not looked into.
 - `make timing_modes` and `make bench_long` were not run on release 2.1's
   database.
 - Mutant survivors 18, 29 and 109 (control) are the three that the
