@@ -35,9 +35,10 @@ reset, test and status on the north side. Each lane clock pad sits in the
 middle of its eight data pads, and ``out_clk`` in the middle of the output
 pads. The pad order is set in the floorplan script. The two tables below are
 written from the final database by ``scripts/pad_tables.py`` (``make
-pad_tables RUN=<run>``), here from the placed database of run r24. Release
-2.0 keeps release 1.1's outline and pad order, so the package pinout and
-the bond pad positions are unchanged. Pads are numbered
+pad_tables RUN=<run>``), here from the placed database of run r24, and
+run r29's hand-off wrote the same tables. Releases 2.0 and 2.1 keep release
+1.1's outline and pad order, so the package pinout and the bond pad
+positions are unchanged. Pads are numbered
 counter-clockwise from the north end of the west side, and the position of a
 pad is the centre of its cell along its side, measured from the die's
 south-west corner.
@@ -75,8 +76,8 @@ after the clock.
 
 ``scan_en`` must change between the mean arrival of a ``clk`` edge at the
 registers and 2 ns after it. Counted from the edge at the ``clk`` pin, that
-window is 2.98 to 4.98 ns at slow and 1.30 to 3.30 ns at fast (run r25), so
-a tester that serves both corners moves ``scan_en`` between 3.0 and 3.3 ns
+window is 2.91 to 4.91 ns at slow and 1.24 to 3.24 ns at fast (run r29), so
+a tester that serves both corners moves ``scan_en`` between 3.0 and 3.2 ns
 after the edge. The capture mode, in which ``scan_en`` is free, signs off
 that every scan flip-flop, clock gate and the stagger counter then see the
 change before the next edge. The scan outputs follow ``scan_en`` through the
@@ -98,7 +99,7 @@ The SRAMs are disabled while ``test_mode`` is high. In test mode only
      - Group
      - Scan in
      - Scan out
-     - Length (run r16)
+     - Length (run r29)
    * - 0
      - 0
      - ``lane0_data[0]``
@@ -113,12 +114,12 @@ The SRAMs are disabled while ``test_mode`` is high. In test mode only
      - 1
      - ``lane1_data[0]``
      - ``out_data[2]``
-     - 1,160
+     - 1,161
    * - 3
      - 1
      - ``lane1_data[1]``
      - ``out_data[3]``
-     - 1,159
+     - 1,161
    * - 4
      - 2
      - ``lane2_data[0]``
@@ -133,12 +134,12 @@ The SRAMs are disabled while ``test_mode`` is high. In test mode only
      - 3
      - ``lane3_data[0]``
      - ``out_data[6]``
-     - 1,141
+     - 1,143
    * - 7
      - 3
      - ``lane3_data[1]``
      - ``out_data[7]``
-     - 1,140
+     - 1,142
 
 Lengths count scan flip-flops; chains 2, 4 and 6 also hold lock-up latches
 where they leave the clock-muxed lane-side and SPI flip-flops (one, two and
