@@ -26,7 +26,7 @@ bonding list, and the ECO record of release 1.1.
 | 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
 | 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
-| 2.1 | 4335a84 | r29 (`make signoff` of 12a724e) | r29r (running) | `make signoff` in a checkout of 4335a84 |
+| 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | r29r, unfinished (see Status) | `make signoff` in a checkout of f4bc8ec |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -43,9 +43,12 @@ build folders of runs r27 and r29 were not empty: see Status.
 
 Release 2.1 is signed off. Run r29, `make signoff THREADS=14 RUN=r29` on
 12a724e, gave SIGNOFF PASS with 29 checks, and all 20 steps of the script
-passed, the packaging set included. Release 2.1 is 4335a84, which adds run
-r29's runs/signoff.csv, picture and record to 12a724e, and its packaging
-set is run r29's. Release 2.0 (aad8ad1) stays as run r27 and its release
+passed, the packaging set included. Release 2.1 is f4bc8ec, which adds run
+r29's runs/signoff.csv, picture and record to 12a724e (4335a84) and gives
+the integration notes run r29's chain lengths and `scan_en` window, and
+its packaging set is run r29's. The release run r29r (`signoff run
+--release` in a clone of f4bc8ec on run r29's build) had not finished at
+this commit. Release 2.0 (aad8ad1) stays as run r27 and its release
 run r27r signed it off, and is superseded by release 2.1.
 
 Release 2.1 mends a fault of release 2.0's combiner: when a reset of the
