@@ -26,7 +26,7 @@ bonding list, and the ECO record of release 1.1.
 | 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
 | 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
-| 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | r29r, unfinished (see Status) | `make signoff` in a checkout of f4bc8ec |
+| 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | none finished (see Status) | `make signoff` in a checkout of f4bc8ec |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -47,8 +47,9 @@ passed, the packaging set included. Release 2.1 is f4bc8ec, which adds run
 r29's runs/signoff.csv, picture and record to 12a724e (4335a84) and gives
 the integration notes run r29's chain lengths and `scan_en` window, and
 its packaging set is run r29's. The release run r29r (`signoff run
---release` in a clone of f4bc8ec on run r29's build) had not finished at
-this commit. Release 2.0 (aad8ad1) stays as run r27 and its release
+--release` in a clone of f4bc8ec on run r29's build) was started and had
+passed 17 checks, slack and power among them, with none failed, when it was
+stopped unfinished, so no release run of release 2.1 has passed. Release 2.0 (aad8ad1) stays as run r27 and its release
 run r27r signed it off, and is superseded by release 2.1.
 
 Release 2.1 mends a fault of release 2.0's combiner: when a reset of the
@@ -138,7 +139,8 @@ Still open, and seen in runs r25 to r29:
 - The tree holds about five times release 1.1's buf_16 count outside the
   balance (1,508 against 308 in run r24); the cause was not traced.
 - The kit's extra DRC rules were not run on release 2.0's or 2.1's GDS
-  (the command leaves them out above 10,000 cells).
+  (the command leaves them out above 10,000 cells), and no release run of
+  release 2.1 finished.
 - VERSION reads 0x0202 on releases 2.0 and 2.1 alike, so software cannot
   tell them apart.
 - No `make signoff` of release 2.1 has run from an empty build folder to
@@ -230,9 +232,9 @@ and its failing case, the scan enable timing check and its failing case,
 the scan trace through inserted clock gates and its failing case, the
 routed-database check's failing case, the scan chain flush on the placed
 netlist, the SRAM gate check at RTL and the four-state
-reset check, each with its failing case. The CI of a18e2af, on a fresh
-clone with an empty HOME at three threads beside the routing of run r28,
-passed 17 of 17 steps in 1,893 s (32 minutes), most of it in the mutants.
+reset check, each with its failing case. The CI of aaa652f, on a fresh
+clone with an empty HOME at six threads beside the release run r29r,
+passed 17 of 17 steps in 1,054 s (18 minutes), most of it in the mutants.
 The CI of d0345dd, at six threads on an otherwise idle machine, passed 17
 of 17 in 935 s (16 minutes).
 
