@@ -712,6 +712,7 @@ module lanternfish_tb;
       "review_reference_timing": test_review_reference_timing();
       "review_same_cycle_reset": test_review_same_cycle_reset();
       "review_partner_behind": test_review_partner_behind();
+      "review_gap_handover": test_review_gap_handover();
       "review_scan_live": test_review_scan_live();
       "stagger": test_stagger();
       default: fail($sformatf("no test named %s", test_name));

@@ -432,6 +432,7 @@ localparam int PAIR_MOVED = 8;
 localparam int PAIR_QUIET = 20;
 localparam int PAIR_BEFORE = 8;
 localparam int PAIR_AFTER = 24;
+localparam real PAIR_CLOCKS_ON_NS = 20000.0;
 
 int pair_write_latency = -1;
 int pair_lag = 0;
@@ -522,7 +523,7 @@ task automatic pair_start(input string what);
   end
   lane_write(2, WEIGHT, 16'h0000);
   lane_write(3, WEIGHT, 16'h0000);
-  #(signal_origin_ns + 20000.0 - $realtime);
+  #(signal_origin_ns + PAIR_CLOCKS_ON_NS - $realtime);
   lane_running[0] = 1'b1;
   #(real'(pair_lag) * lane_period_ns[1]);
   lane_running[1] = 1'b1;
@@ -709,12 +710,9 @@ task automatic test_review_same_cycle_reset();
   pair_reset_sweep();
 endtask
 
-// soft reset of reference lane 0 with lane 1 strobing one cycle later. At lane 0's symbol wrap
-// lane 1 has not yet wrapped, so on a change of reference lane 1's next strobe belongs with
-// the last symbol and the one after it gives the next.
-task automatic test_review_partner_behind();
-  // Lane 1's clock is moved 7.5 ns later, into lane 0's phase one period behind, and its
-  // signal one lane clock period later, so that it sends lane 0's bytes one clk cycle behind.
+// Lane 1's clock is moved 7.5 ns later, into lane 0's phase one period behind, and its
+// signal one lane clock period later, so that it sends lane 0's bytes one clk cycle behind.
+task automatic pair_behind_start();
   sources_on(40.0, 0.0);
   rate_offset_ppm = -218750.0;
   lane_phase_deg[1] = lane_phase_deg[0];
@@ -729,7 +727,156 @@ task automatic test_review_partner_behind();
   pair_lag = 1;
   first_reset();
   read_lags();
+endtask
+
+// soft reset of reference lane 0 with lane 1 strobing one cycle later. At lane 0's symbol wrap
+// lane 1 has not yet wrapped, so on a change of reference lane 1's next strobe belongs with
+// the last symbol and the one after it gives the next.
+task automatic test_review_partner_behind();
+  pair_behind_start();
   pair_reset_sweep();
+endtask
+
+// Lanes 0 and 1 as in test_review_partner_behind. Lane 0 is reset and its clock stopped, and
+// lane 1 then serves with WEIGHT 0, so no lane is qualified. Lane 0 is released while stopped,
+// loads lane 1's write index and starts again on its old sample grid stop_symbols later, so its
+// index trails lane 1's. Once lane 0 qualifies the count must start from lane 0's index and the
+// latency return to what it was before the reset.
+localparam int GAP_OUTPUTS = 32;
+localparam int GAP_SETTLE = 176;
+localparam int GAP_SERVED = 8;
+localparam int GAP_QUALIFY = 40 + 32;
+localparam real GAP_TOLERANCE = 0.25;
+
+// mean latency in source symbols, from the symbol's place on lane 0's timeline to its output
+function automatic real gap_latency(input int first, input int count, input int offset);
+  real total;
+  total = 0.0;
+  for (int j = first; j < first + count; j++)
+    total += (out_time[j] - signal_origin_ns) / SYMBOL_NS * (1.0 + 1.0e-6 * rate_offset_ppm)
+             - real'(lane_delay[0]) - lane_timing[0] - real'(j + offset);
+  return total / real'(count);
+endfunction
+
+task automatic gap_trial(input int stop_symbols, input int shift);
+  string what;
+  real symbol_ns;
+  real released;
+  real restart;
+  int first[2];
+  int offset[2];
+  int polarity;
+  int agreement;
+  real latency[2];
+  longint narrowest;
+  longint widest;
+
+  what = $sformatf("lane 0 stopped %0d symbols, restart shifted %0d cycles", stop_symbols, shift);
+  symbol_ns = real'(PAIR_PERIOD) * clk_period_ns;
+  pair_start(what);
+
+  // latency before the reset
+  wait_cycle(pair_base + GAP_SETTLE * PAIR_PERIOD);
+  first[0] = out_count - GAP_OUTPUTS;
+  align_outputs(first[0], GAP_OUTPUTS, index_guess(first[0], 0, true_delay[0]), 48, offset[0], polarity, agreement);
+  if (agreement != GAP_OUTPUTS) begin
+    fail($sformatf("%s: only %0d of the %0d outputs before the reset match the source", what, agreement,
+                   GAP_OUTPUTS));
+    return;
+  end
+  latency[0] = gap_latency(first[0], GAP_OUTPUTS, offset[0]);
+
+  // lane 0 reset and stopped, lane 1 serving
+  // The byte prepared at the last falling edge goes out first after the restart. The clock
+  // stops only once that byte is an I, so that the port, out of its reset synchronizer two
+  // edges later, pairs the bytes as before the stop.
+  lane_write(0, LANE_CTRL, 16'h0001);
+  do begin
+    @(negedge lane0_clk);
+    #(1.0);
+  end while (!u_lane0.q_next);
+  lane_running[0] = 1'b0;
+  #(real'(GAP_SERVED) * symbol_ns);
+
+  // no lane qualified
+  lane_write(1, WEIGHT, 16'h0000);
+  #(2.0 * symbol_ns);
+  out_silent = 1'b1;
+  silent_reason = "no lane is qualified";
+  expect_reg(REG_STATUS, 16'h0001, 16'h80FF, $sformatf("%s: lane 0 in reset, lane 1 at WEIGHT 0", what));
+
+  // release while stopped
+  lane_write(0, LANE_CTRL, 16'h0000);
+  released = $realtime;
+  expect_reg(REG_STATUS, 16'h0000, 16'h80FF, $sformatf("%s: lane 0 released with its clock stopped", what));
+
+  // The clock starts again near the symbol phase of its start in pair_start. Started far from
+  // it, the timing loop of a fresh lane can settle half a symbol off. A fresh loop also comes to
+  // rest anywhere in a window of some samples, so the shift moves lane 0's strobes against
+  // lane 1's at the qualifying write; it is kept even to hold the byte pairing.
+  restart = signal_origin_ns + PAIR_CLOCKS_ON_NS;
+  restart += symbol_ns * $ceil((released + real'(stop_symbols) * symbol_ns - restart) / symbol_ns);
+  restart += real'(shift) * clk_period_ns;
+  #(restart - $realtime);
+  lane_running[0] = 1'b1;
+
+  // requalification
+  #(real'(GAP_QUALIFY - 8) * symbol_ns);
+  out_silent = 1'b0;
+  #(real'(8 + 4 + GAP_OUTPUTS + 4) * symbol_ns);
+  expect_reg(REG_STATUS, 16'h8010, 16'h80FF, $sformatf("%s: lane 0 qualified again", what));
+
+  // outputs after the gap
+  first[1] = output_at(released);
+  if (first[1] >= out_count) begin
+    fail($sformatf("%s: no output after lane 0 qualified again", what));
+    return;
+  end
+  if (out_count - first[1] < GAP_OUTPUTS + 1) begin
+    fail($sformatf("%s: %0d outputs after lane 0 qualified again, %0d expected", what, out_count - first[1],
+                   GAP_OUTPUTS + 1));
+    return;
+  end
+
+  // data and latency
+  align_outputs(first[1], GAP_OUTPUTS, index_guess(first[1], 0, true_delay[0]), 48, offset[1], polarity, agreement);
+  latency[1] = gap_latency(first[1], GAP_OUTPUTS, offset[1]);
+  note($sformatf("%s: latency %0.3f symbols before the reset, %0.3f after the gap", what, latency[0], latency[1]));
+  if (agreement != GAP_OUTPUTS)
+    fail($sformatf("%s: only %0d of the first %0d outputs after the gap match the source", what, agreement,
+                   GAP_OUTPUTS));
+  else if (latency[1] - latency[0] < -GAP_TOLERANCE || latency[1] - latency[0] > GAP_TOLERANCE)
+    fail($sformatf("%s: latency moved by %0.3f symbols over the time with no lane qualified", what,
+                   latency[1] - latency[0]));
+
+  // spacing
+  narrowest = PAIR_LONGEST;
+  widest = 0;
+  for (int j = first[1] + 1; j < first[1] + GAP_OUTPUTS; j++) begin
+    longint spacing;
+    spacing = out_cycle[j] - out_cycle[j - 1];
+    if (spacing < narrowest) narrowest = spacing;
+    if (spacing > widest) widest = spacing;
+  end
+  if (narrowest < PAIR_PERIOD - 4 || widest > PAIR_PERIOD + 4)
+    fail($sformatf("%s: out_valid spacing after the gap from %0d to %0d cycles, outside %0d to %0d", what,
+                   narrowest, widest, PAIR_PERIOD - 4, PAIR_PERIOD + 4));
+endtask
+
+// Lane 0's restart is swept over 24 cycles, because where its fresh timing loop comes to rest
+// against lane 1's strobes is not known ahead; +gap_stop and +gap_shift pick one trial.
+task automatic test_review_gap_handover();
+  int stop_symbols;
+  int shift;
+
+  pair_behind_start();
+  if ($value$plusargs("gap_shift=%d", shift)) begin
+    if (!$value$plusargs("gap_stop=%d", stop_symbols)) stop_symbols = 18;
+    gap_trial(stop_symbols, shift);
+  end else begin
+    for (shift = -22; shift <= 2; shift += 2) gap_trial(18, shift);
+    gap_trial(5, -12);
+  end
 endtask
 
 // random fill on the lane pins, one byte per lane and clk cycle
