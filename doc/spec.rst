@@ -313,9 +313,11 @@ The combiner's schedule has a fixed length: ``sum_valid`` follows the
 reference strobe by 29 cycles, and ``out_valid`` by 33. The fold products
 have reserved slots, used or not, so the latency never changes while a lane
 stays qualified. The first symbol after a time with no lane qualified is the
-one that qualified the first lane or the next one, and its ``out_valid`` can
-follow its strobe by up to 36 cycles. One strobe may be queued while a symbol
-is being combined.
+one that qualified the first lane or the next one. It is timed and indexed by
+the lane that holds the role once the first lane has qualified, never by a
+lane that is handing the role over, and its ``out_valid`` can follow its
+strobe by up to 36 cycles. One strobe may be queued while a symbol is being
+combined.
 
 The write indices of two lanes need not agree, because a lane reloads its
 index when it leaves reset and a drift of its delay moves its symbols against

@@ -232,7 +232,11 @@ module lf_combiner
   assign strobe = (wr_strobe[ref_lane] && !skip && !late_change) || catch_up;
   assign start_request = !busy && (pending || strobe);
   assign start_index = last_valid ? symbol_index + 11'd1 : wr_index[ref_lane];
-  assign start = start_request && |qualified;
+  // Out of a time with no lane qualified, the mask shows the first qualified
+  // lane one cycle before the role moves to it. A strobe of the lane that is
+  // about to hand the role over would start the count in its own index, so
+  // the first symbol waits for the lane that keeps the role.
+  assign start = start_request && |qualified && (last_valid || ref_lane_next == ref_lane);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

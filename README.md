@@ -255,7 +255,7 @@ of 17 in 935 s (16 minutes).
 | `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
 | `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
 | `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
-| `make bench_review` | the nine runs on reference lane changes and rejoins, a reset of the reference with a partner in the same cycle and with one a cycle behind, and scan with the lanes live, which the mutant and coverage checks also run as an extra bench |
+| `make bench_review` | the ten runs on reference lane changes and rejoins, a reset of the reference with a partner in the same cycle and with one a cycle behind, the restart after a time with no lane qualified, and scan with the lanes live, which the mutant and coverage checks also run as an extra bench |
 | `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
 | `make ci` | all of the above that CI runs |
 
