@@ -385,6 +385,16 @@ Runs
      - 0 after detailed routing
      - 1,382,410 (final, 52.35%)
      - r28_partner_behind.rst
+   * - r30
+     - 6bdff8c (every stage from synthesis, in r29's folder)
+     - final database; SIGNOFF PASS
+     - +0.522 (signoff, slow)
+     - not read
+     - +0.114 at fast (signoff)
+     - 0
+     - 0 after detailed routing
+     - 1,381,317 (final, 52.32%)
+     - r30_gap_handover.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the
