@@ -26,7 +26,8 @@ bonding list, and the ECO record of release 1.1.
 | 1.0 | 107484f | r17 (`make signoff` of f02618a) | r16r | `make signoff` in a checkout of 107484f |
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
 | 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
-| 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | none finished (see Status) | `make signoff` in a checkout of f4bc8ec |
+| 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | none finished (r29r stopped after 17 passed checks) | `make signoff` in a checkout of f4bc8ec |
+| 2.2 | the commit of this README (see Status) | r30 (`make signoff` of 6bdff8c) | none | `make signoff` in a checkout of release 2.2 |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -35,46 +36,38 @@ made on 107484f, which is 6a77ebb with run r16's runs/signoff.csv. Release
 1.1 was built as an ECO on release 1.0's final database, so `make signoff`
 of dcb02af builds release 1.0, then the ECO, and signs off both. Release
 1.1's change is folded into the RTL, bench and documents of release 2.0,
-whose `make signoff` runs one configuration and no ECO. Release 2.1 is
-release 2.0 with one fault of the combiner mended, laid out again. The
-build folders of runs r27 and r29 were not empty: see Status.
+whose `make signoff` runs one configuration and no ECO. Releases 2.1 and
+2.2 are release 2.0 with a fault of the combiner mended in each, laid out
+again. The build folders of runs r27, r29 and r30 were not empty: see
+Status.
 
 ## Status
 
-Release 2.1 is signed off. Run r29, `make signoff THREADS=14 RUN=r29` on
-12a724e, gave SIGNOFF PASS with 29 checks, and all 20 steps of the script
-passed, the packaging set included. Release 2.1 is f4bc8ec, which adds run
-r29's runs/signoff.csv, picture and record to 12a724e (4335a84) and gives
-the integration notes run r29's chain lengths and `scan_en` window, and
-its packaging set is run r29's. The release run r29r (`signoff run
---release` in a clone of f4bc8ec on run r29's build) was started and had
-passed 17 checks, slack and power among them, with none failed, when it was
-stopped unfinished, so no release run of release 2.1 has passed. Release 2.0 (aad8ad1) stays as run r27 and its release
-run r27r signed it off, and is superseded by release 2.1.
+Release 2.2 is signed off. Run r30 built every stage again from synthesis
+with `make finish THREADS=12`, since the RTL had changed, in a build folder
+that held run r29's stages, and `make signoff THREADS=14 RUN=r30` on
+6bdff8c, the same RTL, gave SIGNOFF PASS with 29 checks on it. All 20 steps
+of the script passed, the packaging set included. Release 2.2 is the commit
+of this README, which adds run r30's runs/signoff.csv, picture, record and
+integration notes to 6bdff8c, and its packaging set is run r30's. No
+release run (`signoff run --release`) of release 2.2 was made. Release 2.1
+(f4bc8ec, run r29) and release 2.0 (aad8ad1, runs r27 and r27r) stay as
+they were signed off, and are superseded by release 2.2.
 
-Release 2.1 mends a fault of release 2.0's combiner: when a reset of the
-reference lane kept it from writing while a partner lane one cycle behind
-it wrote, the partner's strobe that gives the next symbol passed before
-the role moved, and that symbol came one symbol period late (specification,
-Combiner; runs/r28_partner_behind.rst). The review run
-`review_partner_behind` fails on release 2.0's RTL and passes on 2.1's.
-Everything else that software sees is release 2.0's, and VERSION stays
-0x0202, since the locked bench holds it.
-
-Run r28, `make signoff THREADS=12 RUN=r28` from an empty build folder,
-built release 2.1 and failed sign-off on clock slew alone (152.7 ps at
-typical on two flip-flops against 150 ps). The new stage `make clock_slew`
-raised the one clock buffer behind them from buf_4 to buf_8 on run r28's
-routed database. Run r29, `make signoff THREADS=14 RUN=r29` on 12a724e,
-kept run r28's stages up to the repair rounds by their input hashes, kept
-the clock slew stage, which had been run by hand with the committed
-script and whose input hash make wrote, and ran the finish, the views and
-every check again.
+Release 2.2 mends a fault of release 2.1's combiner: out of a time with no
+lane qualified, a strobe of the lane that was handing the reference role
+over could start the first symbol and take k from its own write index, so
+that every lane was read at the wrong place in its buffer until the next
+such time (specification, Combiner; runs/r30_gap_handover.rst). The review
+run `review_gap_handover` fails on release 2.1's RTL and passes on 2.2's.
+Release 2.1 mended the late partner of a reset reference
+(runs/r28_partner_behind.rst). Everything else that software sees is
+release 2.0's, and VERSION stays 0x0202, since the locked bench holds it.
 
 Release 2.0 is a base-layer revision of release 1.1 that cuts functional
 power by clock gating and puts spare cells into the base layers. Function,
-register map, pad order, outline and pinout are release 1.1's. Release 2.1
-keeps all of it. They hold:
+register map, pad order, outline and pinout are release 1.1's. Releases
+2.1 and 2.2 keep all of it. They hold:
 
 - release 1.1's LOCK_LOST change folded into the RTL, bench and documents,
   with the bench equal to release 1.1's;
@@ -96,62 +89,76 @@ keeps all of it. They hold:
   functional assertions are off while `test_mode` is high, and capture
   leaves `scan_en` free, so that its change is timed to every scan enable,
   clock gate and the stagger counter (runs/r25_release_2_0_repairs.rst);
-- in release 2.1 only, the same for a late partner whose second strobe has
-  passed when the role moves, and the clock slew stage.
+- from release 2.1, the same for a late partner whose second strobe has
+  passed when the role moves, and the clock slew stage;
+- in release 2.2 only, a first symbol after a time with no lane qualified
+  that waits for the lane that keeps the role.
 
-The picture above is run r29's routed layout. Figures of release 2.1 below
-are run r29's, from the sign-off command's report and logs (power, slack,
-IR drop in func, mean arrival by its SDC procedure), from the flow's logs
-of run r28 (clock stage) and from the own checks (utilization,
-hold-buffer share, shift IR, chains). Release 2.0's are run r27's, with
-its clock tree rows from run r24.
+The picture above is run r30's routed layout. Figures of release 2.2 below
+are run r30's, from the sign-off command's report and logs (power, slack,
+clock slew, IR drop in func, mean arrival by its SDC procedure), from the
+flow's logs (clock stage) and from the own checks (utilization,
+hold-buffer share, shift IR, scan_en, chains). Release 2.1's are run r29's,
+with its clock stage from run r28, and release 2.0's are run r27's, with
+its clock tree rows from run r24. Release 1.1's are in the section below.
 
-| Figure | Release 1.1 (run r21) | Release 2.0 (run r27) | Release 2.1 (run r29) |
+| Figure | Release 2.0 (run r27) | Release 2.1 (run r29) | Release 2.2 (run r30) |
 |---|---|---|---|
-| power on the sustained workload, goal at most 55 mW | 69.30 mW | 45.98 mW | 46.18 mW |
-| power: clock network, sequential, combinational, SRAMs, pads | 22.59, 29.04, 5.41, 1.33, 10.91 mW | 15.83, 12.65, 5.26, 1.33, 10.92 mW | 16.05, 12.66, 5.23, 1.33, 10.90 mW |
-| cells at synthesis (sign-off count) | 74,709 | 63,713 | 63,799 |
-| flip-flops behind an inserted clock gate | none | 6,142 of 9,302, behind 172 gates (run r24) | not counted |
-| clock tree buffers; balance cells | 1,718; 17 | 2,455; 1,557 (519 buf_4 at the loads; run r24) | not counted |
-| capture spread of registers about their mean at slow (clock tree stage) | -0.363 to +0.277 ns (routed) | -0.329 to +0.245 ns | -0.371 to +0.232 ns |
-| mean clk arrival at the registers, capture, slow and fast | not read | 2.98 and 1.30 ns | 2.91 and 1.24 ns |
-| setup at slow: core registers, out_data, capture recovery, shift | +0.513, +0.245, +0.209, +1.243 ns | +0.521, +0.478, +0.155, +1.308 ns | +0.224, +0.471, +0.248, +1.322 ns |
-| setup at slow from scan_en to the scan enables (capture) | not timed | +0.248 ns | +0.447 ns |
-| hold at fast, every mode | +0.131 ns | +0.115 ns | +0.117 ns |
-| IR drop in func (sign-off) | 0.363% | 0.23% | 0.24% |
-| IR drop in shift at 1.25x (own check), VDD and VSS | 0.389%, 0.359% | 0.410%, 0.383% | 0.435%, 0.385% |
-| utilization (own check); outline | 52.40%; core 2,207.52 um, die 2,950 um | 52.30%; the same | 52.35%; the same |
-| hold and delay cells, share of cell area (limit below 8%) | 1.54% | 4.07% | 4.12% |
-| worst clock slew at typical (limit 150 ps) | 85.4 ps | 96.9 ps | 90.1 ps |
-| spare cells | none | 750 cells, 7,094 um2 (120 sets, 10 flip-flops) | the same |
-| chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,140 to 1,191 | 1,142 to 1,191 |
+| power on the sustained workload, goal at most 55 mW | 45.98 mW | 46.18 mW | 46.21 mW |
+| power: clock network, sequential, combinational, SRAMs, pads | 15.83, 12.65, 5.26, 1.33, 10.92 mW | 16.05, 12.66, 5.23, 1.33, 10.90 mW | 16.04, 12.67, 5.26, 1.33, 10.91 mW |
+| cells at synthesis (sign-off count) | 63,713 | 63,799 | 63,727 |
+| flip-flops behind an inserted clock gate | 6,142 of 9,302, behind 172 gates (run r24) | not counted | not counted |
+| clock tree buffers; balance cells | 2,455; 1,557 (519 buf_4 at the loads; run r24) | not counted | not counted |
+| capture spread of registers about their mean at slow (clock tree stage) | -0.329 to +0.245 ns | -0.371 to +0.232 ns | -0.313 to +0.293 ns |
+| mean clk arrival at the registers, capture, slow and fast | 2.98 and 1.30 ns | 2.91 and 1.24 ns | 2.91 and 1.24 ns |
+| setup at slow: core registers, out_data, capture recovery, shift | +0.521, +0.478, +0.155, +1.308 ns | +0.224, +0.471, +0.248, +1.322 ns | +0.522, +0.337, +0.319, +1.354 ns |
+| setup at slow from scan_en to the scan enables (capture) | +0.248 ns | +0.447 ns | +0.339 ns |
+| hold at fast, every mode | +0.115 ns | +0.117 ns | +0.114 ns |
+| IR drop in func (sign-off) | 0.23% | 0.24% | 0.23% |
+| IR drop in shift at 1.25x (own check), VDD and VSS | 0.410%, 0.383% | 0.435%, 0.385% | 0.396%, 0.373% |
+| utilization (own check); outline | 52.30%; core 2,207.52 um, die 2,950 um | 52.35%; the same | 52.32%; the same |
+| hold and delay cells, share of cell area (limit below 8%) | 4.07% | 4.12% | 4.15% |
+| worst register clock slew at typical (limit 150 ps) | 96.9 ps | 90.1 ps | 117.0 ps |
+| spare cells | 750 cells, 7,094 um2 (120 sets, 10 flip-flops) | the same | the same |
+| chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,142 to 1,191 | 1,142 to 1,191 |
 
-Still open, and seen in runs r25 to r29:
+Every setup path of release 2.2 keeps the flow's aim of +0.3 ns at slow,
+which releases 2.0 and 2.1 missed on the capture recovery and, in 2.1, on
+the correlator's path from job_step to step_reference. The RTL change
+touches only the combiner's start, so the new placement moved them.
 
-- Two setup paths of release 2.1 meet the limit but not the flow's aim of
-  +0.3 ns at slow: the correlator's path from job_step to step_reference
-  (+0.224 ns in func and capture) and the capture recovery from
-  `rst_n` to the correlator's rotation registers (+0.248 ns).
+Still open, and seen in runs r25 to r30:
+
+- `review_gap_handover` reaches the fault of release 2.1 in one of its 14
+  trials (lane 0's restart 8 cycles early), and does not check from the
+  outputs that the case was reached. A change of the lane timing loop that
+  moves where a fresh lane comes to rest could take its sweep past the
+  case without a failure.
 - The false path from `scan_en` to `out_data` in capture rests on the
   tester's rule in the integration notes (no read of `out_data` in a period
   in which `scan_en` changes), which no assertion or proof checks. The first
   bit of chains 0 and 1 is not read after `scan_en` rises.
 - The tree holds about five times release 1.1's buf_16 count outside the
   balance (1,508 against 308 in run r24); the cause was not traced.
-- The kit's extra DRC rules were not run on release 2.0's or 2.1's GDS
-  (the command leaves them out above 10,000 cells), and no release run of
-  release 2.1 finished.
-- VERSION reads 0x0202 on releases 2.0 and 2.1 alike, so software cannot
+- The kit's extra DRC rules were not run on the GDS of releases 2.0 to 2.2
+  (the command leaves them out above 10,000 cells). No release run of
+  release 2.1 finished, and none of release 2.2 was made.
+- VERSION reads 0x0202 on releases 2.0 to 2.2 alike, so software cannot
   tell them apart.
-- No `make signoff` of release 2.1 has run from an empty build folder to
-  SIGNOFF PASS: run r28 did so and failed on clock slew, and run r29 kept
-  its stages. The clock slew stage ran by hand at four threads; a rebuild
-  runs it at make's thread count.
-- The SRAM clock pins read up to 159.5 ps at typical in run r29. The
-  clocks check does not count them and the clock slew stage leaves them
-  alone; whether that suits the macro's clock input was not looked into.
-- `make timing_modes` and `make bench_long` were not run on release 2.1's
-  database.
+- No `make signoff` of releases 2.1 or 2.2 has run from an empty build
+  folder to SIGNOFF PASS. Run r28 did so for 2.1 and failed on clock slew.
+  Run r30 ran every stage of 2.2 again from synthesis, the clock slew stage
+  by make included, in a folder that held run r29's stages.
+- The clock slew stage stays in the flow although it changed nothing in
+  run r30 (worst register clock pin 117.0 ps against its 140 ps), because
+  it acts only on a clock net that it finds over that figure. It changed
+  one buffer in run r28.
+- The SRAM clock pins read up to 159.5 ps at typical in run r29 and were
+  not read in run r30. The clocks check does not count them and the clock
+  slew stage leaves them alone; whether that suits the macro's clock input
+  was not looked into.
+- `make timing_modes` and `make bench_long` were not run on the databases
+  of releases 2.1 and 2.2.
 - Mutant survivors 18, 29 and 109 (control) are the three that the
   specification argues equivalent by hand.
 
@@ -232,9 +239,10 @@ and its failing case, the scan enable timing check and its failing case,
 the scan trace through inserted clock gates and its failing case, the
 routed-database check's failing case, the scan chain flush on the placed
 netlist, the SRAM gate check at RTL and the four-state
-reset check, each with its failing case. The CI of aaa652f, on a fresh
-clone with an empty HOME at six threads beside the release run r29r,
-passed 17 of 17 steps in 1,054 s (18 minutes), most of it in the mutants.
+reset check, each with its failing case. The CI of 6bdff8c, on a fresh
+clone with an empty HOME at three threads beside run r30's routing, passed
+17 of 17 steps in 2,059 s (34 minutes), most of it in the mutants. The CI
+of aaa652f at six threads passed 17 of 17 in 1,054 s (18 minutes).
 The CI of d0345dd, at six threads on an otherwise idle machine, passed 17
 of 17 in 935 s (16 minutes).
 
