@@ -140,11 +140,26 @@ these moves come from the new placement. The worst register clock slew,
 117.0 ps on u_carrier_loop's stage_valid_reg[1], stays below the clock
 slew stage's 140 ps, so that stage had nothing to do.
 
+Release run r30r
+----------------
+
+Run r30r is ``signoff run signoff/lanternfish.toml --release -j 9`` in a
+clean clone of 892c531, the README of release 2.2, on run r30's build. It
+gave SIGNOFF PASS in 3,960 s, and its record check compared the build with
+run r30's runs/signoff.csv::
+
+  PASS  drc          3 of 3 items passed, 3960 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lanternfish: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+The CI of 892c531 passed 17 of 17 steps in 1,182 s at six threads beside
+it.
+
 What went unchecked
 -------------------
 
-No release run (``signoff run --release``) was made of this build. The SRAM
-clock pins' slew was not read. ``make timing_modes``, ``make bench_long``
+The SRAM clock pins' slew was not read. ``make timing_modes``, ``make bench_long``
 and the kit's extra DRC rules were not run on this database. The build
 folder held run r29's stages, but every stage ran again because its input
 hash changed, so this is not a run from an empty folder.

@@ -395,6 +395,16 @@ Runs
      - 0 after detailed routing
      - 1,381,317 (final, 52.32%)
      - r30_gap_handover.rst
+   * - r30r
+     - 892c531, on r30's build
+     - release run, SIGNOFF PASS (30 checks)
+     - as r30
+     - as r30
+     - as r30
+     - as r30
+     - 0 (main deck)
+     - as r30
+     - r30_gap_handover.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

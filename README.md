@@ -27,7 +27,7 @@ bonding list, and the ECO record of release 1.1.
 | 1.1 | dcb02af | r21 (`make signoff` of dcb02af) | r21r | `make signoff` in a checkout of dcb02af |
 | 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
 | 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | none finished (r29r stopped after 17 passed checks) | `make signoff` in a checkout of f4bc8ec |
-| 2.2 | the commit of this README (see Status) | r30 (`make signoff` of 6bdff8c) | none | `make signoff` in a checkout of release 2.2 |
+| 2.2 | 892c531 | r30 (`make signoff` of 6bdff8c) | r30r | `make signoff` in a checkout of 892c531 |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -47,10 +47,11 @@ Release 2.2 is signed off. Run r30 built every stage again from synthesis
 with `make finish THREADS=12`, since the RTL had changed, in a build folder
 that held run r29's stages, and `make signoff THREADS=14 RUN=r30` on
 6bdff8c, the same RTL, gave SIGNOFF PASS with 29 checks on it. All 20 steps
-of the script passed, the packaging set included. Release 2.2 is the commit
-of this README, which adds run r30's runs/signoff.csv, picture, record and
-integration notes to 6bdff8c, and its packaging set is run r30's. No
-release run (`signoff run --release`) of release 2.2 was made. Release 2.1
+of the script passed, the packaging set included. Release 2.2 is 892c531,
+which adds run r30's runs/signoff.csv, picture, record and integration
+notes and this README to 6bdff8c, and its packaging set is run r30's. Its
+release run r30r (`signoff run --release` in a clean clone of 892c531 on
+run r30's build) gave SIGNOFF PASS with 30 checks. Release 2.1
 (f4bc8ec, run r29) and release 2.0 (aad8ad1, runs r27 and r27r) stay as
 they were signed off, and are superseded by release 2.2.
 
@@ -142,7 +143,7 @@ Still open, and seen in runs r25 to r30:
   balance (1,508 against 308 in run r24); the cause was not traced.
 - The kit's extra DRC rules were not run on the GDS of releases 2.0 to 2.2
   (the command leaves them out above 10,000 cells). No release run of
-  release 2.1 finished, and none of release 2.2 was made.
+  release 2.1 finished.
 - VERSION reads 0x0202 on releases 2.0 to 2.2 alike, so software cannot
   tell them apart.
 - No `make signoff` of releases 2.1 or 2.2 has run from an empty build
@@ -239,10 +240,11 @@ and its failing case, the scan enable timing check and its failing case,
 the scan trace through inserted clock gates and its failing case, the
 routed-database check's failing case, the scan chain flush on the placed
 netlist, the SRAM gate check at RTL and the four-state
-reset check, each with its failing case. The CI of 6bdff8c, on a fresh
-clone with an empty HOME at three threads beside run r30's routing, passed
-17 of 17 steps in 2,059 s (34 minutes), most of it in the mutants. The CI
-of aaa652f at six threads passed 17 of 17 in 1,054 s (18 minutes).
+reset check, each with its failing case. The CI of 892c531, on a fresh
+clone with an empty HOME at six threads beside the release run r30r,
+passed 17 of 17 steps in 1,182 s (20 minutes), most of it in the mutants.
+The CI of 6bdff8c at three threads beside run r30's routing passed 17 of
+17 in 2,059 s.
 The CI of d0345dd, at six threads on an otherwise idle machine, passed 17
 of 17 in 935 s (16 minutes).
 
