@@ -1136,7 +1136,11 @@ Power grid and IR drop
 ----------------------
 
 TopMetal1 and TopMetal2 carry the grid. A core ring on both layers joins the
-five VDD and five VSS pads. Stripes cross the whole core, the monitor corner
+five VDD and five VSS pads. Its two lines are 10 um wide and 5 um apart, the
+kit's least TopMetal2 space beside a line wider than 5 um over a parallel run
+of more than 50 um (TM2.bR). The kit's deck does not flag that rule between
+two wide lines, so the sign-off DRC also runs the rule in the form that the
+kit states it, as an own deck of the configuration. Stripes cross the whole core, the monitor corner
 included, and reach the Metal1 rails through via stacks everywhere except over
 the corner. The SRAM supply pins VDD!, VDDARRAY! and VSS! are vertical Metal4
 columns, and TopMetal1 is vertical too, so every SRAM gets a macro grid of

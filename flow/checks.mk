@@ -30,3 +30,16 @@ scan_trace_bad:
 	fi
 	@grep "^SCAN_TRACE FAIL" $(BUILD)/scan_trace_bad.log
 	@grep -q "^SCAN_TRACE FAIL scan swap: .*clocked outside the four chain groups" $(BUILD)/scan_trace_bad.log
+
+.PHONY: topmetal2_space_bad
+
+# the own TopMetal2 rule, which the sign-off drc runs on the GDS, must flag the
+# wide lines 4 um apart in both directions and leave the pair 5 um apart
+topmetal2_space_bad:
+	@mkdir -p $(BUILD)
+	klayout -b -r tests/cases/topmetal2_space_bad.py -rd output=$(CURDIR)/$(BUILD)/topmetal2_space_bad.gds
+	klayout -b -r signoff/rules/topmetal2_space.drc -rd input=$(CURDIR)/$(BUILD)/topmetal2_space_bad.gds \
+	  -rd top_cell=topmetal2_space_bad -rd report=$(CURDIR)/$(BUILD)/topmetal2_space_bad.lyrdb
+	@grep "edge-pair" $(BUILD)/topmetal2_space_bad.lyrdb
+	@test "$$(grep -c '<item>' $(BUILD)/topmetal2_space_bad.lyrdb)" -eq 2
+	@test "$$(grep -c 'edge-pair: ([0-9.]*,1[04];[0-9.]*,1[04])/' $(BUILD)/topmetal2_space_bad.lyrdb)" -eq 2

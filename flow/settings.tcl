@@ -76,7 +76,9 @@ set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fi
 
 # power grid
 set ring_width 10
-set ring_spacing 4
+# The two ring lines are wider than 5 um and run in parallel for the whole
+# side, so the kit's TopMetal2 space for such lines, 5 um, holds between them.
+set ring_spacing 5
 set ring_offset 4
 set rail_width 0.44
 set stripe_width 6

@@ -79,6 +79,9 @@ step scan_trace_bad make scan_trace_bad
 # the routed database's utilization and hold-buffer check, on its bad case
 step check_routed_bad make check_routed_bad
 
+# the own TopMetal2 rule of the sign-off drc, on its bad case
+step topmetal2_space_bad make topmetal2_space_bad
+
 # every chain flushed on the placed netlist with the staggered group clocks
 step chain_flush make chain_flush
 

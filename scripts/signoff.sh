@@ -79,6 +79,7 @@ step reset_x_final scripts/reset_x.sh build/lanternfish/final.v
 step reset_x_bad bash -c '! scripts/reset_x.sh tests/cases/reset_x_bad_netlist.v'
 step check_gds_keepout make check_gds_keepout
 step check_gds_keepout_bad make check_gds_keepout_bad
+step topmetal2_space_bad make topmetal2_space_bad
 
 finish signoff
 

@@ -156,6 +156,9 @@ reason = "the SPI hold clears only after spi_cs_n has been seen high, and spi_cs
 # above 10,000 cells, and so does this configuration.
 [decks]
 extra_rules = false
+# TM2.bR in the form that the rule states, which the kit's deck does not flag
+# between two wide lines
+own = ["signoff/rules/topmetal2_space.drc"]
 
 # supply feed points, one for each supply pad: where the core ring's strap
 # lands in the pad for the core rails, on the pad's bond side for the pad
