@@ -116,7 +116,7 @@ bench:
 bench_review:
 	THREADS=$(THREADS) scripts/run_bench.sh review_fallback review_unaligned_reference review_reference_frame \
 	  review_search_rejoin review_ref_rewrite review_reference_timing review_same_cycle_reset review_partner_behind \
-	  review_gap_handover review_scan_live
+	  review_gap_handover review_scan_live review_carrier_negative
 
 # the delay search over the noise seeds that the sign-off runs leave out
 SEARCH_SEEDS_LONG := 3 4 5 6 7 8

@@ -1289,6 +1289,17 @@ samples in different core cycles. Its runs:
        4,000 shift cycles, capture and 4,000 more with random lane bytes and
        every assertion live, left through ``rst_n``: reset values, and the
        lanes are set up, searched and checked again
+   * - restart after a time with no lane qualified (``make bench_review``)
+     - the two lanes of the partner run, lane 0 reset with its clock stopped
+       and lane 1's WEIGHT 0, then lane 0 released and restarted at points
+       from 22 cycles early to 2 late, and once 5 symbols late: the first 32
+       outputs after lane 0 qualifies keep the latency from before the reset
+       within 0.25 symbol, 60 to 68 cycles apart
+   * - negative carrier offset (``make bench_review``)
+     - the sustained run's 2 kHz carrier offset with its sign turned, four
+       lanes searched and locked: over 400 symbols every CAR_FREQ read is
+       negative, its mean lies between -75 and -56 (-65.5 expected), LOCK
+       holds and ``status_lock`` stays high
 
 The delay search run takes its noise seed from ``+noise_seed`` (0 when it is
 absent). The sign-off runs use seeds 1 and 2, and ``make bench_long`` runs

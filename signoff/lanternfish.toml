@@ -75,7 +75,7 @@ inc = ["tb"]
 plusargs = ["+test=stagger", "+test=review_fallback", "+test=review_unaligned_reference",
   "+test=review_reference_frame", "+test=review_search_rejoin", "+test=review_ref_rewrite",
   "+test=review_reference_timing", "+test=review_same_cycle_reset", "+test=review_partner_behind",
-  "+test=review_gap_handover", "+test=review_scan_live"]
+  "+test=review_gap_handover", "+test=review_scan_live", "+test=review_carrier_negative"]
 
 # output pads
 [[timing.macro_pin]]

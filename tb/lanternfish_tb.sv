@@ -714,6 +714,7 @@ module lanternfish_tb;
       "review_partner_behind": test_review_partner_behind();
       "review_gap_handover": test_review_gap_handover();
       "review_scan_live": test_review_scan_live();
+      "review_carrier_negative": test_review_carrier_negative();
       "stagger": test_stagger();
       default: fail($sformatf("no test named %s", test_name));
     endcase

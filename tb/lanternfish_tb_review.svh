@@ -950,3 +950,62 @@ task automatic test_review_scan_live();
   wait_symbols(40);
   stream_ok("four lanes after shift and rst_n", start, $realtime, 0);
 endtask
+
+// the sustained run's carrier offset with its sign turned, so that CAR_FREQ must carry the
+// sign bit of the carrier loop's frequency term
+task automatic test_review_carrier_negative();
+  real window_end;
+  logic [15:0] status;
+  logic [15:0] value;
+  int samples;
+  int nonnegative;
+  int lowest;
+  int highest;
+  real total;
+  real mean;
+
+  carrier_offset_hz = -2000.0;
+  bring_up(40.0, 8.0, 53, 58, 49, 55);
+  wait_qualified(4'hF, 200);
+  run_search(4);
+  for (int g = 1; g < LANES; g++) expect_trim(g, 0, 0, 1'b1);
+  wait_symbols(64);
+
+  // steady window
+  window_end = $realtime + 400.0 * SYMBOL_NS;
+  lock_watch = 1'b1;
+  samples = 0;
+  nonnegative = 0;
+  total = 0.0;
+  lowest = 32767;
+  highest = -32768;
+  while ($realtime < window_end) begin
+    int reading;
+    reg_read(REG_STATUS, status);
+    if (status[7:4] != 4'hF || !status[12] || !status[15])
+      fail($sformatf("STATUS 0x%04h during the steady window", status));
+    reg_read(REG_CAR_FREQ, value);
+    reading = int'($signed(value));
+    if (reading >= 0) begin
+      if (nonnegative == 0)
+        fail($sformatf("CAR_FREQ reads 0x%04h (%0d) with a -2 kHz carrier offset, a negative value expected",
+                       value, reading));
+      nonnegative++;
+    end
+    if (reading < lowest) lowest = reading;
+    if (reading > highest) highest = reading;
+    total += real'(reading);
+    samples++;
+    wait_symbols(4);
+  end
+  lock_watch = 1'b0;
+  if (lock_low_edges != 0) fail($sformatf("status_lock low for %0d cycles of the window", lock_low_edges));
+
+  // -2 kHz is minus one thousandth of a turn per symbol, -65.5 in the upper half of the frequency term
+  mean = total / real'(samples);
+  note($sformatf("CAR_FREQ %0.1f on average over %0d reads, from %0d to %0d", mean, samples, lowest, highest));
+  if (nonnegative != 0)
+    fail($sformatf("CAR_FREQ not negative in %0d of %0d reads with a -2 kHz carrier offset", nonnegative, samples));
+  if (mean < -75.0 || mean > -56.0)
+    fail($sformatf("CAR_FREQ %0.1f on average with a -2 kHz carrier offset, -75 to -56 expected", mean));
+endtask
