@@ -36,7 +36,7 @@ middle of its eight data pads, and ``out_clk`` in the middle of the output
 pads. The pad order is set in the floorplan script. The two tables below are
 written from the final database by ``scripts/pad_tables.py`` (``make
 pad_tables RUN=<run>``), here from the placed database of run r24, and
-the hand-offs of runs r29 and r30 wrote the same tables. Releases 2.0 to 2.2 keep release
+the hand-offs of runs r29, r30 and r31 wrote the same tables. Releases 2.0 to 2.3 keep release
 1.1's outline and pad order, so the package pinout and the bond pad
 positions are unchanged. Pads are numbered
 counter-clockwise from the north end of the west side, and the position of a
@@ -76,7 +76,7 @@ after the clock.
 
 ``scan_en`` must change between the mean arrival of a ``clk`` edge at the
 registers and 2 ns after it. Counted from the edge at the ``clk`` pin, that
-window is 2.91 to 4.91 ns at slow and 1.24 to 3.24 ns at fast (run r30), so
+window is 2.90 to 4.90 ns at slow and 1.23 to 3.23 ns at fast (run r31), so
 a tester that serves both corners moves ``scan_en`` between 3.0 and 3.2 ns
 after the edge. The capture mode, in which ``scan_en`` is free, signs off
 that every scan flip-flop, clock gate and the stagger counter then see the
@@ -99,7 +99,7 @@ The SRAMs are disabled while ``test_mode`` is high. In test mode only
      - Group
      - Scan in
      - Scan out
-     - Length (run r30)
+     - Length (run r31)
    * - 0
      - 0
      - ``lane0_data[0]``

@@ -405,6 +405,16 @@ Runs
      - 0 (main deck)
      - as r30
      - r30_gap_handover.rst
+   * - r31
+     - 6dd6aed (every stage from an empty folder)
+     - final database; SIGNOFF PASS
+     - +0.509 (signoff, slow)
+     - not read
+     - +0.108 at fast (signoff)
+     - 0
+     - 0 after detailed routing; TM2.bR by the own deck 0
+     - 1,381,185 (final, 52.32%)
+     - r31_ring_spacing.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

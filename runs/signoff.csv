@@ -1,19 +1,19 @@
 name,figure,value
 lanternfish,bench_symbol_cycles,49.995
 lanternfish,bench_symbols_lost,0
-lanternfish,cell_area_um2,1.38132e+06
+lanternfish,cell_area_um2,1.38118e+06
 lanternfish,core_area_um2,4.87314e+06
 lanternfish,die_area_um2,8.7025e+06
 lanternfish,excepted_endpoints,944
 lanternfish,exceptions,18
-lanternfish,hold_slack_ns,0.113597
+lanternfish,hold_slack_ns,0.108201
 lanternfish,max_delays_ns,30
 lanternfish,period_ns,10
-lanternfish,power_mw,46.2094
-lanternfish,setup_slack_ns,0.319373
+lanternfish,power_mw,46.1948
+lanternfish,setup_slack_ns,0.200594
 lanternfish,synth_cells,63727
 lanternfish,timed_endpoints,113920
-lanternfish,wire_length_um,3.94815e+06
+lanternfish,wire_length_um,3.94668e+06
 lanternfish_eco_lock_lost,bench_symbol_cycles,49.995
 lanternfish_eco_lock_lost,bench_symbols_lost,0
 lanternfish_eco_lock_lost,cell_area_um2,1.38469e+06
