@@ -28,6 +28,7 @@ bonding list, and the ECO record of release 1.1.
 | 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
 | 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | none finished (r29r stopped after 17 passed checks) | `make signoff` in a checkout of f4bc8ec |
 | 2.2 | 892c531 | r30 (`make signoff` of 6bdff8c) | r30r | `make signoff` in a checkout of 892c531 |
+| 2.3 | the commit of this README (see Status) | r31 (`make signoff` of 6dd6aed) | none | `make signoff` in a checkout of release 2.3 |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -38,10 +39,33 @@ of dcb02af builds release 1.0, then the ECO, and signs off both. Release
 1.1's change is folded into the RTL, bench and documents of release 2.0,
 whose `make signoff` runs one configuration and no ECO. Releases 2.1 and
 2.2 are release 2.0 with a fault of the combiner mended in each, laid out
-again. The build folders of runs r27, r29 and r30 were not empty: see
-Status.
+again. Release 2.3 is release 2.2 with the core ring's two lines 5 um apart
+on TopMetal2, laid out again from an empty build folder. The build folders
+of runs r27, r29 and r30 were not empty: see Status.
 
 ## Status
+
+Release 2.3 is signed off. Run r31 built every stage from an empty build
+folder with `make finish THREADS=12`, with the flow inputs of 2b3f225, and
+`make signoff THREADS=14 RUN=r31` on 6dd6aed found them up to date and gave
+SIGNOFF PASS with 29 checks. All 21 steps of the script passed, the
+packaging set included (runs/r31_ring_spacing.rst). Release 2.3 is the
+commit of this README, which adds run r31's runs/signoff.csv, picture, record and
+integration notes and this README to 6dd6aed, and its packaging set is run
+r31's. No release run (`signoff run --release`) of release 2.3 was made.
+
+Release 2.3 mends the core ring, whose two TopMetal2 lines, each 10 um
+wide, stood 4 um apart along the north and south sides of the core in
+every earlier release. That breaks the kit's TM2.bR (5 um beside a line
+wider than 5 um over a run of more than 50 um), which the kit's deck does
+not flag between two wide lines, so the sign-off drc passed it. The lines
+are now 5 um apart, and the sign-off configuration runs TM2.bR in the form
+that the kit states it as an own deck of its drc (signoff/rules), which
+flags the two ring gaps of the old layout and nothing in run r31's GDS
+(specification, Power grid and IR drop). The bench also gained the review
+run `review_carrier_negative`, which reads CAR_FREQ under a -2 kHz carrier
+offset, since no test saw bit 15 of CAR_FREQ. Function, register map, pad
+order, outline and pinout are release 2.2's.
 
 Release 2.2 is signed off. Run r30 built every stage again from synthesis
 with `make finish THREADS=12`, since the RTL had changed, in a build folder
@@ -95,41 +119,52 @@ register map, pad order, outline and pinout are release 1.1's. Releases
 - in release 2.2 only, a first symbol after a time with no lane qualified
   that waits for the lane that keeps the role.
 
-The picture above is run r30's routed layout. Figures of release 2.2 below
-are run r30's, from the sign-off command's report and logs (power, slack,
+The picture above is run r31's routed layout. Figures of release 2.3 below
+are run r31's and those of release 2.2 run r30's, from the sign-off command's report and logs (power, slack,
 clock slew, IR drop in func, mean arrival by its SDC procedure), from the
 flow's logs (clock stage) and from the own checks (utilization,
 hold-buffer share, shift IR, scan_en, chains). Release 2.1's are run r29's,
 with its clock stage from run r28, and release 2.0's are run r27's, with
 its clock tree rows from run r24. Release 1.1's are in the section below.
 
-| Figure | Release 2.0 (run r27) | Release 2.1 (run r29) | Release 2.2 (run r30) |
-|---|---|---|---|
-| power on the sustained workload, goal at most 55 mW | 45.98 mW | 46.18 mW | 46.21 mW |
-| power: clock network, sequential, combinational, SRAMs, pads | 15.83, 12.65, 5.26, 1.33, 10.92 mW | 16.05, 12.66, 5.23, 1.33, 10.90 mW | 16.04, 12.67, 5.26, 1.33, 10.91 mW |
-| cells at synthesis (sign-off count) | 63,713 | 63,799 | 63,727 |
-| flip-flops behind an inserted clock gate | 6,142 of 9,302, behind 172 gates (run r24) | not counted | not counted |
-| clock tree buffers; balance cells | 2,455; 1,557 (519 buf_4 at the loads; run r24) | not counted | not counted |
-| capture spread of registers about their mean at slow (clock tree stage) | -0.329 to +0.245 ns | -0.371 to +0.232 ns | -0.313 to +0.293 ns |
-| mean clk arrival at the registers, capture, slow and fast | 2.98 and 1.30 ns | 2.91 and 1.24 ns | 2.91 and 1.24 ns |
-| setup at slow: core registers, out_data, capture recovery, shift | +0.521, +0.478, +0.155, +1.308 ns | +0.224, +0.471, +0.248, +1.322 ns | +0.522, +0.337, +0.319, +1.354 ns |
-| setup at slow from scan_en to the scan enables (capture) | +0.248 ns | +0.447 ns | +0.339 ns |
-| hold at fast, every mode | +0.115 ns | +0.117 ns | +0.114 ns |
-| IR drop in func (sign-off) | 0.23% | 0.24% | 0.23% |
-| IR drop in shift at 1.25x (own check), VDD and VSS | 0.410%, 0.383% | 0.435%, 0.385% | 0.396%, 0.373% |
-| utilization (own check); outline | 52.30%; core 2,207.52 um, die 2,950 um | 52.35%; the same | 52.32%; the same |
-| hold and delay cells, share of cell area (limit below 8%) | 4.07% | 4.12% | 4.15% |
-| worst register clock slew at typical (limit 150 ps) | 96.9 ps | 90.1 ps | 117.0 ps |
-| spare cells | 750 cells, 7,094 um2 (120 sets, 10 flip-flops) | the same | the same |
-| chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,142 to 1,191 | 1,142 to 1,191 |
+| Figure | Release 2.0 (run r27) | Release 2.1 (run r29) | Release 2.2 (run r30) | Release 2.3 (run r31) |
+|---|---|---|---|---|
+| power on the sustained workload, goal at most 55 mW | 45.98 mW | 46.18 mW | 46.21 mW | 46.19 mW |
+| power: clock network, sequential, combinational, SRAMs, pads | 15.83, 12.65, 5.26, 1.33, 10.92 mW | 16.05, 12.66, 5.23, 1.33, 10.90 mW | 16.04, 12.67, 5.26, 1.33, 10.91 mW | 16.03, 12.67, 5.26, 1.33, 10.91 mW |
+| cells at synthesis (sign-off count) | 63,713 | 63,799 | 63,727 | 63,727 |
+| flip-flops behind an inserted clock gate | 6,142 of 9,302, behind 172 gates (run r24) | not counted | not counted | not counted |
+| clock tree buffers; balance cells | 2,455; 1,557 (519 buf_4 at the loads; run r24) | not counted | not counted | not counted |
+| capture spread of registers about their mean at slow (clock tree stage) | -0.329 to +0.245 ns | -0.371 to +0.232 ns | -0.313 to +0.293 ns | -0.313 to +0.293 ns |
+| mean clk arrival at the registers, capture, slow and fast | 2.98 and 1.30 ns | 2.91 and 1.24 ns | 2.91 and 1.24 ns | 2.90 and 1.23 ns |
+| setup at slow: core registers, out_data, capture recovery, shift | +0.521, +0.478, +0.155, +1.308 ns | +0.224, +0.471, +0.248, +1.322 ns | +0.522, +0.337, +0.319, +1.354 ns | +0.509, +0.331, +0.201, +1.359 ns |
+| setup at slow from scan_en to the scan enables (capture) | +0.248 ns | +0.447 ns | +0.339 ns | +0.339 ns |
+| hold at fast, every mode | +0.115 ns | +0.117 ns | +0.114 ns | +0.108 ns |
+| IR drop in func (sign-off) | 0.23% | 0.24% | 0.23% | 0.23% |
+| IR drop in shift at 1.25x (own check), VDD and VSS | 0.410%, 0.383% | 0.435%, 0.385% | 0.396%, 0.373% | 0.396%, 0.370% |
+| utilization (own check); outline | 52.30%; core 2,207.52 um, die 2,950 um | 52.35%; the same | 52.32%; the same | 52.32%; the same |
+| hold and delay cells, share of cell area (limit below 8%) | 4.07% | 4.12% | 4.15% | 4.15% |
+| worst register clock slew at typical (limit 150 ps) | 96.9 ps | 90.1 ps | 117.0 ps | 118.6 ps |
+| spare cells | 750 cells, 7,094 um2 (120 sets, 10 flip-flops) | the same | the same | the same |
+| chain lengths, all eight flushed on the final netlist | 1,140 to 1,191 | 1,142 to 1,191 | 1,142 to 1,191 | 1,142 to 1,191 |
+| TopMetal2 space between the core ring's lines (TM2.bR asks 5 um) | 4 um | 4 um | 4 um | 5 um |
 
 Every setup path of release 2.2 keeps the flow's aim of +0.3 ns at slow,
 which releases 2.0 and 2.1 missed on the capture recovery and, in 2.1, on
-the correlator's path from job_step to step_reference. The RTL change
-touches only the combiner's start, so the new placement moved them.
+the correlator's path from job_step to step_reference. Release 2.3 misses
+it again on the capture recovery from `rst_n` to u_deskew_0's read_word
+registers (+0.201 ns), with the same placement and tree as release 2.2 and
+a new routing.
 
-Still open, and seen in runs r25 to r30:
+Still open, and seen in runs r25 to r31:
 
+- The own TopMetal2 deck states TM2.bR again because the kit's form of it
+  misses two wide lines. No other rule of the kit's deck was compared with
+  the rule manual, so another rule whose form misses a case would pass
+  unseen.
+- `review_carrier_negative` checks CAR_FREQ at one offset only, near zero,
+  against a band of -75 to -56. A wrong scale, a lost low bit, two upper
+  bits swapped or a fault near full scale of the frequency term would
+  pass, and bits 15:0 of the term are not seen at the ports at all.
 - `review_gap_handover` reaches the fault of release 2.1 in one of its 14
   trials (lane 0's restart 8 cycles early), and does not check from the
   outputs that the case was reached. A change of the lane timing loop that
@@ -141,25 +176,28 @@ Still open, and seen in runs r25 to r30:
   bit of chains 0 and 1 is not read after `scan_en` rises.
 - The tree holds about five times release 1.1's buf_16 count outside the
   balance (1,508 against 308 in run r24); the cause was not traced.
-- The kit's extra DRC rules were not run on the GDS of releases 2.0 to 2.2
+- The kit's extra DRC rules were not run on the GDS of releases 2.0 to 2.3
   (the command leaves them out above 10,000 cells). No release run of
   release 2.1 finished.
-- VERSION reads 0x0202 on releases 2.0 to 2.2 alike, so software cannot
+- VERSION reads 0x0202 on releases 2.0 to 2.3 alike, so software cannot
   tell them apart.
 - No `make signoff` of releases 2.1 or 2.2 has run from an empty build
   folder to SIGNOFF PASS. Run r28 did so for 2.1 and failed on clock slew.
   Run r30 ran every stage of 2.2 again from synthesis, the clock slew stage
-  by make included, in a folder that held run r29's stages.
+  by make included, in a folder that held run r29's stages. Run r31 built
+  release 2.3's stages in an empty folder by `make finish`, and its `make
+  signoff` then found them up to date.
 - The clock slew stage stays in the flow although it changed nothing in
-  run r30 (worst register clock pin 117.0 ps against its 140 ps), because
+  runs r30 and r31 (worst register clock pin 117.0 and 118.6 ps against
+  its 140 ps), because
   it acts only on a clock net that it finds over that figure. It changed
   one buffer in run r28.
 - The SRAM clock pins read up to 159.5 ps at typical in run r29 and were
-  not read in run r30. The clocks check does not count them and the clock
+  not read in runs r30 and r31. The clocks check does not count them and the clock
   slew stage leaves them alone; whether that suits the macro's clock input
   was not looked into.
 - `make timing_modes` and `make bench_long` were not run on the databases
-  of releases 2.1 and 2.2.
+  of releases 2.1 to 2.3.
 - Mutant survivors 18, 29 and 109 (control) are the three that the
   specification argues equivalent by hand.
 
@@ -238,9 +276,9 @@ self-test and its failing case, the flow through placement (`make place`),
 `signoff run --early` on the placed database, the floorplan and scan check
 and its failing case, the scan enable timing check and its failing case,
 the scan trace through inserted clock gates and its failing case, the
-routed-database check's failing case, the scan chain flush on the placed
-netlist, the SRAM gate check at RTL and the four-state
-reset check, each with its failing case. The CI of 892c531, on a fresh
+routed-database check's failing case, the own TopMetal2 deck's failing
+case, the scan chain flush on the placed netlist, the SRAM gate check at RTL
+and the four-state reset check, each with its failing case. The CI of 892c531, on a fresh
 clone with an empty HOME at six threads beside the release run r30r,
 passed 17 of 17 steps in 1,182 s (20 minutes), most of it in the mutants.
 The CI of 6bdff8c at three threads beside run r30's routing passed 17 of
@@ -265,7 +303,8 @@ of 17 in 935 s (16 minutes).
 | `make chain_flush`, `make chain_flush_final` | scan shift simulation through every chain, on the placed or the final netlist |
 | `make reset_x`, `make bench`, `make model` | four-state reset check, testbench under sign-off, reference model |
 | `make bench_long` | the delay search run over noise seeds 3 to 8, which the sign-off runs leave out |
-| `make bench_review` | the ten runs on reference lane changes and rejoins, a reset of the reference with a partner in the same cycle and with one a cycle behind, the restart after a time with no lane qualified, and scan with the lanes live, which the mutant and coverage checks also run as an extra bench |
+| `make bench_review` | the eleven runs on reference lane changes and rejoins, a reset of the reference with a partner in the same cycle and with one a cycle behind, the restart after a time with no lane qualified, scan with the lanes live, and CAR_FREQ under a negative carrier offset, which the mutant and coverage checks also run as an extra bench |
+| `make topmetal2_space_bad` | the own TopMetal2 deck of the sign-off drc (TM2.bR as the kit states it) on a generated case: wide lines 4 um apart are flagged, 5 um apart are not |
 | `make sram_gate`, `make sram_gate_final`, `make sram_gate_bad` | SRAM enables held low in capture and shift, at RTL and on the final netlist, and its failing case |
 | `make ci` | all of the above that CI runs |
 
