@@ -116,10 +116,26 @@ recovery from ``rst_n`` to u_deskew_0's read_word registers now keeps
 core register path is the correlator's job_step to step_reference
 (+0.509 ns) and out_data[6] the worst in func (+0.331 ns).
 
+Release run r31r
+----------------
+
+Run r31r is ``signoff run signoff/lanternfish.toml --release -j 9`` in a
+clean clone of f69957b, the README of release 2.3, on run r31's build. It
+gave SIGNOFF PASS in 4,650 s, and its record check compared the build with
+run r31's runs/signoff.csv::
+
+  PASS  drc          4 of 4 items passed, 3018 s
+  PASS  lvs          23 of 23 items passed, 4650 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lanternfish: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+The CI of f69957b passed 18 of 18 steps in 937 s at six threads beside it.
+
 What went unchecked
 -------------------
 
-No release run was made on this build. The SRAM clock pins' slew was not
+The SRAM clock pins' slew was not
 read, and ``make timing_modes``, ``make bench_long`` and the kit's extra DRC
 rules were not run on this database. The own deck states one rule of the
 kit again; no other rule of the kit's deck was compared with its rule

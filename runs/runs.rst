@@ -415,6 +415,16 @@ Runs
      - 0 after detailed routing; TM2.bR by the own deck 0
      - 1,381,185 (final, 52.32%)
      - r31_ring_spacing.rst
+   * - r31r
+     - f69957b, on r31's build
+     - release run, SIGNOFF PASS (30 checks)
+     - as r31
+     - as r31
+     - as r31
+     - as r31
+     - 0 (main deck and own deck)
+     - as r31
+     - r31_ring_spacing.rst
 
 WNS is the worst register-to-register setup slack of the core clock at the
 slow corner; TNS is the whole design's, and before the tree it is made of the

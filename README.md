@@ -28,7 +28,7 @@ bonding list, and the ECO record of release 1.1.
 | 2.0 | aad8ad1 | r27 (`make signoff` of aad8ad1) | r27r | `make signoff` in a checkout of aad8ad1 |
 | 2.1 | f4bc8ec | r29 (`make signoff` of 12a724e) | none finished (r29r stopped after 17 passed checks) | `make signoff` in a checkout of f4bc8ec |
 | 2.2 | 892c531 | r30 (`make signoff` of 6bdff8c) | r30r | `make signoff` in a checkout of 892c531 |
-| 2.3 | the commit of this README (see Status) | r31 (`make signoff` of 6dd6aed) | none | `make signoff` in a checkout of release 2.3 |
+| 2.3 | f69957b | r31 (`make signoff` of 6dd6aed) | r31r | `make signoff` in a checkout of f69957b |
 
 Run r17 built commit f02618a, which changes only documents, run records and
 pictures after 107484f, from an empty build folder. Run r16 had passed
@@ -49,10 +49,11 @@ Release 2.3 is signed off. Run r31 built every stage from an empty build
 folder with `make finish THREADS=12`, with the flow inputs of 2b3f225, and
 `make signoff THREADS=14 RUN=r31` on 6dd6aed found them up to date and gave
 SIGNOFF PASS with 29 checks. All 21 steps of the script passed, the
-packaging set included (runs/r31_ring_spacing.rst). Release 2.3 is the
-commit of this README, which adds run r31's runs/signoff.csv, picture, record and
-integration notes and this README to 6dd6aed, and its packaging set is run
-r31's. No release run (`signoff run --release`) of release 2.3 was made.
+packaging set included (runs/r31_ring_spacing.rst). Release 2.3 is
+f69957b, which adds run r31's runs/signoff.csv, picture, record and
+integration notes and the README to 6dd6aed, and its packaging set is run
+r31's. Its release run r31r (`signoff run --release` in a clean clone of
+f69957b on run r31's build) gave SIGNOFF PASS with 30 checks.
 
 Release 2.3 mends the core ring, whose two TopMetal2 lines, each 10 um
 wide, stood 4 um apart along the north and south sides of the core in
@@ -278,7 +279,9 @@ and its failing case, the scan enable timing check and its failing case,
 the scan trace through inserted clock gates and its failing case, the
 routed-database check's failing case, the own TopMetal2 deck's failing
 case, the scan chain flush on the placed netlist, the SRAM gate check at RTL
-and the four-state reset check, each with its failing case. The CI of 892c531, on a fresh
+and the four-state reset check, each with its failing case. The CI of f69957b, on a fresh
+clone with an empty HOME at six threads beside the release run r31r,
+passed 18 of 18 steps in 937 s (16 minutes). The CI of 892c531, on a fresh
 clone with an empty HOME at six threads beside the release run r30r,
 passed 17 of 17 steps in 1,182 s (20 minutes), most of it in the mutants.
 The CI of 6bdff8c at three threads beside run r30's routing passed 17 of
